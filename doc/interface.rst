@@ -237,6 +237,24 @@ Halt, resume and debug access
 - A debug access while ``HALTED`` = 0 is acknowledged at once, touches no SRAM, returns 0 and sets
   ``STATUS.DEBUG_REFUSED``.
 
+Further rules
+-------------
+
+- ``TRAIN`` and ``INIT_DIAG`` are not shadowed. ``TRAIN`` applies from its write; ``INIT_DIAG`` is read at
+  each initialisation.
+- A user is in training while its count of pilot updates is below ``TRAIN``, checked at its first burst. The
+  symbol that makes the ``TRAIN``-th update is still an erasure. Every initialisation clears the count.
+- A re-initialisation wins over a disabled entry and an underrun. In a frame with no vectors (halted or
+  refill) it still runs, with no symbol. A resume initialises every user at its boundary.
+- Register fields: ``K`` uses bits [3:0], ``SLOT`` bits 31 and [7:0], ``OFFSET`` and ``TRAIN`` bits [7:0]. A
+  refused write leaves the whole register unchanged, the ``PILOT`` pattern included.
+- Only a ``DBG_DATA`` access touches an SRAM; ``DBG_ADDR`` and ``DBG_HI`` are plain registers.
+- A late code word delays the words behind it, since words keep their order. Every entry that finds the FIFO
+  empty is an underrun and owes a word; alignment returns once the owed words have been discarded.
+- Strobe errors change neither the chip data nor the timing.
+- Underruns are detected and flagged while halted too.
+- The weight update rounds each component of H s, then adds it to v and saturates.
+
 Ordering where requests meet
 ----------------------------
 
