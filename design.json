@@ -1,33 +1,81 @@
 {
   "top": "stc",
   "files": [
-    "rtl/sync_2ff.v", "rtl/reset_sync.v", "rtl/clock_gate.v",
-    "rtl/sram_1p_256x64.v", "rtl/sram_2p_256x32.v",
-    "rtl/cfg_if.v", "rtl/regs.v", "rtl/sched.v", "rtl/chip_buf.v", "rtl/code_fifo.v",
-    "rtl/despread.v", "rtl/sym_out.v",
-    "rtl/cordic.v", "rtl/cordic_gain.v", "rtl/recip.v", "rtl/rot.v",
-    "rtl/cmac.v", "rtl/bank_ports.v", "rtl/lane.v",
+    "rtl/sync_2ff.v",
+    "rtl/reset_sync.v",
+    "rtl/clock_gate.v",
+    "rtl/sram_1p_256x64.v",
+    "rtl/sram_2p_256x32.v",
+    "rtl/cfg_if.v",
+    "rtl/regs.v",
+    "rtl/sched.v",
+    "rtl/chip_buf.v",
+    "rtl/code_fifo.v",
+    "rtl/despread.v",
+    "rtl/sym_out.v",
+    "rtl/cordic.v",
+    "rtl/cordic_gain.v",
+    "rtl/recip.v",
+    "rtl/rot.v",
+    "rtl/complex_multiply.v",
+    "rtl/cmac.v",
+    "rtl/bank_ports.v",
+    "rtl/lane.v",
     "rtl/stc.v"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 7.234, "target_ns": 7.234},
-    {"port": "clk_cfg", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk_core",
+      "period_ns": 7.234,
+      "target_ns": 7.234
+    },
+    {
+      "port": "clk_cfg",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "stc_tb",
-    "files": ["tb/stc_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/stc_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/stc_model.c",
-  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["flow/stc_func.sdc"]},
-  "goal": {"figure": "bench_clocks_per_symbol", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/stc_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_clocks_per_symbol",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
