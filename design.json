@@ -46,15 +46,22 @@
     "files": [
       "tb/stc_tb.sv"
     ],
-    "inc": [
-      "tb"
-    ],
+    "inc": [],
     "data": [
       "tests/cases"
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=delays",
+      "+test=strobe",
+      "+test=underrun",
+      "+test=rewrite",
+      "+test=reinit",
+      "+test=halt",
+      "+test=overflow",
+      "+test=reset",
+      "+test=reset +seed=2"
     ]
   },
   "spec": "doc/specification.rst",
