@@ -28,19 +28,19 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "full scan is inserted after synthesis: flops are swapped to scan flops at the floorplan and chains stitched after global placement"
 
-# Register-port request into clk_core.
+# Register-port request into clk_core, and the acknowledge back into clk_cfg.
 [[crossing]]
 scheme = "synchroniser"
-from = ["cfg_req"]
+from = ["u_cfg_if.request_in", "u_cfg_if.acknowledge_core"]
 modes = ["func"]
-reason = "4-phase request from the clk_cfg requester, synchronised by two flops in clk_core"
+reason = "4-phase handshake levels, each through a two-flop synchroniser in the receiving domain"
 
-# Register-port address, direction and write data, held by the requester while cfg_req is 1.
+# Address, direction, write data and read data of the register port.
 [[crossing]]
 scheme = "qualified"
-from = ["cfg_addr", "cfg_we", "cfg_wdata"]
+from = ["u_cfg_if.address_in", "u_cfg_if.write_in", "u_cfg_if.write_data_in", "u_cfg_if.read_data_core"]
 modes = ["func"]
-reason = "held by the requester while cfg_req is 1 and sampled only after the synchronised request"
+reason = "held stable while the request (or acknowledge) is high, and sampled only after its synchronised level is seen"
 
 # Reset release in each domain.
 [[crossing]]

@@ -1,0 +1,176 @@
+# Stage setup
+
+set_thread_count 4
+
+set flow_root [file normalize [file dirname [info script]]]
+set flow_build $::env(FLOW_BUILD)
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set report_dir $flow_build/reports
+file mkdir $report_dir
+
+# Corners: Liberty of the standard cells and of the SRAMs
+set corner_libraries [dict create \
+    slow [concat $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib $::env(ADDITIONAL_SLOW_LIBS)] \
+    fast [concat $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $::env(ADDITIONAL_FAST_LIBS)]]
+
+proc read_corners {corners} {
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach library [dict get $::corner_libraries $corner] {
+            read_liberty -corner $corner $library
+        }
+    }
+}
+
+# Read a stage's database with its corners, parasitics and the flow's constraints.
+# The flow times the functional SDC with scan_en and test_mode left free.
+proc read_stage {odb {corners {slow fast}}} {
+    read_corners $corners
+    read_db $odb
+    source $::platform_dir/setRC.tcl
+    set ::flow_test_inputs_free 1
+    read_sdc $::flow_root/stc_func.sdc
+}
+
+proc write_stage {name} {
+    write_db $::flow_build/$name.odb
+    puts "stage database: $::flow_build/$name.odb"
+}
+
+# Macros by master: the SRAMs are the only blocks
+proc macro_instances {{pattern *}} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] && [string match $pattern [$master getName]]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+# Standard-cell and macro area in um2
+proc cell_areas {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set std 0.0
+    set macro 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        if {[$master isBlock]} {
+            set macro [expr {$macro + $area}]
+        } elseif {[$master isCore]} {
+            set std [expr {$std + $area}]
+        }
+    }
+    return [list $std $macro]
+}
+
+proc um {value} {
+    return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {value} {
+    return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc net_driver {net} {
+    foreach term [$net getITerms] {
+        if {[$term getIoType] eq "OUTPUT"} {
+            return $term
+        }
+    }
+    return NULL
+}
+
+# Clock port and inversion behind a register's clock pin, through buffers, inverters and clock gates
+proc clock_domain {inst} {
+    set parity 0
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 32} {incr depth} {
+        if {$net eq "NULL"} {
+            error "clock_domain: [$inst getName] has an unconnected clock pin"
+        }
+        foreach term [$net getBTerms] {
+            return "[$term getName]/$parity"
+        }
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} {
+            error "clock_domain: clock net [$net getName] has no driver"
+        }
+        set cell [[[$driver getInst] getMaster] getName]
+        switch -glob $cell {
+            sg13g2_lgcp_* - sg13g2_slgcp_* { set input CLK }
+            sg13g2_buf_* - sg13g2_dlygate* { set input A }
+            sg13g2_inv_* { set input A; set parity [expr {1 - $parity}] }
+            default { error "clock_domain: the clock of [$inst getName] passes $cell, which is not traced" }
+        }
+        set net [[[$driver getInst] findITerm $input] getNet]
+    }
+    error "clock_domain: the clock of [$inst getName] is deeper than 32 cells"
+}
+
+# Stage summary: outline, cells, utilisation
+proc write_summary {name} {
+    set block [ord::get_db_block]
+    lassign [cell_areas] std_area macro_area
+    set die [$block getDieArea]
+    set core [$block getCoreArea]
+    set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+    set cells 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isCore]} {
+            incr cells
+        }
+    }
+    set report [open $::report_dir/$name.txt w]
+    puts $report "# Stage $name"
+    puts $report [format "die_um %.2f x %.2f" [um [$die dx]] [um [$die dy]]]
+    puts $report [format "core_um %.2f x %.2f" [um [$core dx]] [um [$core dy]]]
+    puts $report [format "aspect %.4f" [expr {double([$die dx]) / [$die dy]}]]
+    puts $report [format "std_cells %d" $cells]
+    puts $report [format "std_cell_area_um2 %.0f" $std_area]
+    puts $report [format "macro_area_um2 %.0f" $macro_area]
+    puts $report [format "utilisation_pct %.2f" [expr {100.0 * ($std_area + $macro_area) / $core_area}]]
+    foreach inst [macro_instances] {
+        set box [$inst getBBox]
+        puts $report [format "macro %s %s %s at %.2f %.2f to %.2f %.2f" [$inst getName] [[$inst getMaster] getName] \
+            [$inst getOrient] [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+    }
+    close $report
+}
+
+# Congestion estimate from a global route, which is not kept.
+# Nets of over 1000 pins (clocks, scan enable and resets before their trees) are left out: their Steiner trees
+# take minutes and are rebuilt later. Five rip-up rounds bound the time; the overflow left is the estimate.
+proc write_route_estimate {name} {
+    source $::flow_root/fastroute.tcl
+    utl::teeStringBegin
+    global_route -verbose -allow_congestion -skip_large_fanout_nets 1000 -congestion_iterations 5 \
+        -congestion_report_file $::report_dir/${name}_congestion.rpt
+    set route_log [utl::teeStringEnd]
+    set start [string first "Final congestion report" $route_log]
+    if {$start < 0} {
+        error "global route printed no congestion report"
+    }
+    set report [open $::report_dir/${name}_route.txt w]
+    puts $report "# Global-route estimate, stage $name, nets of over 1000 pins left out"
+    puts $report [string trim [string range $route_log $start [string first "\n\n" $route_log $start]]]
+    close $report
+}
+
+# Layout picture; the supply nets hide the cells once they are placed
+proc write_picture {name {show_supplies 0}} {
+    if {[info commands save_image] eq "" || ![ord::openroad_gui_compiled]} {
+        error "save_image is not available: no layout picture for $name"
+    }
+    set options {}
+    if {!$show_supplies} {
+        set options {-display_option {Nets/Power false} -display_option {Nets/Ground false}}
+    }
+    save_image -resolution 2 {*}$options $::report_dir/$name.png
+    if {![file exists $::report_dir/$name.png] || [file size $::report_dir/$name.png] < 10000} {
+        error "layout picture $name.png was not written"
+    }
+}

@@ -1,0 +1,113 @@
+# Physical flow
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+# The synthesis settings also name the SRAM views and the build folder
+include $(FLOW_DIR)/config.mk
+
+FLOW_ORFS_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+FLOW_PLACE_DENSITY ?= 0.60
+FLOW_STAMPS = $(FLOW_BUILD)/stamps
+FLOW_LOGS = $(FLOW_BUILD)/logs
+
+FLOW_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_SYNTH_ODB=$(FLOW_BUILD)/1_synth.odb \
+    FLOW_PLACE_DENSITY=$(FLOW_PLACE_DENSITY) QT_QPA_PLATFORM=offscreen
+FLOW_OPENROAD = env $(FLOW_ENV) openroad -no_init -threads 4 -exit
+
+# Inputs of each stage
+FLOW_SYNTH_INPUTS = $(VERILOG_FILES) $(FLOW_DIR)/config.mk $(FLOW_DIR)/stc_func.sdc
+FLOW_COMMON = $(FLOW_DIR)/common.tcl $(FLOW_DIR)/stc_func.sdc
+FLOW_FLOORPLAN_INPUTS = $(FLOW_BUILD)/1_synth.odb $(FLOW_COMMON) $(FLOW_DIR)/floorplan.tcl \
+    $(FLOW_DIR)/make_tracks.tcl $(FLOW_DIR)/fastroute.tcl $(FLOW_DIR)/pdn.tcl
+FLOW_SCAN_INPUTS = $(FLOW_BUILD)/2_floorplan.odb $(FLOW_COMMON) $(FLOW_DIR)/scan.tcl
+FLOW_PLACE_INPUTS = $(FLOW_BUILD)/3_scan.odb $(FLOW_COMMON) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/fastroute.tcl
+FLOW_REPORT_INPUTS = $(FLOW_DIR)/common.tcl $(FLOW_DIR)/report.tcl $(FLOW_DIR)/stc_func.sdc $(FLOW_DIR)/stc_shift.sdc
+
+# Stamps: the hashes of a stage's inputs and its settings, rewritten only when they differ,
+# so that a stage reruns when an input's content changes and not when only its date does
+define flow_stamp
+$(FLOW_STAMPS)/$(1).sha256: $(2) FORCE
+	@mkdir -p $$(dir $$@)
+	@{ sha256sum $(2); echo "$(3)"; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+$(eval $(call flow_stamp,synth,$(FLOW_SYNTH_INPUTS),$(FLOW_HOME)))
+$(eval $(call flow_stamp,floorplan,$(FLOW_FLOORPLAN_INPUTS),))
+$(eval $(call flow_stamp,scan,$(FLOW_SCAN_INPUTS),$(FLOW_PLACE_DENSITY)))
+$(eval $(call flow_stamp,place,$(FLOW_PLACE_INPUTS),$(FLOW_PLACE_DENSITY)))
+$(eval $(call flow_stamp,report,$(FLOW_REPORT_INPUTS),))
+
+# Run one OpenROAD script with its log. If it fails: print the log's end, and remove the target,
+# which the script may have written before it stopped.
+define flow_run
+@mkdir -p $(FLOW_LOGS)
+@echo "flow: $(1) started, log $(FLOW_LOGS)/$(2).log"
+@start=$$(date +%s); \
+  if ! $(3) $(FLOW_OPENROAD) $(FLOW_DIR)/$(1).tcl > $(FLOW_LOGS)/$(2).log 2>&1; then \
+    tail -40 $(FLOW_LOGS)/$(2).log; rm -f $@; echo "flow: $(1) failed"; exit 1; fi; \
+  echo "flow: $(1) done in $$(( $$(date +%s) - start )) s"
+endef
+
+# Synthesis (ORFS)
+.PHONY: synth floorplan scan place ci-flow early-flow clean-flow
+synth: $(FLOW_BUILD)/1_synth.odb
+
+$(FLOW_BUILD)/1_synth.odb: $(FLOW_STAMPS)/synth.sha256
+	@mkdir -p $(FLOW_LOGS)
+	@echo "flow: synth started, log $(FLOW_LOGS)/1_synth.log"
+	@start=$$(date +%s); \
+	  { $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/config.mk clean_synth && \
+	    $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/config.mk synth; } \
+	    > $(FLOW_LOGS)/1_synth.log 2>&1 || { tail -40 $(FLOW_LOGS)/1_synth.log; rm -f $@; echo "flow: synth failed"; exit 1; }; \
+	  echo "flow: synth done in $$(( $$(date +%s) - start )) s"
+	cp $(FLOW_ORFS_RESULTS)/1_2_yosys.v $(FLOW_BUILD)/1_synth.v
+	cp $(FLOW_ORFS_RESULTS)/1_synth.odb $@
+	@grep -E "Chip area|cells$$" $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/base/synth_stat.txt | head -2
+
+# Floorplan: outline, macros, pins, scan replacement, power grid
+floorplan: $(FLOW_BUILD)/2_floorplan.odb $(FLOW_BUILD)/reports/2_floorplan_func.txt $(FLOW_BUILD)/reports/2_floorplan_shift.txt
+
+$(FLOW_BUILD)/2_floorplan.odb: $(FLOW_STAMPS)/floorplan.sha256
+	$(call flow_run,floorplan,2_floorplan)
+	@cat $(FLOW_BUILD)/reports/2_floorplan.txt
+
+# Scan: global placement, then eight chains stitched by location
+scan: $(FLOW_BUILD)/3_scan.odb $(FLOW_BUILD)/reports/3_scan_func.txt $(FLOW_BUILD)/reports/3_scan_shift.txt
+
+$(FLOW_BUILD)/3_scan.odb: $(FLOW_STAMPS)/scan.sha256
+	$(call flow_run,scan,3_scan)
+	@cat $(FLOW_BUILD)/reports/3_scan_chains.txt $(FLOW_BUILD)/reports/3_scan_route.txt
+
+# Placement: global placement with the chains, repair, legalisation
+place: $(FLOW_BUILD)/4_place.odb $(FLOW_BUILD)/reports/4_place_func.txt $(FLOW_BUILD)/reports/4_place_shift.txt
+
+$(FLOW_BUILD)/4_place.odb: $(FLOW_STAMPS)/place.sha256
+	$(call flow_run,place,4_place)
+	@cat $(FLOW_BUILD)/reports/4_place.txt $(FLOW_BUILD)/reports/4_place_route.txt
+
+# Timing reports by stage and mode, at the slow corner; they fail on a name that matches nothing
+# or an unconstrained endpoint
+$(FLOW_BUILD)/reports/%_func.txt: $(FLOW_BUILD)/%.odb $(FLOW_STAMPS)/report.sha256
+	$(call flow_run,report,$*_func_report,FLOW_REPORT_STAGE=$* FLOW_REPORT_MODE=func)
+	@sed -n '2,7p' $@
+
+$(FLOW_BUILD)/reports/%_shift.txt: $(FLOW_BUILD)/%.odb $(FLOW_STAMPS)/report.sha256
+	$(call flow_run,report,$*_shift_report,FLOW_REPORT_STAGE=$* FLOW_REPORT_MODE=shift)
+	@sed -n '2,7p' $@
+
+# CI: through global placement; fails on an unconstrained endpoint, a name that matches nothing,
+# an illegal macro, an unconnected supply or a missed floorplan or scan target
+ci-flow: $(FLOW_BUILD)/reports/3_scan_func.txt $(FLOW_BUILD)/reports/3_scan_shift.txt
+	@echo "flow: check_floorplan started, log $(FLOW_LOGS)/check_floorplan.log"
+	@env FLOW_CHECK_FLOORPLAN=$(FLOW_BUILD)/2_floorplan.odb FLOW_CHECK_ODB=$(FLOW_BUILD)/3_scan.odb \
+	  $(FLOW_OPENROAD) $(FLOW_DIR)/check_floorplan.tcl > $(FLOW_LOGS)/check_floorplan.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL|note)|passed, |^Error" $(FLOW_LOGS)/check_floorplan.log; exit $$status
+
+# Sign-off's early checks on the database that CI places
+early-flow: $(FLOW_BUILD)/3_scan.odb
+	signoff run signoff/stc.toml --early $(FLOW_BUILD)/3_scan.odb --out build/signoff-early-flow
+
+clean-flow:
+	rm -rf $(FLOW_BUILD)
+
+FORCE:
