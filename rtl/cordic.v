@@ -71,7 +71,7 @@ module cordic #(
         reg   [16:0] z_sum;
         reg   [19:0] x_next;
         reg   [19:0] y_next;
-        reg   [15:0] z_next;
+        reg          angle;
         reg   [15:0] field_next;
         begin
             case (mode)
@@ -84,16 +84,15 @@ module cordic #(
             // Each sum is one two-operand adder; the carry in rides on an extra low bit
             x_sum = {x, 1'b1} + {y_shifted ^ {20{positive}}, positive};
             y_sum = {y, 1'b1} + {x_shifted ^ {20{~positive}}, ~positive};
-            z_sum = {field, 1'b1} + {arctangent(j) ^ {16{positive}}, positive};
+
+            // The field holds the bits unchanged when the angle step is masked off
+            angle = (mode == MODE_VECTOR_ANGLE) | (mode == MODE_ROTATE);
+            z_sum = {field, 1'b1} + {(arctangent(j) ^ {16{positive}}) & {16{angle}}, positive & angle};
             x_next = x_sum[20:1];
             y_next = y_sum[20:1];
-            z_next = z_sum[16:1];
-            field_next = field;
-            case (mode)
-                MODE_VECTOR_BITS: field_next[j] = positive;
-                MODE_REPLAY:      field_next = field;
-                default:          field_next = z_next;
-            endcase
+            field_next = z_sum[16:1];
+            if (mode == MODE_VECTOR_BITS)
+                field_next[j] = positive;
             iterate = {x_next, y_next, field_next};
         end
     endfunction

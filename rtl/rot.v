@@ -89,6 +89,7 @@ module rot #(
         input [2:0] index;
         reg   [5:0] offset;
         reg   [5:0] entry;
+        reg   [7:0] base;
         begin
             case (row)
                 3'd0: offset = 6'd0;
@@ -101,13 +102,12 @@ module rot #(
                 default: offset = 6'd28;
             endcase
             entry = offset + {3'd0, index};
-            factor_address = {entry[0], {1'b0, user, 4'd0} + {3'd0, user, 2'd0} + {4'd0, user, 1'b0} + {3'd0, entry[5:1]}};
+            base = {1'b0, user, 4'd0} + {3'd0, user, 2'd0} + {4'd0, user, 1'b0};
+            factor_address = {entry[0], base + {3'd0, entry[5:1]}};
         end
     endfunction
 
-    // ---------------------------------------------------------------------------------------------
     // Context state
-    // ---------------------------------------------------------------------------------------------
 
     reg [C-1:0]   context_alive;
     reg [4*C-1:0] context_row;          // row i of the R and M phases, 1 to 8
@@ -123,7 +123,7 @@ module rot #(
     reg [C*C-1:0] context_older;        // [a*C+b]: a was allocated before b
 
     // Data written through clock gates
-    wire [256*C-1:0] context_entries;   // entry k: a_k, then {|a_k|, phi_k}, then H_k
+    wire [256*C-1:0] context_entries;   // entry k: {|a_k|, phi_k}, then H_k
     wire [16*C-1:0]  context_x0;
     wire [16*C-1:0]  context_bits;
     wire [16*C-1:0]  context_phi;       // phi_i of the current row
@@ -132,9 +132,7 @@ module rot #(
     wire [4*C-1:0]   context_k;
     wire [32*C-1:0]  context_xi;
 
-    // ---------------------------------------------------------------------------------------------
     // Shared units: staging of a new job, reciprocal, update job output
-    // ---------------------------------------------------------------------------------------------
 
     reg        staging_busy;
     reg [2:0]  staging_context;
@@ -152,9 +150,7 @@ module rot #(
     reg [3:0]  owner_results;
     reg        owner_scalar_issued;
 
-    // ---------------------------------------------------------------------------------------------
     // Readiness of each context's next operations
-    // ---------------------------------------------------------------------------------------------
 
     reg [C-1:0] ready_pair;
     reg [C-1:0] ready_vector;
@@ -185,13 +181,17 @@ module rot #(
             move_even = context_move_even[4*r +: 4];
             pending = context_pending[8*r +: 8];
 
-            // H_i is zero at k = i; other H_k wait for their phase move
-            pair_data_ready = (pair_next == row) | ~pending[pair_next[2:0] - 3'd1];
+            // H_i is zero at k = i, but R on k = i > 1 fetches phi_{i-1}, so it waits for V(a_{i-1}).
+            // That V can lag far behind when older contexts hold CORDIC A. Other H_k wait for their
+            // phase move.
+            pair_data_ready = (pair_next == row) ? ((row == 4'd1) | ~pending[row[2:0] - 3'd2])
+                                                 : ~pending[pair_next[2:0] - 3'd1];
             ready_pair[r] = context_alive[r] & ~context_moving[r] & (pair_next <= 4'd8)
                           & (vector_row == row) & ~context_vector_wait[r] & pair_data_ready
                           & ((row != 4'd1) | (owner_valid & (owner_context == r[2:0])));
 
-            // V for row v = vector_row - 1 once every R of row v + 1 is issued
+            // V of row v = vector_row - 1 waits until every R of row v + 1 is issued, because its
+            // direction bits replace the ones those R fetch
             ready_vector[r] = context_alive[r] & (vector_row >= 4'd2) & ~context_vector_wait[r]
                             & ~pending[vector_row[2:0] - 3'd2]
                             & ((row + 4'd1 == vector_row) | ((row == vector_row) & context_moving[r]));
@@ -214,9 +214,7 @@ module rot #(
         end
     end
 
-    // ---------------------------------------------------------------------------------------------
     // Oldest-first arbitration: a pair takes both CORDICs, single operations one each
-    // ---------------------------------------------------------------------------------------------
 
     function [C-1:0] oldest;
         input [C-1:0]   request;
@@ -307,9 +305,7 @@ module rot #(
     wire [TAG-1:0] issue_a_tag = {issue_a_op, grant_a_context, issue_a_index, issue_a_row};
     wire [TAG-1:0] issue_b_tag = {issue_b_op, grant_b_context, issue_b_index, 3'd0};
 
-    // ---------------------------------------------------------------------------------------------
     // Issue pipeline: three clocks cover the bank read of the pair operations
-    // ---------------------------------------------------------------------------------------------
 
     reg           issue1_a_valid, issue2_a_valid, issue3_a_valid;
     reg           issue1_b_valid, issue2_b_valid, issue3_b_valid;
@@ -349,9 +345,7 @@ module rot #(
         rd_addr <= read_address[7:0];
     end
 
-    // ---------------------------------------------------------------------------------------------
     // Operand fetch, in the clock the pair operation's bank word arrives
-    // ---------------------------------------------------------------------------------------------
 
     wire [2:0] fetch_a_op = tag_op(issue3_a_tag);
     wire [2:0] fetch_a_context = tag_context(issue3_a_tag);
@@ -460,9 +454,7 @@ module rot #(
     wire        phi_load = issue3_a_valid & (fetch_a_op == OP_VECTOR);
     wire        delta_load = issue3_a_valid & fetch_a_first;
 
-    // ---------------------------------------------------------------------------------------------
     // CORDIC pair
-    // ---------------------------------------------------------------------------------------------
 
     wire [TAG-1:0] lookup_a_tag;
     wire [TAG-1:0] lookup_b_tag;
@@ -527,9 +519,7 @@ module rot #(
         .out_field(result_b_field)
     );
 
-    // ---------------------------------------------------------------------------------------------
     // Results: write buses, bank write-back
-    // ---------------------------------------------------------------------------------------------
 
     wire [2:0] result_a_op = tag_op(result_a_tag);
     wire [2:0] result_b_op = tag_op(result_b_tag);
@@ -560,9 +550,7 @@ module rot #(
         wr_data <= {result_a_y, result_b_y};
     end
 
-    // ---------------------------------------------------------------------------------------------
     // Context storage behind clock gates
-    // ---------------------------------------------------------------------------------------------
 
     wire       job_take = job_valid & job_ready;
     reg [C-1:0] allocate;
@@ -703,9 +691,7 @@ module rot #(
     end
     assign upd_s = scalar_value;
 
-    // ---------------------------------------------------------------------------------------------
     // Reciprocal unit: oldest context whose final rho is written
-    // ---------------------------------------------------------------------------------------------
 
     wire [C-1:0] recip_request = context_alive & context_x0_final & ~context_recip_taken;
     wire [C-1:0] recip_grant = oldest(recip_request, context_older);
@@ -736,9 +722,8 @@ module rot #(
         end
     end
 
-    // ---------------------------------------------------------------------------------------------
-    // Update job output: owned by the context whose q is ready
-    // ---------------------------------------------------------------------------------------------
+    // Update job output: owned by the context whose q is ready. The reciprocal unit is always
+    // taken before the output, so the output's owner never waits for the reciprocal unit.
 
     wire       update_take = upd_valid & upd_ready;
     wire       owner_acquire = ~owner_valid & recip_done & ~update_take;
@@ -776,9 +761,7 @@ module rot #(
         end
     end
 
-    // ---------------------------------------------------------------------------------------------
     // Context state updates
-    // ---------------------------------------------------------------------------------------------
 
     wire [C-1:0] release_context = update_take ? ({{(C-1){1'b0}}, 1'b1} << owner_context) : {C{1'b0}};
 
@@ -854,7 +837,7 @@ module rot #(
         end
     end
 
-    // Per-context program: V(a), then rows 8 to 1 (V, R phase, M phase), then reciprocal and update
+    // Per-context program
     integer c;
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -891,7 +874,8 @@ module rot #(
                 issue_move_odd = ~grant_pair & grant_a[c] & (issue_a_op == OP_MOVE);
                 issue_move_even = ~grant_pair & grant_b[c] & (issue_b_op == OP_MOVE);
 
-                // Results leaving the last iteration free their entry for the next operation
+                // An entry is free once its result leaves the last iteration: the result is written
+                // three clocks later, exactly when the next operation fetches it
                 if (rotated_a_valid & (tag_context(rotated_a_tag) == c[2:0]) & writes_entry(tag_op(rotated_a_tag)))
                     pending[tag_index(rotated_a_tag)] = 1'b0;
                 if (rotated_b_valid & (tag_context(rotated_b_tag) == c[2:0]) & writes_entry(tag_op(rotated_b_tag)))
@@ -921,7 +905,8 @@ module rot #(
                     context_vector_wait[c] <= 1'b1;
                 end
 
-                // M phase; the next row's R phase starts when its last M is issued
+                // M phase. The next row's R phase starts only after its last M is issued, because
+                // R on k = i replaces the angle those M fetch.
                 if (issue_move_odd) begin
                     pending[move_odd[2:0] - 3'd1] = 1'b1;
                     move_odd = move_odd + 4'd2;
