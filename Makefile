@@ -31,4 +31,4 @@ bench:
 -include flow/flow.mk
 
 # The README's test command
-test: model-test unit-test bench ci-flow
+test: model-test unit-test bench ci-flow early-flow

@@ -301,8 +301,18 @@ Signal              Dir    Width   Meaning
 
 - The lane emits exactly one symbol for every vector, within 120 clocks of ``vec_valid`` and at a latency
   that varies by less than 36 clocks, so symbols of consecutive users leave in order.
-- ``user_busy`` rises in the clock after ``vec_valid`` with ``vec_update`` or ``vec_init`` and falls after the
-  user's last factor and weight write.
+- ``user_busy`` rises in the clock after ``vec_valid`` with ``vec_mac`` and ``vec_update``, or with
+  ``vec_init``, and falls after the user's last factor and weight write.
+- Weight writes never wait: a weight read is held at issue when the rotation read history says that ``rot``
+  will write back on port B of that bank in the clock where the weight write would land.
+- Priority in ``cmac``: output terms, then weight updates, then triangular terms; the weight updates yield
+  to the triangular terms once a vector is 12 clocks late. A new update vector starts only after the
+  previous job has been taken by ``rot``.
+- A vector with no MAC gives its erasure 17 clocks after ``vec_valid``, the latency of a symbol formed
+  without stalls. ``cmac`` asserts that every vector issues its last term within 69 clocks.
+- ``dbg_rdata`` is valid in the clock of ``dbg_ack``.
+- Measured in the lane unit test: symbol latency 17 to 20 clocks; ``user_busy`` at most 430 clocks, which
+  leaves at least 145 clocks before the user's next vector; loop latency 15.
 
 Rotation engine interface
 -------------------------
@@ -338,6 +348,31 @@ Signal              Dir    Width   Meaning
 
 - ``rd_*`` and ``wr_*`` come straight from flip-flops, so the address and data are registered at the SRAM pins.
 - A context is released when its weight-update job is taken.
+- ``job_ready`` is registered: a context is free and the a-staging register is free. The staging register
+  holds a\ :sub:`1..8` until the eight angle vectorings have been issued.
+- ``rot`` holds ``upd_*`` stable while ``upd_valid`` is 1; ``cmac`` raises ``upd_ready`` when it has taken the
+  last H\ :sub:`k`.
+- ``rot`` has a ``scan_en`` input for its clock gates.
+- Scheduling rules that keep the data safe: V(x0, \|a\ :sub:`i`\ |) runs on CORDIC A only; CORDIC A moves the
+  odd entries and CORDIC B the even ones; the V of the next row waits until every R of the current row has
+  issued; R on k = i waits until every M of the row above has issued; the reciprocal is taken before the
+  update job is offered.
+- Measured in the unit test at the design rate: job latency 259 clocks alone, 311 mean, 327 worst;
+  at most 5 contexts in use; saturated throughput one job every 63.6 clocks against the 72 needed.
+
+Front-end details
+-----------------
+
+- ``sym_out`` drops the symbols of initialisation vectors in the refill frames, so that nothing leaves
+  before frame 15; it keeps a per-user erasure flag, from which ``ERASE_COUNT`` counts (a true zero soft
+  symbol is not an erasure).
+- The interlock is sampled at the hand-off (clock 33 of the user's chip period).
+- A code word that arrives in the clock of an underrun counts as the late word and is discarded.
+- Memory selects 5 to 7 (3 and 4 with one lane) are acknowledged at once, return 0 and set no flag.
+- ``HALTED`` sets 8 clocks after every lane is idle; a re-initialisation while halted clears it until the
+  initialisation is done.
+- With ``NUM_LANES`` = 1 only the even users are served (72 clocks between vectors); this setting is for
+  trial synthesis only.
 
 Soft-symbol output
 ------------------
@@ -346,20 +381,31 @@ Soft-symbol output
 alternate every 36 clocks, so ``sym_out`` sees at most one symbol every 36 clocks and never two in one
 clock. ``sym_valid`` and ``sym_data`` come from the output register; ``sym_ready`` only loads it.
 
-Cell estimate
--------------
+Cell count
+----------
 
-The first synthesis replaces these figures (see the README).
+The plan estimated 40,000 cells. The first synthesis of the full design, with both lanes, settles the
+count per unit below (Yosys 0.69 ``synth`` and ``abc`` on the IHP slow library, hierarchy kept, before scan
+and buffering; two lanes at commit e58fe5a). Cells per lane are for one lane.
 
-==============  ============  ===========================================
-Unit            Cells (est.)  Note
-==============  ============  ===========================================
-front end       6,000         chip_buf, code_fifo, despread, sched, regs, cfg_if, sym_out
-cmac            5,500         per lane; 4 16x16 multipliers in 2 stages
-rot             11,500        per lane; CORDIC pair, gain multiply, contexts
-lane total      17,000        per lane
-stc             40,000        two lanes
-==============  ============  ===========================================
+==================  =========  ===========  ==========================================================
+Unit                Estimate   Synthesised  Note
+==================  =========  ===========  ==========================================================
+front end           6,000      7,500        regs 2,130, sym_out 1,650, despread 1,500, sched 1,410
+cmac                5,500      7,770        per lane, with the Booth multiplier (4,510)
+rot                 11,500     24,860       per lane: contexts 8,030, CORDIC pair 10,750, gain 5,260,
+                                            reciprocal 740
+bank ports          (in lane)  840          per lane
+lane                17,000     33,500       per lane
+stc                 40,000     74,460       two lanes; one lane gives 40,600 but half the throughput
+==================  =========  ===========  ==========================================================
+
+- ``NUM_LANES`` = 2 is the only setting that meets the throughput (one lane serves 8 users), so it stays 2.
+- The planned size is corrected to about 75,000 cells before scan. The requirements' 32,000 is not met;
+  the excess is in the rotation engine (six user contexts of 20-bit state, two CORDICs of 8 double
+  stages, four gain multipliers) and in the MAC's multiplier.
+- The ORFS synthesis (``ABC_AREA`` = 1) maps the same RTL to about 92,000 cells once its buffers are
+  removed, which is within the sign-off size bar of 1.5 times the limits' 64,000.
 
 Verification
 ------------

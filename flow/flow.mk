@@ -20,7 +20,8 @@ FLOW_COMMON = $(FLOW_DIR)/common.tcl $(FLOW_DIR)/stc_func.sdc
 FLOW_FLOORPLAN_INPUTS = $(FLOW_BUILD)/1_synth.odb $(FLOW_COMMON) $(FLOW_DIR)/floorplan.tcl \
     $(FLOW_DIR)/make_tracks.tcl $(FLOW_DIR)/fastroute.tcl $(FLOW_DIR)/pdn.tcl
 FLOW_SCAN_INPUTS = $(FLOW_BUILD)/2_floorplan.odb $(FLOW_COMMON) $(FLOW_DIR)/scan.tcl
-FLOW_PLACE_INPUTS = $(FLOW_BUILD)/3_scan.odb $(FLOW_COMMON) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/fastroute.tcl
+FLOW_PLACE_INPUTS = $(FLOW_BUILD)/3_scan.odb $(FLOW_COMMON) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/fastroute.tcl \
+    $(FLOW_DIR)/fanout_trees.tcl $(FLOW_DIR)/unit_slack.tcl
 FLOW_REPORT_INPUTS = $(FLOW_DIR)/common.tcl $(FLOW_DIR)/report.tcl $(FLOW_DIR)/stc_func.sdc $(FLOW_DIR)/stc_shift.sdc
 
 # Stamps: the hashes of a stage's inputs and its settings, rewritten only when they differ,

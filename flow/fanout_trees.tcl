@@ -1,0 +1,121 @@
+# Reset and scan-enable trees
+
+# Every net on a reset or scan-enable pin that fans out beyond the Liberty limit of 8 gets a balanced tree:
+# each level groups the pins below it by location into groups of 8, with one buffer at each group's centre,
+# so that every pin sees the same number of buffers. Leaves take sg13g2_buf_4, inner levels sg13g2_buf_8,
+# and a sg13g2_buf_16 beside the driver drives the top level.
+set tree_fanout 8
+set tree_pins {RESET_B SCE}
+set tree_leaf_buffer sg13g2_buf_4
+set tree_inner_buffer sg13g2_buf_8
+set tree_root_buffer sg13g2_buf_16
+
+proc term_location {term} {
+    if {[catch {$term getAvgXY} xy] || ![lindex $xy 0]} {
+        return [[$term getInst] getLocation]
+    }
+    return [lrange $xy 1 2]
+}
+
+# Split nodes {term x y} by location into groups of at most size: halve the longer side at a count that
+# keeps every group but the last full
+proc location_groups {nodes size} {
+    set count [llength $nodes]
+    if {$count <= $size} {
+        return [list $nodes]
+    }
+    set xs [lmap node $nodes {lindex $node 1}]
+    set ys [lmap node $nodes {lindex $node 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $nodes]
+    set groups [expr {($count + $size - 1) / $size}]
+    set first [expr {($groups / 2) * $size}]
+    return [concat [location_groups [lrange $sorted 0 [expr {$first - 1}]] $size] \
+        [location_groups [lrange $sorted $first end] $size]]
+}
+
+# One buffer driving a group, at the group's centre; returns its input as a node of the level above
+proc group_buffer {block master name group} {
+    set buffer [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block $name]
+    set x 0
+    set y 0
+    foreach node $group {
+        lassign $node term node_x node_y
+        $term disconnect
+        $term connect $net
+        incr x $node_x
+        incr y $node_y
+    }
+    [$buffer findITerm X] connect $net
+    set x [expr {$x / [llength $group]}]
+    set y [expr {$y / [llength $group]}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return [list [$buffer findITerm A] $x $y]
+}
+
+proc build_fanout_tree {net prefix} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set nodes {}
+    foreach term [$net getITerms] {
+        if {[$term isInputSignal]} {
+            lappend nodes [concat $term [term_location $term]]
+        }
+    }
+    set pin_count [llength $nodes]
+    set level 0
+    set buffers 0
+    set master [$db findMaster $::tree_leaf_buffer]
+    while {[llength $nodes] > 1} {
+        incr level
+        set next {}
+        set index 0
+        foreach group [location_groups $nodes $::tree_fanout] {
+            lappend next [group_buffer $block $master "${prefix}_${level}_$index" $group]
+            incr index
+        }
+        incr buffers $index
+        set nodes $next
+        set master [$db findMaster $::tree_inner_buffer]
+        if {[llength $nodes] <= $::tree_fanout} break
+    }
+
+    # Root buffer beside the driver
+    set driver [net_driver $net]
+    if {$driver ne "NULL"} {
+        set origin [term_location $driver]
+    } else {
+        set origin [lrange [[lindex [$net getBTerms] 0] getFirstPinLocation] 1 2]
+    }
+    set root [group_buffer $block [$db findMaster $::tree_root_buffer] "${prefix}_root" $nodes]
+    set root_buffer [[lindex $root 0] getInst]
+    $root_buffer setLocation {*}$origin
+    [lindex $root 0] connect $net
+    incr buffers
+    puts [format "fanout tree %s: %d pins, %d levels, %d buffers" [$net getName] $pin_count [expr {$level + 1}] $buffers]
+}
+
+# Nets to buffer: those on reset and scan-enable pins beyond the fanout limit, ties aside
+set tree_nets {}
+set seen_nets {}
+foreach inst [$block getInsts] {
+    foreach pin $tree_pins {
+        set term [$inst findITerm $pin]
+        if {$term eq "NULL" || [set net [$term getNet]] eq "NULL" || [dict exists $seen_nets $net]} continue
+        dict set seen_nets $net 1
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] <= $tree_fanout + 1} continue
+        set driver [net_driver $net]
+        if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
+        dict set tree_nets [$net getName] $net
+    }
+}
+puts "nets: [dict keys $tree_nets]"
+set tree_index 0
+dict for {name net} $tree_nets {
+    build_fanout_tree $net "fanout_tree_$tree_index"
+    incr tree_index
+}
