@@ -10,17 +10,33 @@ them. The requirements govern where this document differs from them.
 Parameters
 ----------
 
-========================  ======================  =================================================
-Name                      Value                   Note
-========================  ======================  =================================================
-``NUM_LANES``             2                       Users = 8 x ``NUM_LANES``; throughput needs 2
-Taps per user *N*         8                       4 antennas x 2 fingers
-Factor entries            36                      *N* (*N* + 1) / 2, upper-triangular
-Chip period               36 core clocks          3.84 Mcps at 138.24 MHz
-Frame                     576 core clocks         16 chip periods, one symbol of every user
-CORDIC iterations         16                      two per pipeline stage, 8 stages
-CORDIC width              20 bits                 x and y; angle 16 bits (binary angle, 2^16 = 2 pi)
-========================  ======================  =================================================
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Value
+     - Note
+   * - ``NUM_LANES``
+     - 2
+     - Users = 8 x ``NUM_LANES``; throughput needs 2
+   * - Taps per user *N*
+     - 8
+     - 4 antennas x 2 fingers
+   * - Factor entries
+     - 36
+     - *N* (*N* + 1) / 2, upper-triangular
+   * - Chip period
+     - 36 core clocks
+     - 3.84 Mcps at 138.24 MHz
+   * - Frame
+     - 576 core clocks
+     - 16 chip periods, one symbol of every user
+   * - CORDIC iterations
+     - 16
+     - two per pipeline stage, 8 stages
+   * - CORDIC width
+     - 20 bits
+     - x and y; angle 16 bits (binary angle, 2^16 = 2 pi)
 
 Clocks, resets and modes
 ------------------------
@@ -42,22 +58,33 @@ Clocks, resets and modes
 Units
 -----
 
-==============  ==================================================================================
-Unit            Function
-==============  ==================================================================================
-``stc``         Top level: ports, reset synchronisers, unit instances
-``cfg_if``      4-phase register port in ``clk_cfg``, request and acknowledge synchronisers
-``regs``        Register file in ``clk_core``: shadow and in-force copies, status, counters, debug access
-``sched``       Chip and frame counters, lock, strobe check, slot plan, pilots, training, interlock,
-                initialisation and halt sequencing
-``chip_buf``    Chip input register at the south pins, 1P 256x64 SRAM, read-data capture
-``code_fifo``   4-word code FIFO at the west pins, owed-word counter
-``despread``    Accumulates 16 chips of one entry with its code word, four antennas
-``lane``        x ``NUM_LANES``: ``cmac``, ``rot``, two factor banks and their port arbiter
-``cmac``        Pipelined complex MAC: y, a, the error and the weight update
-``rot``         Rotation engine: CORDIC pair, user contexts, reciprocal
-``sym_out``     Merges the lanes into a 16-entry FIFO at the north pins
-==============  ==================================================================================
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``stc``
+     - Top level: ports, reset synchronisers, unit instances
+   * - ``cfg_if``
+     - 4-phase register port in ``clk_cfg``, request and acknowledge synchronisers
+   * - ``regs``
+     - Register file in ``clk_core``: shadow and in-force copies, status, counters, debug access
+   * - ``sched``
+     - Chip and frame counters, lock, strobe check, slot plan, pilots, training, interlock, initialisation and halt sequencing
+   * - ``chip_buf``
+     - Chip input register at the south pins, 1P 256x64 SRAM, read-data capture
+   * - ``code_fifo``
+     - 4-word code FIFO at the west pins, owed-word counter
+   * - ``despread``
+     - Accumulates 16 chips of one entry with its code word, four antennas
+   * - ``lane``
+     - x ``NUM_LANES``: ``cmac``, ``rot``, two factor banks and their port arbiter
+   * - ``cmac``
+     - Pipelined complex MAC: y, a, the error and the weight update
+   * - ``rot``
+     - Rotation engine: CORDIC pair, user contexts, reciprocal
+   * - ``sym_out``
+     - Merges the lanes into a 16-entry FIFO at the north pins
 
 SRAMs, clock gates and synchronisers sit behind wrappers: ``sram_1p_256x64``, ``sram_2p_256x32``,
 ``clock_gate``, ``sync_2ff``, ``reset_sync``. Each SRAM wrapper ties ``*_DLY`` to 1, the BIST inputs
@@ -69,14 +96,19 @@ Chip period plan
 Clock *t* of a chip period counts from the sampling edge of its chip (*t* = 0 is the first clock after the
 edge at which ``chip_data`` was captured in the input register).
 
-===========  ===============================================================
-Clock *t*    Chip-buffer access
-===========  ===============================================================
-0            Write of the chip just captured, at address *n* mod 256
-1 to 16      Burst of entry 2c: 16 reads
-17 to 32     Burst of entry 2c + 1: 16 reads
-33 to 35     Spare: debug access
-===========  ===============================================================
+.. list-table::
+   :header-rows: 1
+
+   * - Clock *t*
+     - Chip-buffer access
+   * - 0
+     - Write of the chip just captured, at address *n* mod 256
+   * - 1 to 16
+     - Burst of entry 2c: 16 reads
+   * - 17 to 32
+     - Burst of entry 2c + 1: 16 reads
+   * - 33 to 35
+     - Spare: debug access
 
 - Burst base of entry *e* in frame *F*: (16 (*F* - 15) + *d*\ :sub:`e`) mod 256, which is
   (16 (*F* mod 16) + 16 + *d*\ :sub:`e`) mod 256. Read *j* (0 to 15) is at base + *j* mod 256.
@@ -107,16 +139,37 @@ Numeric formats
 
 All values are two's complement. Complex values are stored as {re[15:0], im[15:0]} in a 32-bit word.
 
-=================  ======  ============  ====================================================
-Quantity           Bits    LSB           Range
-=================  ======  ============  ====================================================
-Tap u              16      2^-12         despread sum (at most 1.0 in magnitude)
-y, a, d, xi, rho   16      2^-12         -8 to 8 (y format); d = +-0.5 +-0.5j
-Factor S, H        16      2^-10         -32 to 32 (factor format)
-Weight v           16      2^-10         -32 to 32
-Reciprocal r       16      2^-15         0 to 1 - 2^-15
-Angle              16      2^-16 x 2pi   -pi to pi
-=================  ======  ============  ====================================================
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Bits
+     - LSB
+     - Range
+   * - Tap u
+     - 16
+     - 2^-12
+     - despread sum (at most 1.0 in magnitude)
+   * - y, a, d, xi, rho
+     - 16
+     - 2^-12
+     - -8 to 8 (y format); d = +-0.5 +-0.5j
+   * - Factor S, H
+     - 16
+     - 2^-10
+     - -32 to 32 (factor format)
+   * - Weight v
+     - 16
+     - 2^-10
+     - -32 to 32
+   * - Reciprocal r
+     - 16
+     - 2^-15
+     - 0 to 1 - 2^-15
+   * - Angle
+     - 16
+     - 2^-16 x 2pi
+     - -pi to pi
 
 Rounding and saturation:
 
@@ -147,13 +200,13 @@ For one user and one symbol:
    - d = pilot value at a pilot position, else the decision on y
    - xi = sat16(d - y) per component
 
-2. Angles (``rot``, vectoring): for i = 1..8, (|a\ :sub:`i`\ |, phi\ :sub:`i`) = V(a\ :sub:`i`).
+2. Angles (``rot``, vectoring): for i = 1..8, (\|a\ :sub:`i`\ \|, phi\ :sub:`i`) = V(a\ :sub:`i`).
 
 3. Gain column: H = 0 (8 complex, factor format), x0 = 1.0 (4096, y format).
 
 4. For i = 8 down to 1 (this order keeps the factor triangular):
 
-   - (rho, bits\ :sub:`i`) = V(x0, |a\ :sub:`i`\ |): vectoring; rho in y format; bits\ :sub:`i` are the 16
+   - (rho, bits\ :sub:`i`) = V(x0, \|a\ :sub:`i`\ \|): vectoring; rho in y format; bits\ :sub:`i` are the 16
      direction bits. x0 = rho.
    - For k = i..8, with H in the phase frame of phi\ :sub:`i`, a real rotation by the replayed bits on the
      pairs (H\ :sub:`k`, S\ :sub:`ik`), on real parts (CORDIC A) and imaginary parts (CORDIC B):
@@ -221,19 +274,29 @@ Rotation loop
 The loop runs from the factor-bank read to the write-back of the same word. The requirements limit it to
 22 core clocks; it is 15, counted in clock edges from the SRAM's read edge to its write edge:
 
-====  ============================================================
-Edge  Stage
-====  ============================================================
-0     SRAM read (address and enables registered at the pins)
-1     DOUT captured at the SRAM edge
-2     Transport to the engine
-3-10  CORDIC, 8 stages of 2 iterations
-11    Gain multiply, first stage
-12    Gain multiply, second stage
-13    Round and saturate
-14    Write data and address registered at the SRAM pins
-15    SRAM write
-====  ============================================================
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+   * - 0
+     - SRAM read (address and enables registered at the pins)
+   * - 1
+     - DOUT captured at the SRAM edge
+   * - 2
+     - Transport to the engine
+   * - 3-10
+     - CORDIC, 8 stages of 2 iterations
+   * - 11
+     - Gain multiply, first stage
+   * - 12
+     - Gain multiply, second stage
+   * - 13
+     - Round and saturate
+   * - 14
+     - Write data and address registered at the SRAM pins
+   * - 15
+     - SRAM write
 
 A read and a write issued together fall in different banks when their entries differ by an odd count, as
 consecutive entries do (15 is odd). ``LOOP_LAT`` measures the loop in hardware: each lane times a factor
@@ -243,7 +306,7 @@ Rotation engine
 ~~~~~~~~~~~~~~~
 
 - Two CORDICs, A and B, each with a vectoring, rotation and replay direction source and an angle path.
-- Up to 6 user contexts per lane. A context holds H (8 complex), phi\ :sub:`1..8`, \|a\ :sub:`1..8`\ |, x0, the
+- Up to 6 user contexts per lane. A context holds H (8 complex), phi\ :sub:`1..8`, \|a\ :sub:`1..8`\ \|, x0, the
   current step's direction bits, xi, *k* and the local user index.
 - Operations: V (one CORDIC), pair rotation R (both CORDICs in lock-step, one factor entry a clock), phase
   move M and the scalar move (one CORDIC each, two a clock).
@@ -274,30 +337,89 @@ Lane interface
 ``sched`` and ``despread`` hand each user's vector to its lane at the end of the user's chip period.
 All signals are ``clk_core``; ``vec_valid`` is a one-clock pulse, at most one every 72 clocks per lane.
 
-==================  =====  ======  ================================================================
-Signal              Dir    Width   Meaning
-==================  =====  ======  ================================================================
-``vec_valid``       in     1       A vector (or an erasure or an initialisation) for ``vec_user``
-``vec_user``        in     3       Local user *v* = u div 2
-``vec_taps``        in     256     u\ :sub:`1..8`, tap *k* in bits [32k-1:32k-32], {re, im}
-``vec_mac``         in     1       1: run the MAC; 0: no MAC, the symbol is an erasure
-``vec_emit``        in     1       1: output y; 0: output an erasure (training)
-``vec_update``      in     1       1: update S and v after the MAC
-``vec_init``        in     1       1: initialise the user (S = INIT_DIAG x I, v = 0) in place of the MAC
-``vec_pilot``       in     1       1: d is the pilot value; 0: d is the decision on y
-``vec_pilot_value`` in     2       {bI, bQ} of the pilot
-``vec_k``           in     4       Forgetting exponent, 4 to 8
-``init_diag``       in     16      Initial diagonal, factor format (static between resets)
-``sym_valid``       out    1       One-clock pulse: a symbol for ``sym_user``
-``sym_data``        out    32      y, or 0 for an erasure
-``sym_user``        out    3       Local user
-``user_busy``       out    8       User *v* has an update or initialisation in flight
-``dbg_*``           in/out         Debug access to the lane's banks (req, we, bank, addr, wdata,
-                                   ack, rdata); only while idle
-``lane_idle``       out    1       No update, initialisation or debug access in flight
-``loop_lat_last``   out    8       Last measured rotation loop latency, clocks
-``loop_lat_max``    out    8       Largest since reset
-==================  =====  ======  ================================================================
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Width
+     - Meaning
+   * - ``vec_valid``
+     - in
+     - 1
+     - A vector (or an erasure or an initialisation) for ``vec_user``
+   * - ``vec_user``
+     - in
+     - 3
+     - Local user *v* = u div 2
+   * - ``vec_taps``
+     - in
+     - 256
+     - u\ :sub:`1..8`, tap *k* in bits [32k-1:32k-32], {re, im}
+   * - ``vec_mac``
+     - in
+     - 1
+     - 1: run the MAC; 0: no MAC, the symbol is an erasure
+   * - ``vec_emit``
+     - in
+     - 1
+     - 1: output y; 0: output an erasure (training)
+   * - ``vec_update``
+     - in
+     - 1
+     - 1: update S and v after the MAC
+   * - ``vec_init``
+     - in
+     - 1
+     - 1: initialise the user (S = INIT_DIAG x I, v = 0) in place of the MAC
+   * - ``vec_pilot``
+     - in
+     - 1
+     - 1: d is the pilot value; 0: d is the decision on y
+   * - ``vec_pilot_value``
+     - in
+     - 2
+     - {bI, bQ} of the pilot
+   * - ``vec_k``
+     - in
+     - 4
+     - Forgetting exponent, 4 to 8
+   * - ``init_diag``
+     - in
+     - 16
+     - Initial diagonal, factor format (static between resets)
+   * - ``sym_valid``
+     - out
+     - 1
+     - One-clock pulse: a symbol for ``sym_user``
+   * - ``sym_data``
+     - out
+     - 32
+     - y, or 0 for an erasure
+   * - ``sym_user``
+     - out
+     - 3
+     - Local user
+   * - ``user_busy``
+     - out
+     - 8
+     - User *v* has an update or initialisation in flight
+   * - ``dbg_*``
+     - both
+     - \ 
+     - Debug access to the lane's banks (req, we, bank, addr, wdata, ack, rdata); only while idle
+   * - ``lane_idle``
+     - out
+     - 1
+     - No update, initialisation or debug access in flight
+   * - ``loop_lat_last``
+     - out
+     - 8
+     - Last measured rotation loop latency, clocks
+   * - ``loop_lat_max``
+     - out
+     - 8
+     - Largest since reset
 
 - The lane emits exactly one symbol for every vector, within 120 clocks of ``vec_valid`` and at a latency
   that varies by less than 36 clocks, so symbols of consecutive users leave in order.
@@ -319,32 +441,93 @@ Rotation engine interface
 
 ``rot`` exchanges jobs with ``cmac`` and accesses the banks through the lane's port arbiter.
 
-==================  =====  ======  ================================================================
-Signal              Dir    Width   Meaning
-==================  =====  ======  ================================================================
-``job_valid``       in     1       Update job from ``cmac`` (valid/ready)
-``job_ready``       out    1       A context is free
-``job_user``        in     3       Local user
-``job_k``           in     4       4 to 8
-``job_a``           in     256     a\ :sub:`1..8`, y format, a\ :sub:`i` in bits [32i-1:32i-32]
-``job_xi``          in     32      xi, y format
-``rd_valid``        out    1       Registered: read of bank ``rd_bank`` port A at ``rd_addr`` this clock
-``rd_bank``         out    1
-``rd_addr``         out    8
-``rd_data``         in     32      Word read by the request of two clocks before, from the capture
-                                   register at the bank
-``wr_valid``        out    1       Registered: write of bank ``wr_bank`` port B this clock, exactly 15
-                                   clocks after the matching ``rd_valid``
-``wr_bank``         out    1
-``wr_addr``         out    8
-``wr_data``         out    32      New S\ :sub:`ik`, factor format
-``upd_valid``       out    1       Weight-update job to ``cmac`` (valid/ready)
-``upd_ready``       in     1
-``upd_user``        out    3
-``upd_h``           out    256     H\ :sub:`1..8` in the frame of phi\ :sub:`1`, factor format
-``upd_s``           out    32      s, y format
-``rot_idle``        out    1       No context in use
-==================  =====  ======  ================================================================
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Width
+     - Meaning
+   * - ``job_valid``
+     - in
+     - 1
+     - Update job from ``cmac`` (valid/ready)
+   * - ``job_ready``
+     - out
+     - 1
+     - A context is free
+   * - ``job_user``
+     - in
+     - 3
+     - Local user
+   * - ``job_k``
+     - in
+     - 4
+     - 4 to 8
+   * - ``job_a``
+     - in
+     - 256
+     - a\ :sub:`1..8`, y format, a\ :sub:`i` in bits [32i-1:32i-32]
+   * - ``job_xi``
+     - in
+     - 32
+     - xi, y format
+   * - ``rd_valid``
+     - out
+     - 1
+     - Registered: read of bank ``rd_bank`` port A at ``rd_addr`` this clock
+   * - ``rd_bank``
+     - out
+     - 1
+     - \ 
+   * - ``rd_addr``
+     - out
+     - 8
+     - \ 
+   * - ``rd_data``
+     - in
+     - 32
+     - Word read by the request of two clocks before, from the capture register at the bank
+   * - ``wr_valid``
+     - out
+     - 1
+     - Registered: write of bank ``wr_bank`` port B this clock, exactly 15 clocks after the matching ``rd_valid``
+   * - ``wr_bank``
+     - out
+     - 1
+     - \ 
+   * - ``wr_addr``
+     - out
+     - 8
+     - \ 
+   * - ``wr_data``
+     - out
+     - 32
+     - New S\ :sub:`ik`, factor format
+   * - ``upd_valid``
+     - out
+     - 1
+     - Weight-update job to ``cmac`` (valid/ready)
+   * - ``upd_ready``
+     - in
+     - 1
+     - \ 
+   * - ``upd_user``
+     - out
+     - 3
+     - \ 
+   * - ``upd_h``
+     - out
+     - 256
+     - H\ :sub:`1..8` in the frame of phi\ :sub:`1`, factor format
+   * - ``upd_s``
+     - out
+     - 32
+     - s, y format
+   * - ``rot_idle``
+     - out
+     - 1
+     - No context in use
 
 - ``rd_*`` and ``wr_*`` come straight from flip-flops, so the address and data are registered at the SRAM pins.
 - A context is released when its weight-update job is taken.
@@ -353,7 +536,7 @@ Signal              Dir    Width   Meaning
 - ``rot`` holds ``upd_*`` stable while ``upd_valid`` is 1; ``cmac`` raises ``upd_ready`` when it has taken the
   last H\ :sub:`k`.
 - ``rot`` has a ``scan_en`` input for its clock gates.
-- Scheduling rules that keep the data safe: V(x0, \|a\ :sub:`i`\ |) runs on CORDIC A only; CORDIC A moves the
+- Scheduling rules that keep the data safe: V(x0, \\|a\ :sub:`i`\ \|) runs on CORDIC A only; CORDIC A moves the
   odd entries and CORDIC B the even ones; the V of the next row waits until every R of the current row has
   issued; R on k = i waits until every M of the row above has issued; the reciprocal is taken before the
   update job is offered.
@@ -388,17 +571,37 @@ The plan estimated 40,000 cells. The first synthesis of the full design, with bo
 count per unit below (Yosys 0.69 ``synth`` and ``abc`` on the IHP slow library, hierarchy kept, before scan
 and buffering; two lanes at commit e58fe5a). Cells per lane are for one lane.
 
-==================  =========  ===========  ==========================================================
-Unit                Estimate   Synthesised  Note
-==================  =========  ===========  ==========================================================
-front end           6,000      7,500        regs 2,130, sym_out 1,650, despread 1,500, sched 1,410
-cmac                5,500      7,770        per lane, with the Booth multiplier (4,510)
-rot                 11,500     24,860       per lane: contexts 8,030, CORDIC pair 10,750, gain 5,260,
-                                            reciprocal 740
-bank ports          (in lane)  840          per lane
-lane                17,000     33,500       per lane
-stc                 40,000     74,460       two lanes; one lane gives 40,600 but half the throughput
-==================  =========  ===========  ==========================================================
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Estimate
+     - Synthesised
+     - Note
+   * - front end
+     - 6,000
+     - 7,500
+     - regs 2,130, sym_out 1,650, despread 1,500, sched 1,410
+   * - cmac
+     - 5,500
+     - 7,770
+     - per lane, with the Booth multiplier (4,510)
+   * - rot
+     - 11,500
+     - 24,860
+     - per lane: contexts 8,030, CORDIC pair 10,750, gain 5,260, reciprocal 740
+   * - bank ports
+     - (in lane)
+     - 840
+     - per lane
+   * - lane
+     - 17,000
+     - 33,500
+     - per lane
+   * - stc
+     - 40,000
+     - 74,460
+     - two lanes; one lane gives 40,600 but half the throughput
 
 - ``NUM_LANES`` = 2 is the only setting that meets the throughput (one lane serves 8 users), so it stays 2.
 - The planned size is corrected to about 75,000 cells before scan. The requirements' 32,000 is not met;

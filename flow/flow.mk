@@ -7,11 +7,13 @@ include $(FLOW_DIR)/config.mk
 
 FLOW_ORFS_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 FLOW_PLACE_DENSITY ?= 0.60
+# Setup-repair passes at placement; each pass takes about 15 minutes at 115,000 cells on 4 threads
+FLOW_REPAIR_PASSES ?= 1
 FLOW_STAMPS = $(FLOW_BUILD)/stamps
 FLOW_LOGS = $(FLOW_BUILD)/logs
 
 FLOW_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_SYNTH_ODB=$(FLOW_BUILD)/1_synth.odb \
-    FLOW_PLACE_DENSITY=$(FLOW_PLACE_DENSITY) QT_QPA_PLATFORM=offscreen
+    FLOW_PLACE_DENSITY=$(FLOW_PLACE_DENSITY) FLOW_REPAIR_PASSES=$(FLOW_REPAIR_PASSES) QT_QPA_PLATFORM=offscreen
 FLOW_OPENROAD = env $(FLOW_ENV) openroad -no_init -threads 4 -exit
 
 # Inputs of each stage
@@ -21,8 +23,9 @@ FLOW_FLOORPLAN_INPUTS = $(FLOW_BUILD)/1_synth.odb $(FLOW_COMMON) $(FLOW_DIR)/flo
     $(FLOW_DIR)/make_tracks.tcl $(FLOW_DIR)/fastroute.tcl $(FLOW_DIR)/pdn.tcl
 FLOW_SCAN_INPUTS = $(FLOW_BUILD)/2_floorplan.odb $(FLOW_COMMON) $(FLOW_DIR)/scan.tcl
 FLOW_PLACE_INPUTS = $(FLOW_BUILD)/3_scan.odb $(FLOW_COMMON) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/fastroute.tcl \
-    $(FLOW_DIR)/fanout_trees.tcl $(FLOW_DIR)/unit_slack.tcl
-FLOW_REPORT_INPUTS = $(FLOW_DIR)/common.tcl $(FLOW_DIR)/report.tcl $(FLOW_DIR)/stc_func.sdc $(FLOW_DIR)/stc_shift.sdc
+    $(FLOW_DIR)/fanout_trees.tcl
+FLOW_REPORT_INPUTS = $(FLOW_DIR)/common.tcl $(FLOW_DIR)/report.tcl $(FLOW_DIR)/unit_slack.tcl \
+    $(FLOW_DIR)/stc_func.sdc $(FLOW_DIR)/stc_shift.sdc
 
 # Stamps: the hashes of a stage's inputs and its settings, rewritten only when they differ,
 # so that a stage reruns when an input's content changes and not when only its date does
@@ -35,7 +38,7 @@ endef
 $(eval $(call flow_stamp,synth,$(FLOW_SYNTH_INPUTS),$(FLOW_HOME)))
 $(eval $(call flow_stamp,floorplan,$(FLOW_FLOORPLAN_INPUTS),))
 $(eval $(call flow_stamp,scan,$(FLOW_SCAN_INPUTS),$(FLOW_PLACE_DENSITY)))
-$(eval $(call flow_stamp,place,$(FLOW_PLACE_INPUTS),$(FLOW_PLACE_DENSITY)))
+$(eval $(call flow_stamp,place,$(FLOW_PLACE_INPUTS),$(FLOW_PLACE_DENSITY) $(FLOW_REPAIR_PASSES)))
 $(eval $(call flow_stamp,report,$(FLOW_REPORT_INPUTS),))
 
 # Run one OpenROAD script with its log. If it fails: print the log's end, and remove the target,
@@ -79,8 +82,10 @@ $(FLOW_BUILD)/3_scan.odb: $(FLOW_STAMPS)/scan.sha256
 	$(call flow_run,scan,3_scan)
 	@cat $(FLOW_BUILD)/reports/3_scan_chains.txt $(FLOW_BUILD)/reports/3_scan_route.txt
 
-# Placement: global placement with the chains, repair, legalisation
+# Placement: reset and scan-enable trees, timing-driven global placement with the chains, electrical and
+# setup repair, legalisation; then the failing endpoints by unit
 place: $(FLOW_BUILD)/4_place.odb $(FLOW_BUILD)/reports/4_place_func.txt $(FLOW_BUILD)/reports/4_place_shift.txt
+	@cat $(FLOW_BUILD)/reports/4_place_func_units.txt
 
 $(FLOW_BUILD)/4_place.odb: $(FLOW_STAMPS)/place.sha256
 	$(call flow_run,place,4_place)
