@@ -709,6 +709,32 @@ module stc_tb;
       error("code_ready, sym_valid or cfg_ack not 0 just after rst_n fell");
   end
 
+  // Each domain leaves reset on its second edge after rst_n rises, so no output register moves before the third
+  int core_edges_out = 0;
+  int cfg_edges_out = 0;
+
+  always @(posedge clk_core or negedge rst_n) begin : count_core_release
+    if (!rst_n) core_edges_out = 0;
+    else if (core_edges_out < 3) core_edges_out = core_edges_out + 1;
+  end
+
+  always @(posedge clk_cfg or negedge rst_n) begin : count_cfg_release
+    if (!rst_n) cfg_edges_out = 0;
+    else if (cfg_edges_out < 3) cfg_edges_out = cfg_edges_out + 1;
+  end
+
+  always @(negedge clk_core) begin : watch_release_core
+    if (reset_seen && rst_n && core_edges_out <= 2 && (code_ready !== 1'b0 || sym_valid !== 1'b0))
+      error($sformatf("code_ready = %b, sym_valid = %b after clk_core edge %0d out of reset; the domain leaves reset at edge 2",
+                      code_ready, sym_valid, core_edges_out));
+  end
+
+  always @(negedge clk_cfg) begin : watch_release_cfg
+    if (reset_seen && rst_n && cfg_edges_out <= 2 && cfg_ack !== 1'b0)
+      error($sformatf("cfg_ack = %b after clk_cfg edge %0d out of reset; the domain leaves reset at edge 2",
+                      cfg_ack, cfg_edges_out));
+  end
+
   // 4-phase rules seen from the requester
   always @(posedge clk_cfg) begin : watch_handshake
     if (reset_seen && rst_n && cfg_since_release >= 3) begin
@@ -1057,6 +1083,8 @@ module stc_tb;
     bit written;
     bit frame_shadowed;
     bit force_due;
+    int force_before;
+    bit known_before;
     logic [7:0] back_addr [0:63];
     logic [31:0] got;
     finished = 1'b0;
@@ -1081,6 +1109,8 @@ module stc_tb;
       force_due = 1'b0;
 
       // Actions of the frame, in file order
+      force_before = last_force_frame;
+      known_before = force_known;
       frame_shadowed = 1'b0;
       n_back = 0;
       while (i < n_events && ev_frame[i] == f) begin
@@ -1099,6 +1129,12 @@ module stc_tb;
         endcase
         if (!ok) return;
         i++;
+      end
+
+      // FORCE_FRAME moves only at the boundary, whatever was written in the frame
+      if (frame_shadowed && known_before && chip_now() < f * CHIPS_PER_FRAME + 13) begin
+        cfg_expect(gen, REG_FORCE_FRAME, 32'hFFFF_FFFF, force_before, "FORCE_FRAME before the boundary", ok);
+        if (!ok) return;
       end
 
       // Halt after the last frame, so that the port goes quiet for the final reads
@@ -1207,10 +1243,127 @@ module stc_tb;
       $display("note: %0d zero symbols received, ERASE_COUNT %0d", received_zero, erasures);
   endtask
 
+  // ------------------------------------------------------------------
+  // Halt and resume timing, after the case
+  // ------------------------------------------------------------------
+
+  localparam int MAX_TAIL = 1024;
+  bit tail_on = 1'b0;
+  int n_tail = 0;
+  longint tail_chip [0:MAX_TAIL-1];
+  logic [3:0] tail_user [0:MAX_TAIL-1];
+  logic [31:0] tail_data [0:MAX_TAIL-1];
+
+  always @(posedge clk_core) begin : record_tail
+    if (tail_on && sym_valid && sym_ready && n_tail < MAX_TAIL) begin
+      tail_chip[n_tail] = chip_at(cyc);
+      tail_user[n_tail] = sym_user;
+      tail_data[n_tail] = sym_data;
+      n_tail++;
+    end
+  end
+
+  // CTRL.HALT written at chip 1 of frame f, one value after the other
+  task automatic write_halt_pair(input int gen, input int f, input bit first, input bit last, output bit ok);
+    bit written;
+    wait_chip(gen, f * CHIPS_PER_FRAME + 1, ok);
+    if (!ok) return;
+    event_write(gen, f, REG_CTRL, {31'd0, first}, written, ok);
+    if (ok) event_write(gen, f, REG_CTRL, {31'd0, last}, written, ok);
+  endtask
+
+  task automatic expect_halted(input int gen, input bit halted, input string what, output bit ok);
+    logic [31:0] status;
+    cfg_read(gen, REG_STATUS, status, ok);
+    if (ok && status[STATUS_HALTED] != halted)
+      error($sformatf("%s: STATUS reads %08h at chip %0d, expected HALTED = %0d", what, status, chip_now(), halted));
+  endtask
+
+  // Symbols recorded from chip 'from' to chip 'to', checked for count, order and erasure
+  task automatic check_tail(input longint from, input longint to, input int least, input int most, input string what);
+    int count;
+    int next_user;
+    count = 0;
+    next_user = 0;
+    for (int n = 0; n < n_tail; n++) begin
+      if (tail_chip[n] < from || tail_chip[n] >= to) continue;
+      count++;
+      if (tail_user[n] != next_user[3:0])
+        error($sformatf("%s: symbol of user %0d at chip %0d, expected user %0d", what, tail_user[n], tail_chip[n],
+                        next_user));
+      next_user = (tail_user[n] + 1) % 16;
+      // Three frames of pilots at most, so TRAIN of 3 or more keeps every user in training
+      if (shadow[REG_TRAIN][7:0] >= 3 && tail_data[n] != 0)
+        error($sformatf("%s: user %0d in training sent %08h at chip %0d, not an erasure", what, tail_user[n],
+                        tail_data[n], tail_chip[n]));
+    end
+    if (count < least || count > most)
+      error($sformatf("%s: %0d symbols from chip %0d to chip %0d, expected %0d to %0d", what, count, from, to - 1,
+                      least, most));
+    $display("%s: %0d symbols from frame %0d to frame %0d", what, count, from / CHIPS_PER_FRAME,
+             (to - 1) / CHIPS_PER_FRAME);
+  endtask
+
+  // From the halt after the last frame: HALT written twice before a boundary, a resume, and a halt of one frame.
+  // Vectors start 15 frames after each resume, so the port is silent until then and every user is in training.
+  task automatic halt_timing(input int gen);
+    int a;
+    int r;
+    int s;
+    int r2;
+    bit ok;
+    monitor_on = 1'b0;
+    a = int'(chip_now() / CHIPS_PER_FRAME) + 1;
+    run_deadline = chip_edge((a + 45) * CHIPS_PER_FRAME);
+    n_tail = 0;
+    tail_on = 1'b1;
+
+    // Resume then halt in one frame: the last value counts, the macro stays halted
+    write_halt_pair(gen, a, 1'b0, 1'b1, ok);
+    if (!ok) return;
+    wait_chip(gen, (a + 1) * CHIPS_PER_FRAME + 1, ok);
+    if (!ok) return;
+    expect_halted(gen, 1'b1, "HALT written 0 then 1 before a boundary", ok);
+    if (!ok) return;
+
+    // Halt then resume in one frame: resume at the next boundary
+    write_halt_pair(gen, a + 1, 1'b1, 1'b0, ok);
+    if (!ok) return;
+    expect_halted(gen, 1'b1, "resume written, before its boundary", ok);
+    if (!ok) return;
+    r = a + 2;
+    wait_chip(gen, r * CHIPS_PER_FRAME + 1, ok);
+    if (!ok) return;
+    expect_halted(gen, 1'b0, "first chip period after the resume boundary", ok);
+    if (!ok) return;
+
+    // Running from r + 15: halt for the one frame s + 1, resume at s + 2
+    s = r + 16;
+    write_halt_pair(gen, s, 1'b0, 1'b1, ok);
+    if (!ok) return;
+    write_halt_pair(gen, s + 1, 1'b1, 1'b0, ok);
+    if (!ok) return;
+    r2 = s + 2;
+    wait_chip(gen, r2 * CHIPS_PER_FRAME + 1, ok);
+    if (!ok) return;
+    expect_halted(gen, 1'b0, "first chip period after a one-frame halt", ok);
+    if (!ok) return;
+    wait_chip(gen, (r2 + 17) * CHIPS_PER_FRAME, ok);
+    if (!ok) return;
+    tail_on = 1'b0;
+    $display("halt timing: resume boundaries at frames %0d and %0d, %0d symbols after the case", r, r2, n_tail);
+
+    check_tail(a * CHIPS_PER_FRAME, (r + 15) * CHIPS_PER_FRAME, 0, 0, "halted and refill after a resume");
+    check_tail((r + 15) * CHIPS_PER_FRAME, (s + 2) * CHIPS_PER_FRAME, 32, 32, "frames 15 and 16 after a resume");
+    check_tail((s + 2) * CHIPS_PER_FRAME, (r2 + 15) * CHIPS_PER_FRAME, 0, 0, "refill after a one-frame halt");
+    check_tail((r2 + 15) * CHIPS_PER_FRAME, (r2 + 17) * CHIPS_PER_FRAME, 16, 32, "frames 15 and 16 after the second resume");
+  endtask
+
   task automatic run_case(input int gen);
     bit finished;
     run_events(gen, finished);
     if (finished) final_checks(gen);
+    if (finished && test_name == "halt" && gen == case_gen) halt_timing(gen);
   endtask
 
   // ------------------------------------------------------------------
