@@ -23,7 +23,7 @@ sign-off run are open (see Open items).
 | Function | bit-exact to the C model | 10 of 10 bench runs pass | B1 |
 | Rotation loop | at most 22 core clocks | 15 in both lanes (LOOP_LAT, RTL) | B1 |
 | Coverage | 90% lines and branches | lines 99.3%, branches 98.3% | C1 |
-| Mutants | 26 of 30, 14 of 20 control | 24 of 30 (80%), 12 of 20 control (60%): missed | C1 |
+| Mutants | 26 of 30, 14 of 20 control | 25 of 30 (83%): missed; 14 of 20 control (70%): met | C2 |
 | Cells | about 32,000 | 74,460 before scan (Yosys, hierarchical); 92,000 ORFS after buffer removal | S1 |
 | Outline | 4:1, 53% at the floorplan | die 4188.48 x 1047.06 um (4.0:1), 53.1% at the floorplan, 56.0% placed | P2 |
 | Macros | 5 SRAMs | 1 RM_IHPSG13_1P_256x64, 4 RM_IHPSG13_2P_256x32; 478,247 um2 | P2 |
@@ -71,8 +71,9 @@ specification is corrected to about 75,000 cells; the requirements' 32,000 is no
   are in the rotation engine (context-state decode into `job_ready`, CORDIC stages mapped to near-ripple
   adders); the rest in `cmac`'s accumulator, `cfg_if`'s read select and `sym_out`. Hold is not repaired
   yet (-0.40 ns at the chip-buffer inputs).
-- Mutants: 24 of 30 and 12 of 20 caught against bars of 26 and 14 (run C1); the survivors need better
-  tests (listed in `signoff/pending`).
+- Mutants: 25 of 30 caught against a bar of 26 (run C2); control 14 of 20 meets its bar. Survivors 4 and
+  101 need new model cases, 18, 22, 99, 105 and 107 directed scheduling tests (`signoff/pending`).
+  Mutants are not yet in CI.
 - Clock tree, routing, antenna repair, fill, GDS, LEF, Liberty and SPEF views: not built yet.
 - Whole sign-off run: not run. Four-state (Icarus) check, scan flush test, IR drop, DRC and LVS: not run.
 - The clone report (registers over 40 loads in the rotation and MAC pipelines): not written; it needs
@@ -101,7 +102,8 @@ Figures above name these runs; the table and the records are in `runs/`.
 |---|---|---|---|
 | S1 | e58fe5a | trial synthesis, Yosys, hierarchy kept | 74,456 cells (2 lanes), 40,599 (1 lane) |
 | B1 | e58fe5a | `signoff run signoff/stc.toml --only lock,design,bench` | PASS, 10 runs, FIGURE clocks_per_symbol 36.000 |
-| C1 | e58fe5a | `signoff run signoff/stc.toml --only coverage,mutants` | coverage PASS; mutants FAIL (24/30, 12/20) |
+| C1 | e58fe5a | `signoff run signoff/stc.toml --only coverage,mutants` | coverage PASS (lines 99.3%, branches 98.3%); mutants 24/30, 12/20 |
+| C2 | RTL e58fe5a, bench 12efd6d | `signoff run signoff/stc.toml --only mutants` | 25/30 (bar 26), 14/20 (bar 14) |
 | E1 | e58fe5a | `signoff run signoff/stc.toml --early` on the scan-stage database of P2 | PARTIAL: lock, sdc, constrained, exceptions pass |
 | P1 | f6d417a | placement, repair_design only | WNS -11.61 ns, TNS -14,031 ns |
 | P2 | e58fe5a, flow 54c2763 | placement with reset trees and setup repair | WNS -4.56 ns, TNS -4,772 ns, hold -0.40 ns, no overflow |
