@@ -223,7 +223,7 @@ module frontend_tb;
         port_erasures = 0;
     endfunction
 
-    // Chip sample helpers
+    // Chip sample tasks
     function automatic int sample_i(logic [63:0] word, int antenna);
         return int'($signed(word[16*antenna+8 +: 8]));
     endfunction
