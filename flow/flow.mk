@@ -7,8 +7,8 @@ include $(FLOW_DIR)/config.mk
 
 FLOW_ORFS_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 FLOW_PLACE_DENSITY ?= 0.60
-# Setup-repair passes at placement; each pass takes about 15 minutes at 115,000 cells on 4 threads
-FLOW_REPAIR_PASSES ?= 1
+# Setup-repair passes at placement: six, as in run P2 (placement took 18 minutes at 115,000 cells on 4 threads)
+FLOW_REPAIR_PASSES ?= 6
 FLOW_STAMPS = $(FLOW_BUILD)/stamps
 FLOW_LOGS = $(FLOW_BUILD)/logs
 

@@ -1,56 +1,32 @@
 # Placement stage
 
 source [file join [file dirname [info script]] common.tcl]
-
-# Placement is timed at the slow corner alone, where setup, slew and capacitance bind.
-# Hold is repaired after the clock tree, at both corners.
-read_stage $flow_build/3_scan.odb slow
+source [file join [file dirname [info script]] unit_slack.tcl]
+read_stage $flow_build/3_scan.odb
 set block [ord::get_db_block]
-set stage_start [clock seconds]
-proc step_done {name} {
-    puts [format "place: %s done at %d s" $name [expr {[clock seconds] - $::stage_start}]]
-}
 
-# Cells kept out of repair: clock gates, the bus keeper and the flip-flop that the kit's flow bars
-set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+# Global placement with the chains, from the scan stage's positions
+global_placement -skip_initial_place -density $::env(FLOW_PLACE_DENSITY)
 
-# Repair targets: slew at most 1.0 ns (Liberty allows 2.5), capacitance and fanout from Liberty (0.3 pF, 8),
-# each with a 10% margin
-set_max_transition 1.0 [current_design]
-set repair_margin 10
-
-# Port buffers
-buffer_ports
-
-# Reset and scan-enable trees, from the scan stage's positions, so that the placer moves their buffers
-# with the registers that they drive
-source $flow_root/fanout_trees.tcl
-step_done "fanout trees"
-
-# Timing-driven global placement with the chains, from the scan stage's positions.
-# The placer's own repair_design is kept: it buffers the other nets beyond the fanout limit.
-global_placement -skip_initial_place -timing_driven -density $::env(FLOW_PLACE_DENSITY)
-step_done "global placement"
-
-# Electrical repair: slew, capacitance, fanout
-estimate_parasitics -placement
-repair_design -slew_margin $repair_margin -cap_margin $repair_margin
+# Balanced trees for the reset and scan-enable nets, ahead of repair so that repair does not chain buf_1 cells
+source [file join [file dirname [info script]] fanout_trees.tcl]
 global_connect
 detailed_placement
-step_done "repair_design"
 
-# Setup repair at the slow corner, then legalisation, in FLOW_REPAIR_PASSES passes.
-# The iteration cap bounds a pass to about 15 minutes at 115,000 cells; a later pass wins back what
-# legalisation cost the one before.
-for {set pass 1} {$pass <= $::env(FLOW_REPAIR_PASSES)} {incr pass} {
-    estimate_parasitics -placement
-    repair_timing -setup -max_iterations 3000 -verbose
-    global_connect
-    detailed_placement
-    step_done "repair_timing pass $pass"
-}
+# Port buffers and electrical repair (slew, capacitance, fanout)
+estimate_parasitics -placement
+buffer_ports
+repair_design
 
-# Legalisation check
+# Setup repair at the slow corner, by sizing and buffering; the clock is still ideal
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.0 -max_passes $::env(FLOW_REPAIR_PASSES) -skip_pin_swap
+
+# Supplies of the new buffers
+global_connect
+
+# Legalisation
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 
@@ -60,4 +36,5 @@ write_picture 4_place
 # Reports
 write_summary 4_place
 write_route_estimate 4_place
-step_done "reports"
+estimate_parasitics -placement
+write_unit_slack $report_dir/4_place_units.txt "stage 4_place, func, slow_1p08V_125C, placement parasitics"
