@@ -23,7 +23,7 @@ FLOW_FLOORPLAN_INPUTS = $(FLOW_BUILD)/1_synth.odb $(FLOW_COMMON) $(FLOW_DIR)/flo
     $(FLOW_DIR)/make_tracks.tcl $(FLOW_DIR)/fastroute.tcl $(FLOW_DIR)/pdn.tcl
 FLOW_SCAN_INPUTS = $(FLOW_BUILD)/2_floorplan.odb $(FLOW_COMMON) $(FLOW_DIR)/scan.tcl
 FLOW_PLACE_INPUTS = $(FLOW_BUILD)/3_scan.odb $(FLOW_COMMON) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/fastroute.tcl \
-    $(FLOW_DIR)/fanout_trees.tcl
+    $(FLOW_DIR)/fanout_trees.tcl $(FLOW_DIR)/unit_slack.tcl
 FLOW_REPORT_INPUTS = $(FLOW_DIR)/common.tcl $(FLOW_DIR)/report.tcl $(FLOW_DIR)/unit_slack.tcl \
     $(FLOW_DIR)/stc_func.sdc $(FLOW_DIR)/stc_shift.sdc
 
