@@ -13,6 +13,10 @@
     "rtl/code_fifo.v",
     "rtl/despread.v",
     "rtl/sym_out.v",
+    "rtl/cordic_iteration.v",
+    "rtl/prefix_adder.v",
+    "rtl/prefix_black.v",
+    "rtl/prefix_grey.v",
     "rtl/cordic.v",
     "rtl/cordic_gain.v",
     "rtl/recip.v",

@@ -3,7 +3,10 @@
 # Every net on a reset or scan-enable pin that fans out beyond the Liberty limit of 8 gets a balanced tree:
 # each level groups the pins below it by location into groups of 8, with one buffer at each group's centre,
 # so that every pin sees the same number of buffers. Leaves take sg13g2_buf_4, inner levels sg13g2_buf_8,
-# and a sg13g2_buf_16 beside the driver drives the top level.
+# and a sg13g2_buf_16 at the centre drives the top level.
+# The trees' nets are set dont_touch for global placement, whose timing-driven repair would remove every
+# buffer and rebuffer the nets with chains of sg13g2_buf_1. The placement stage frees them after it, so that
+# repair_design puts repeaters on the upper levels' long nets.
 set tree_fanout 8
 set tree_pins {RESET_B SCE}
 set tree_leaf_buffer sg13g2_buf_4
@@ -50,6 +53,7 @@ proc group_buffer {block master name group} {
         incr y $node_y
     }
     [$buffer findITerm X] connect $net
+    lappend ::fanout_tree_nets $net
     set x [expr {$x / [llength $group]}]
     set y [expr {$y / [llength $group]}]
     $buffer setLocation $x $y
@@ -70,7 +74,7 @@ proc build_fanout_tree {net prefix} {
     set level 0
     set buffers 0
     set master [$db findMaster $::tree_leaf_buffer]
-    while {[llength $nodes] > 1} {
+    while {[llength $nodes] > $::tree_fanout} {
         incr level
         set next {}
         set index 0
@@ -81,22 +85,48 @@ proc build_fanout_tree {net prefix} {
         incr buffers $index
         set nodes $next
         set master [$db findMaster $::tree_inner_buffer]
-        if {[llength $nodes] <= $::tree_fanout} break
     }
 
-    # Root buffer beside the driver
-    set driver [net_driver $net]
-    if {$driver ne "NULL"} {
-        set origin [term_location $driver]
-    } else {
-        set origin [lrange [[lindex [$net getBTerms] 0] getFirstPinLocation] 1 2]
-    }
+    # Root buffer at the centre of the top level
     set root [group_buffer $block [$db findMaster $::tree_root_buffer] "${prefix}_root" $nodes]
-    set root_buffer [[lindex $root 0] getInst]
-    $root_buffer setLocation {*}$origin
     [lindex $root 0] connect $net
     incr buffers
     puts [format "fanout tree %s: %d pins, %d levels, %d buffers" [$net getName] $pin_count [expr {$level + 1}] $buffers]
+}
+
+proc set_tree_dont_touch {value} {
+    foreach net $::fanout_tree_nets {
+        $net setDoNotTouch $value
+    }
+}
+
+# Check a tree: every buffer within the fanout limit, and every pin as many buffers below the driver
+proc check_fanout_tree {net prefix} {
+    set depths {}
+    set nets [list $net 0]
+    while {[llength $nets]} {
+        set nets [lassign $nets tree_net depth]
+        set loads {}
+        foreach term [$tree_net getITerms] {
+            if {[$term isInputSignal]} {
+                lappend loads $term
+            }
+        }
+        if {[llength $loads] > $::tree_fanout} {
+            error "fanout tree: [$tree_net getName] has [llength $loads] loads, over the limit of $::tree_fanout"
+        }
+        foreach term $loads {
+            set inst [$term getInst]
+            if {[string match ${prefix}_* [$inst getName]]} {
+                lappend nets [[$inst findITerm X] getNet] [expr {$depth + 1}]
+            } else {
+                dict incr depths $depth
+            }
+        }
+    }
+    if {[dict size $depths] != 1} {
+        error "fanout tree: pins of [$net getName] lie at unequal depths (depth: pins): $depths"
+    }
 }
 
 # Nets to buffer: those on reset and scan-enable pins beyond the fanout limit, ties aside
@@ -113,9 +143,11 @@ foreach inst [$block getInsts] {
         dict set tree_nets [$net getName] $net
     }
 }
-puts "nets: [dict keys $tree_nets]"
 set tree_index 0
+set fanout_tree_nets {}
 dict for {name net} $tree_nets {
     build_fanout_tree $net "fanout_tree_$tree_index"
+    check_fanout_tree $net "fanout_tree_$tree_index"
     incr tree_index
 }
+set_tree_dont_touch 1

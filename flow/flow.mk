@@ -7,7 +7,7 @@ include $(FLOW_DIR)/config.mk
 
 FLOW_ORFS_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 FLOW_PLACE_DENSITY ?= 0.60
-# Setup-repair passes at placement: six, as in run P2 (placement took 18 minutes at 115,000 cells on 4 threads)
+# Setup-repair passes on each failing endpoint at placement
 FLOW_REPAIR_PASSES ?= 6
 FLOW_STAMPS = $(FLOW_BUILD)/stamps
 FLOW_LOGS = $(FLOW_BUILD)/logs
@@ -23,7 +23,7 @@ FLOW_FLOORPLAN_INPUTS = $(FLOW_BUILD)/1_synth.odb $(FLOW_COMMON) $(FLOW_DIR)/flo
     $(FLOW_DIR)/make_tracks.tcl $(FLOW_DIR)/fastroute.tcl $(FLOW_DIR)/pdn.tcl
 FLOW_SCAN_INPUTS = $(FLOW_BUILD)/2_floorplan.odb $(FLOW_COMMON) $(FLOW_DIR)/scan.tcl
 FLOW_PLACE_INPUTS = $(FLOW_BUILD)/3_scan.odb $(FLOW_COMMON) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/fastroute.tcl \
-    $(FLOW_DIR)/fanout_trees.tcl $(FLOW_DIR)/unit_slack.tcl
+    $(FLOW_DIR)/fanout_trees.tcl
 FLOW_REPORT_INPUTS = $(FLOW_DIR)/common.tcl $(FLOW_DIR)/report.tcl $(FLOW_DIR)/unit_slack.tcl \
     $(FLOW_DIR)/stc_func.sdc $(FLOW_DIR)/stc_shift.sdc
 

@@ -1,34 +1,76 @@
 # Placement stage
 
 source [file join [file dirname [info script]] common.tcl]
-source [file join [file dirname [info script]] unit_slack.tcl]
-read_stage $flow_build/3_scan.odb
+
+# Placement is timed at the slow corner alone, where setup, slew and capacitance bind.
+# Hold is repaired after the clock tree, at both corners.
+read_stage $flow_build/3_scan.odb slow
 set block [ord::get_db_block]
+set stage_start [clock seconds]
+proc step_done {name} {
+    puts [format "place: %s done at %d s" $name [expr {[clock seconds] - $::stage_start}]]
+}
 
-# Global placement with the chains, from the scan stage's positions
-global_placement -skip_initial_place -density $::env(FLOW_PLACE_DENSITY)
+# Cells kept out of repair: clock gates, the bus keeper and the flip-flop that the kit's flow bars
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
-# Balanced trees for the reset and scan-enable nets, ahead of repair so that repair does not chain buf_1 cells
-source [file join [file dirname [info script]] fanout_trees.tcl]
+# Repair targets: slew at most 1.0 ns (Liberty allows 2.5), capacitance and fanout from Liberty (0.3 pF, 8),
+# each with a 10% margin
+set_max_transition 1.0 [current_design]
+set repair_margin 10
+
+# Port buffers
+buffer_ports
+
+# Reset and scan-enable trees, from the scan stage's positions, so that the placer moves their buffers
+# with the registers that they drive
+source $flow_root/fanout_trees.tcl
+step_done "fanout trees"
+
+# Timing-driven global placement with the chains, from the scan stage's positions.
+# The placer's own repair_design is kept: it buffers the other nets beyond the fanout limit.
+# The trees are held through it (see fanout_trees.tcl).
+global_placement -skip_initial_place -timing_driven -density $::env(FLOW_PLACE_DENSITY)
+set_tree_dont_touch 0
+step_done "global placement"
+
+# Electrical repair: slew, capacitance, fanout
+estimate_parasitics -placement
+repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 global_connect
 detailed_placement
+step_done "repair_design"
 
-# Port buffers and electrical repair (slew, capacitance, fanout)
+# Setup repair at the slow corner
+# FLOW_REPAIR_PASSES bounds the passes on each endpoint, and 3,000 iterations bound the whole,
+# about 15 minutes at 115,000 cells.
 estimate_parasitics -placement
-buffer_ports
-repair_design
+repair_timing -setup -max_passes $::env(FLOW_REPAIR_PASSES) -max_iterations 3000 -verbose
+step_done "repair_timing"
 
-# Setup repair at the slow corner, by sizing and buffering; the clock is still ideal
-estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.0 -max_passes $::env(FLOW_REPAIR_PASSES) -skip_pin_swap
-
-# Supplies of the new buffers
+# Remove repair's chains of rebuffer cells
+# repair_timing strings up to 25 sg13g2_buf_1 cells on one side path of a critical net, and each after the
+# first adds only delay (0.2 ns of worst slack here). The list must not be empty: remove_buffers without
+# names strips every buffer, the trees included.
+set chained_buffers {}
+foreach inst [$block getInsts] {
+    if {![string match rebuffer* [$inst getName]]} continue
+    set driver [net_driver [[$inst findITerm A] getNet]]
+    if {$driver ne "NULL" && [string match rebuffer* [[$driver getInst] getName]]} {
+        lappend chained_buffers [$inst getName]
+    }
+}
+puts "place: [llength $chained_buffers] chained rebuffer cells removed"
+if {[llength $chained_buffers]} {
+    remove_buffers {*}$chained_buffers
+}
 global_connect
 
 # Legalisation
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+step_done "detailed placement"
 
 write_stage 4_place
 write_picture 4_place
@@ -36,5 +78,4 @@ write_picture 4_place
 # Reports
 write_summary 4_place
 write_route_estimate 4_place
-estimate_parasitics -placement
-write_unit_slack $report_dir/4_place_units.txt "stage 4_place, func, slow_1p08V_125C, placement parasitics"
+step_done "reports"

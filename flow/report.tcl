@@ -1,6 +1,7 @@
 # Timing report of one stage in one mode
 
 source [file join [file dirname [info script]] common.tcl]
+source $flow_root/unit_slack.tcl
 set stage $::env(FLOW_REPORT_STAGE)
 set mode $::env(FLOW_REPORT_MODE)
 read_corners slow
@@ -95,6 +96,10 @@ report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout} -dig
 report_checks -path_delay min -group_path_count 1 -digits 3 >> $path
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $path
 puts "timing report: $path"
+
+# Failing endpoints by unit
+write_unit_slack $report_dir/${stage}_${mode}_units.txt "stage $stage, mode $mode, corner slow_1p08V_125C"
+puts "unit report: $report_dir/${stage}_${mode}_units.txt"
 
 if {[llength $unmatched] || $setup_log ne ""} {
     puts [join $unmatched "\n"]

@@ -16,7 +16,7 @@ proc timing_unit {pin} {
     return stc
 }
 
-# Worst slack and count of failing setup and recovery endpoints, by start unit and end unit
+# Worst slack and count of failing late checks (setup, recovery, gating, max delay), by start unit and end unit
 proc write_unit_slack {path title} {
     set ends [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0.0]
     set worst [dict create]
@@ -32,9 +32,9 @@ proc write_unit_slack {path title} {
     set rows [lsort -real -index 2 [lmap key [dict keys $worst] {list {*}$key [dict get $worst $key] [dict get $count $key]}]]
     set report [open $path w]
     puts $report "# Failing endpoints by unit, $title: [llength $ends] endpoints"
-    puts $report [format "%-32s %-32s %10s %9s" start_unit end_unit worst_ns endpoints]
+    puts $report [format "%-32s %-32s %14s %9s" start_unit end_unit worst_slack_ns endpoints]
     foreach row $rows {
-        puts $report [format "%-32s %-32s %10.3f %9d" {*}$row]
+        puts $report [format "%-32s %-32s %14.3f %9d" {*}$row]
     }
     close $report
 }

@@ -32,71 +32,6 @@ module cordic #(
     localparam [1:0] MODE_ROTATE       = 2'd2;
     localparam [1:0] MODE_REPLAY       = 2'd3;
 
-    function [15:0] arctangent;
-        input integer j;
-        begin
-            case (j)
-                0:  arctangent = 16'd8192;
-                1:  arctangent = 16'd4836;
-                2:  arctangent = 16'd2555;
-                3:  arctangent = 16'd1297;
-                4:  arctangent = 16'd651;
-                5:  arctangent = 16'd326;
-                6:  arctangent = 16'd163;
-                7:  arctangent = 16'd81;
-                8:  arctangent = 16'd41;
-                9:  arctangent = 16'd20;
-                10: arctangent = 16'd10;
-                11: arctangent = 16'd5;
-                12: arctangent = 16'd3;
-                13: arctangent = 16'd1;
-                14: arctangent = 16'd1;
-                default: arctangent = 16'd0;
-            endcase
-        end
-    endfunction
-
-    // One iteration: x - d (y >>> j), y + d (x >>> j), z - d atan_j, from the old values
-    function [55:0] iterate;
-        input [19:0] x;
-        input [19:0] y;
-        input [15:0] field;
-        input [1:0]  mode;
-        input integer j;
-        reg          positive;
-        reg   [19:0] x_shifted;
-        reg   [19:0] y_shifted;
-        reg   [20:0] x_sum;
-        reg   [20:0] y_sum;
-        reg   [16:0] z_sum;
-        reg   [19:0] x_next;
-        reg   [19:0] y_next;
-        reg          angle;
-        reg   [15:0] field_next;
-        begin
-            case (mode)
-                MODE_ROTATE: positive = ~field[15];
-                MODE_REPLAY: positive = field[j];
-                default:     positive = y[19];
-            endcase
-            x_shifted = $signed(x) >>> j;
-            y_shifted = $signed(y) >>> j;
-            // Each sum is one two-operand adder; the carry in rides on an extra low bit
-            x_sum = {x, 1'b1} + {y_shifted ^ {20{positive}}, positive};
-            y_sum = {y, 1'b1} + {x_shifted ^ {20{~positive}}, ~positive};
-
-            // The field holds the bits unchanged when the angle step is masked off
-            angle = (mode == MODE_VECTOR_ANGLE) | (mode == MODE_ROTATE);
-            z_sum = {field, 1'b1} + {(arctangent(j) ^ {16{positive}}) & {16{angle}}, positive & angle};
-            x_next = x_sum[20:1];
-            y_next = y_sum[20:1];
-            field_next = z_sum[16:1];
-            if (mode == MODE_VECTOR_BITS)
-                field_next[j] = positive;
-            iterate = {x_next, y_next, field_next};
-        end
-    endfunction
-
     // Fold the left half-plane (vectoring) or angles beyond +-pi/2 (rotation)
     reg        fold;
     reg [15:0] field_start;
@@ -173,8 +108,36 @@ module cordic #(
             wire [19:0] y_in = y_stage[20*s +: 20];
             wire [15:0] field_in = field_stage[16*s +: 16];
             wire [1:0]  mode_in = mode_stage[2*s +: 2];
-            wire [55:0] first = iterate(x_in, y_in, field_in, mode_in, 2 * s);
-            wire [55:0] second = iterate(first[55:36], first[35:16], first[15:0], mode_in, 2 * s + 1);
+            wire [19:0] x_first;
+            wire [19:0] y_first;
+            wire [15:0] field_first;
+            wire [19:0] x_second;
+            wire [19:0] y_second;
+            wire [15:0] field_second;
+
+            cordic_iteration #(
+                .SHIFT(2 * s)
+            ) first (
+                .x(x_in),
+                .y(y_in),
+                .field(field_in),
+                .mode(mode_in),
+                .x_next(x_first),
+                .y_next(y_first),
+                .field_next(field_first)
+            );
+
+            cordic_iteration #(
+                .SHIFT(2 * s + 1)
+            ) second (
+                .x(x_first),
+                .y(y_first),
+                .field(field_first),
+                .mode(mode_in),
+                .x_next(x_second),
+                .y_next(y_second),
+                .field_next(field_second)
+            );
 
             reg [19:0]          x_q;
             reg [19:0]          y_q;
@@ -191,9 +154,9 @@ module cordic #(
             end
 
             always @(posedge clk) begin
-                x_q <= second[55:36];
-                y_q <= second[35:16];
-                field_q <= second[15:0];
+                x_q <= x_second;
+                y_q <= y_second;
+                field_q <= field_second;
                 mode_q <= mode_in;
                 tag_q <= tag_stage[TAG_WIDTH*s +: TAG_WIDTH];
             end

@@ -260,7 +260,6 @@ module rot #(
     wire [3:0] grant_a_vector_row = context_vector_row[4*grant_a_context +: 4];
     wire [3:0] grant_a_move_odd = context_move_odd[4*grant_a_context +: 4];
     wire [3:0] grant_b_move_even = context_move_even[4*grant_b_context +: 4];
-    wire [2:0] grant_a_user = context_user[3*grant_a_context +: 3];
 
     // Operation of each CORDIC; within a context V, s and M go before V(a)
     reg [2:0] issue_a_op;
@@ -312,7 +311,17 @@ module rot #(
     reg [TAG-1:0] issue1_a_tag, issue2_a_tag, issue3_a_tag;
     reg [TAG-1:0] issue1_b_tag, issue2_b_tag, issue3_b_tag;
 
-    wire [8:0] read_address = factor_address(grant_a_user, grant_a_row[2:0] - 3'd1, grant_a_pair_next[2:0] - 3'd1);
+    // Bank address of every context's next pair, formed beside the arbitration and then selected by it
+    reg [8:0] read_address;
+    integer q;
+    always @(*) begin
+        read_address = 9'd0;
+        for (q = 0; q < C; q = q + 1) begin
+            if (oldest_any[q])
+                read_address = read_address | factor_address(context_user[3*q +: 3], context_row[4*q +: 3] - 3'd1,
+                                                              context_pair_next[4*q +: 3] - 3'd1);
+        end
+    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -345,114 +354,189 @@ module rot #(
         rd_addr <= read_address[7:0];
     end
 
-    // Operand fetch, in the clock the pair operation's bank word arrives
+    // Operand selection, in the clock before the pair operation's bank word arrives
 
-    wire [2:0] fetch_a_op = tag_op(issue3_a_tag);
-    wire [2:0] fetch_a_context = tag_context(issue3_a_tag);
-    wire [2:0] fetch_a_index = tag_index(issue3_a_tag);
-    wire [2:0] fetch_a_row = tag_row(issue3_a_tag);
-    wire [2:0] fetch_b_op = tag_op(issue3_b_tag);
-    wire [2:0] fetch_b_context = tag_context(issue3_b_tag);
-    wire [2:0] fetch_b_index = tag_index(issue3_b_tag);
+    wire [2:0] select_a_op = tag_op(issue2_a_tag);
+    wire [2:0] select_a_context = tag_context(issue2_a_tag);
+    wire [2:0] select_a_index = tag_index(issue2_a_tag);
+    wire [2:0] select_a_row = tag_row(issue2_a_tag);
+    wire [2:0] select_b_op = tag_op(issue2_b_tag);
+    wire [2:0] select_b_context = tag_context(issue2_b_tag);
+    wire [2:0] select_b_index = tag_index(issue2_b_tag);
 
-    // R on k = i reads entry i - 1 for phi_{i-1}; V reads entry i for |a_i| and phi_i
-    wire       fetch_a_first = is_pair(fetch_a_op) & (fetch_a_index == fetch_a_row);
-    wire [2:0] fetch_a_entry = (fetch_a_op == OP_VECTOR) ? fetch_a_row
-                             : (fetch_a_first ? fetch_a_row - 3'd1 : fetch_a_index);
+    // R on k = i reads entry i - 1 for phi_{i-1}; V reads entry i for |a_i| and phi_i; B only reads even k
+    wire       select_a_first = is_pair(select_a_op) & (select_a_index == select_a_row);
+    wire [2:0] select_a_entry = (select_a_op == OP_VECTOR) ? select_a_row
+                              : (select_a_first ? select_a_row - 3'd1 : select_a_index);
+    wire [2:0] select_b_entry = {select_b_index[2:1], 1'b1};
+    wire [2:0] select_a_odd_k = {select_a_index[2:1], 1'b0};
 
-    // Select the entry within each context, then the context; B only reads even k
-    wire [2:0] fetch_b_even_k = {fetch_b_index[2:1], 1'b1};
-    wire [2:0] fetch_a_odd_k = {fetch_a_index[2:1], 1'b0};
+    // Select the entry within each context, then the context
     wire [32*C-1:0] entry_of_context_a;
     wire [32*C-1:0] entry_of_context_b;
     genvar g;
     generate
         for (g = 0; g < C; g = g + 1) begin : g_entry_select
-            assign entry_of_context_a[32*g +: 32] = context_entries[256*g + 32*fetch_a_entry +: 32];
-            assign entry_of_context_b[32*g +: 32] = context_entries[256*g + 32*fetch_b_even_k +: 32];
+            assign entry_of_context_a[32*g +: 32] = context_entries[256*g + 32*select_a_entry +: 32];
+            assign entry_of_context_b[32*g +: 32] = context_entries[256*g + 32*select_b_entry +: 32];
         end
     endgenerate
 
-    wire [31:0] fetch_a_entry_word = entry_of_context_a[32*fetch_a_context +: 32];
-    wire [31:0] fetch_b_entry_word = entry_of_context_b[32*fetch_b_context +: 32];
-    wire [15:0] fetch_a_x0 = context_x0[16*fetch_a_context +: 16];
-    wire [15:0] fetch_a_bits = context_bits[16*fetch_a_context +: 16];
-    wire [15:0] fetch_a_phi = context_phi[16*fetch_a_context +: 16];
-    wire [15:0] fetch_a_delta = context_delta[16*fetch_a_context +: 16];
-    wire [15:0] fetch_b_delta = context_delta[16*fetch_b_context +: 16];
-    wire [31:0] fetch_a_staging = staging_a[32*fetch_a_odd_k +: 32];
-    wire [31:0] fetch_b_staging = staging_a[32*fetch_b_even_k +: 32];
+    wire [31:0] stored_a_entry = entry_of_context_a[32*select_a_context +: 32];
+    wire [31:0] stored_b_entry = entry_of_context_b[32*select_b_context +: 32];
 
-    reg [1:0]  cordic_a_mode;
-    reg [15:0] cordic_a_x;
-    reg [15:0] cordic_a_y;
-    reg [15:0] cordic_a_field;
-    reg [1:0]  cordic_b_mode;
-    reg [15:0] cordic_b_x;
-    reg [15:0] cordic_b_y;
-    reg [15:0] cordic_b_field;
+    // Write buses and fetch signals, assigned below
+    wire [2:0]  result_a_op;
+    wire [2:0]  result_b_op;
+    wire [2:0]  result_a_context;
+    wire [2:0]  result_b_context;
+    wire [2:0]  result_a_index;
+    wire [2:0]  result_b_index;
+    wire [31:0] bus_a;
+    wire [31:0] bus_b;
+    wire        delta_load;
+    wire [2:0]  fetch_a_context;
+    wire [15:0] delta_next;
+    wire        result_a_valid;
+    wire        result_b_valid;
+    wire [15:0] result_a_x;
+    wire [15:0] result_a_field;
+
+    // Values written at the end of this clock are taken from their sources, because an entry freed
+    // by its result is selected in exactly the clock that the result is written
+    wire written_a_even = result_a_valid & writes_entry(result_a_op) & (result_a_context == select_a_context)
+                        & (result_a_index == select_a_entry);
+    wire written_a_odd = result_b_valid & writes_entry(result_b_op) & (result_b_context == select_a_context)
+                       & (result_b_index == select_a_entry);
+    wire written_b = result_b_valid & writes_entry(result_b_op) & (result_b_context == select_b_context)
+                   & (result_b_index == select_b_entry);
+    wire [31:0] select_a_entry_word = written_a_even ? bus_a : (written_a_odd ? bus_b : stored_a_entry);
+    wire [31:0] select_b_entry_word = written_b ? bus_b : stored_b_entry;
+
+    wire written_vector = result_a_valid & (result_a_op == OP_VECTOR) & (result_a_context == select_a_context);
+    wire [15:0] select_a_x0 = written_vector ? result_a_x : context_x0[16*select_a_context +: 16];
+    wire [15:0] select_a_bits = written_vector ? result_a_field : context_bits[16*select_a_context +: 16];
+    wire [15:0] select_a_phi = context_phi[16*select_a_context +: 16];
+
+    // The angle of a row's phase moves is set in this clock by its R on k = i
+    wire [15:0] select_a_delta = (delta_load & (fetch_a_context == select_a_context))
+                               ? delta_next : context_delta[16*select_a_context +: 16];
+    wire [15:0] select_b_delta = (delta_load & (fetch_a_context == select_b_context))
+                               ? delta_next : context_delta[16*select_b_context +: 16];
+    wire [31:0] select_a_staging = staging_a[32*select_a_odd_k +: 32];
+    wire [31:0] select_b_staging = staging_a[32*select_b_entry +: 32];
+
+    // Operands by operation
+    reg [1:0]  next_a_mode;
+    reg [15:0] next_a_x;
+    reg [15:0] next_a_y;
+    reg [15:0] next_a_field;
+    reg [1:0]  next_b_mode;
+    reg [15:0] next_b_x;
+    reg [15:0] next_b_y;
+    reg [15:0] next_b_field;
 
     always @(*) begin
-        case (fetch_a_op)
+        case (select_a_op)
             OP_VECTOR: begin
-                cordic_a_mode = MODE_VECTOR_BITS;
-                cordic_a_x = (fetch_a_row == 3'd7) ? 16'd4096 : fetch_a_x0;
-                cordic_a_y = fetch_a_entry_word[31:16];
-                cordic_a_field = 16'd0;
+                next_a_mode = MODE_VECTOR_BITS;
+                next_a_x = (select_a_row == 3'd7) ? 16'd4096 : select_a_x0;
+                next_a_y = select_a_entry_word[31:16];
+                next_a_field = 16'd0;
             end
             OP_PAIR, OP_PAIR_LAST: begin
-                cordic_a_mode = MODE_REPLAY;
-                cordic_a_x = fetch_a_first ? 16'd0 : fetch_a_entry_word[31:16];
-                cordic_a_y = rd_data[31:16];
-                cordic_a_field = fetch_a_bits;
+                next_a_mode = MODE_REPLAY;
+                next_a_x = select_a_first ? 16'd0 : select_a_entry_word[31:16];
+                next_a_y = 16'd0;
+                next_a_field = select_a_bits;
             end
             OP_MOVE: begin
-                cordic_a_mode = MODE_ROTATE;
-                cordic_a_x = fetch_a_entry_word[31:16];
-                cordic_a_y = fetch_a_entry_word[15:0];
-                cordic_a_field = fetch_a_delta;
+                next_a_mode = MODE_ROTATE;
+                next_a_x = select_a_entry_word[31:16];
+                next_a_y = select_a_entry_word[15:0];
+                next_a_field = select_a_delta;
             end
             default: begin
-                cordic_a_mode = MODE_VECTOR_ANGLE;
-                cordic_a_x = fetch_a_staging[31:16];
-                cordic_a_y = fetch_a_staging[15:0];
-                cordic_a_field = 16'd0;
+                next_a_mode = MODE_VECTOR_ANGLE;
+                next_a_x = select_a_staging[31:16];
+                next_a_y = select_a_staging[15:0];
+                next_a_field = 16'd0;
             end
         endcase
 
-        case (fetch_b_op)
+        case (select_b_op)
             OP_PAIR, OP_PAIR_LAST: begin
-                cordic_b_mode = MODE_REPLAY;
-                cordic_b_x = fetch_a_first ? 16'd0 : fetch_a_entry_word[15:0];
-                cordic_b_y = rd_data[15:0];
-                cordic_b_field = fetch_a_bits;
+                next_b_mode = MODE_REPLAY;
+                next_b_x = select_a_first ? 16'd0 : select_a_entry_word[15:0];
+                next_b_y = 16'd0;
+                next_b_field = select_a_bits;
             end
             OP_MOVE: begin
-                cordic_b_mode = MODE_ROTATE;
-                cordic_b_x = fetch_b_entry_word[31:16];
-                cordic_b_y = fetch_b_entry_word[15:0];
-                cordic_b_field = fetch_b_delta;
+                next_b_mode = MODE_ROTATE;
+                next_b_x = select_b_entry_word[31:16];
+                next_b_y = select_b_entry_word[15:0];
+                next_b_field = select_b_delta;
             end
             OP_SCALAR: begin
-                cordic_b_mode = MODE_ROTATE;
-                cordic_b_x = recip_q[31:16];
-                cordic_b_y = recip_q[15:0];
-                cordic_b_field = fetch_b_delta;
+                next_b_mode = MODE_ROTATE;
+                next_b_x = recip_q[31:16];
+                next_b_y = recip_q[15:0];
+                next_b_field = select_b_delta;
             end
             default: begin
-                cordic_b_mode = MODE_VECTOR_ANGLE;
-                cordic_b_x = fetch_b_staging[31:16];
-                cordic_b_y = fetch_b_staging[15:0];
-                cordic_b_field = 16'd0;
+                next_b_mode = MODE_VECTOR_ANGLE;
+                next_b_x = select_b_staging[31:16];
+                next_b_y = select_b_staging[15:0];
+                next_b_field = 16'd0;
             end
         endcase
     end
 
+    // Operand registers; a pair takes its y from the bank word in the next clock
+    reg [1:0]  operand_a_mode;
+    reg [15:0] operand_a_x;
+    reg [15:0] operand_a_y;
+    reg [15:0] operand_a_field;
+    reg        operand_a_pair;
+    reg [15:0] operand_a_angle;         // phi of the entry read
+    reg [15:0] operand_a_phi;           // phi_i of the context
+    reg [1:0]  operand_b_mode;
+    reg [15:0] operand_b_x;
+    reg [15:0] operand_b_y;
+    reg [15:0] operand_b_field;
+    reg        operand_b_pair;
+
+    always @(posedge clk) begin
+        operand_a_mode <= next_a_mode;
+        operand_a_x <= next_a_x;
+        operand_a_y <= next_a_y;
+        operand_a_field <= next_a_field;
+        operand_a_pair <= is_pair(select_a_op);
+        operand_a_angle <= select_a_entry_word[15:0];
+        operand_a_phi <= select_a_phi;
+        operand_b_mode <= next_b_mode;
+        operand_b_x <= next_b_x;
+        operand_b_y <= next_b_y;
+        operand_b_field <= next_b_field;
+        operand_b_pair <= is_pair(select_b_op);
+    end
+
+    wire [15:0] cordic_a_y = operand_a_pair ? rd_data[31:16] : operand_a_y;
+    wire [15:0] cordic_b_y = operand_b_pair ? rd_data[15:0] : operand_b_y;
+
+    // Fetch, in the clock the pair operation's bank word arrives
+    wire [2:0] fetch_a_op = tag_op(issue3_a_tag);
+    wire [2:0] fetch_a_index = tag_index(issue3_a_tag);
+    wire [2:0] fetch_a_row = tag_row(issue3_a_tag);
+    wire [2:0] fetch_b_op = tag_op(issue3_b_tag);
+    wire       fetch_a_first = is_pair(fetch_a_op) & (fetch_a_index == fetch_a_row);
+    assign     fetch_a_context = tag_context(issue3_a_tag);
+
     // phi_i is kept at V of row i; the phase-move angle is set at R on k = i
-    wire [15:0] delta_minuend = (fetch_a_row == 3'd0) ? 16'd0 : fetch_a_entry_word[15:0];
-    wire [15:0] delta_next = delta_minuend - fetch_a_phi;
+    wire [15:0] delta_minuend = (fetch_a_row == 3'd0) ? 16'd0 : operand_a_angle;
+    assign      delta_next = delta_minuend - operand_a_phi;
     wire        phi_load = issue3_a_valid & (fetch_a_op == OP_VECTOR);
-    wire        delta_load = issue3_a_valid & fetch_a_first;
+    assign      delta_load = issue3_a_valid & fetch_a_first;
 
     // CORDIC pair
 
@@ -462,13 +546,9 @@ module rot #(
     wire           rotated_b_valid;
     wire [TAG-1:0] rotated_a_tag;
     wire [TAG-1:0] rotated_b_tag;
-    wire           result_a_valid;
-    wire           result_b_valid;
     wire [TAG-1:0] result_a_tag;
     wire [TAG-1:0] result_b_tag;
-    wire [15:0]    result_a_x;
     wire [15:0]    result_a_y;
-    wire [15:0]    result_a_field;
     wire [15:0]    result_b_x;
     wire [15:0]    result_b_y;
     wire [15:0]    result_b_field;
@@ -483,10 +563,10 @@ module rot #(
         .clk(clk),
         .rst_n(rst_n),
         .in_valid(issue3_a_valid),
-        .in_mode(cordic_a_mode),
-        .in_x(cordic_a_x),
+        .in_mode(operand_a_mode),
+        .in_x(operand_a_x),
         .in_y(cordic_a_y),
-        .in_field(cordic_a_field),
+        .in_field(operand_a_field),
         .in_tag(issue3_a_tag),
         .lookup_tag(lookup_a_tag),
         .gain_select(gain_a_select),
@@ -503,10 +583,10 @@ module rot #(
         .clk(clk),
         .rst_n(rst_n),
         .in_valid(issue3_b_valid),
-        .in_mode(cordic_b_mode),
-        .in_x(cordic_b_x),
+        .in_mode(operand_b_mode),
+        .in_x(operand_b_x),
         .in_y(cordic_b_y),
-        .in_field(cordic_b_field),
+        .in_field(operand_b_field),
         .in_tag(issue3_b_tag),
         .lookup_tag(lookup_b_tag),
         .gain_select(gain_b_select),
@@ -521,18 +601,18 @@ module rot #(
 
     // Results: write buses, bank write-back
 
-    wire [2:0] result_a_op = tag_op(result_a_tag);
-    wire [2:0] result_b_op = tag_op(result_b_tag);
-    wire [2:0] result_a_context = tag_context(result_a_tag);
-    wire [2:0] result_b_context = tag_context(result_b_tag);
-    wire [2:0] result_a_index = tag_index(result_a_tag);
-    wire [2:0] result_b_index = tag_index(result_b_tag);
+    assign result_a_op = tag_op(result_a_tag);
+    assign result_b_op = tag_op(result_b_tag);
+    assign result_a_context = tag_context(result_a_tag);
+    assign result_b_context = tag_context(result_b_tag);
+    assign result_a_index = tag_index(result_a_tag);
+    assign result_b_index = tag_index(result_b_tag);
 
     // A writes odd k, B even k; a pair result is {H_re, H_im} on both
-    wire [31:0] bus_a = {result_a_x, is_pair(result_a_op) ? result_b_x
-                                   : ((result_a_op == OP_ANGLE) ? result_a_field : result_a_y)};
-    wire [31:0] bus_b = is_pair(result_b_op) ? {result_a_x, result_b_x}
-                      : {result_b_x, (result_b_op == OP_ANGLE) ? result_b_field : result_b_y};
+    assign bus_a = {result_a_x, is_pair(result_a_op) ? result_b_x
+                              : ((result_a_op == OP_ANGLE) ? result_a_field : result_a_y)};
+    assign bus_b = is_pair(result_b_op) ? {result_a_x, result_b_x}
+                 : {result_b_x, (result_b_op == OP_ANGLE) ? result_b_field : result_b_y};
 
     wire [8:0] write_address = factor_address(context_user[3*result_a_context +: 3], tag_row(result_a_tag),
                                               result_a_index);
@@ -603,7 +683,7 @@ module rot #(
                 .gated_clk(phi_clock)
             );
             always @(posedge phi_clock) begin
-                phi <= fetch_a_entry_word[15:0];
+                phi <= operand_a_angle;
             end
             assign context_phi[16*g +: 16] = phi;
 

@@ -12,7 +12,7 @@ PDK_ROOT ?= /opt/pdk
 SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 THREADS := 2
 
-RTL := $(addprefix $(ROOT)/rtl/,lane.v cmac.v complex_multiply.v bank_ports.v sram_2p_256x32.v clock_gate.v rot.v cordic.v cordic_gain.v recip.v)
+RTL := $(addprefix $(ROOT)/rtl/,lane.v cmac.v complex_multiply.v bank_ports.v sram_2p_256x32.v clock_gate.v rot.v cordic.v cordic_iteration.v prefix_adder.v prefix_black.v prefix_grey.v cordic_gain.v recip.v)
 ROT_FILES ?=
 MODELS := $(SRAM_MODELS)/RM_IHPSG13_2P_256x32_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
           $(CURDIR)/sg13g2_slgcp_1.v

@@ -3,7 +3,7 @@
 ROOT := $(abspath ../..)
 BUILD := $(ROOT)/build/rot
 CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-RTL := $(addprefix $(ROOT)/rtl/,rot.v cordic.v cordic_gain.v recip.v clock_gate.v)
+RTL := $(addprefix $(ROOT)/rtl/,rot.v cordic.v cordic_iteration.v prefix_adder.v prefix_grey.v prefix_black.v cordic_gain.v recip.v clock_gate.v)
 MODEL := $(ROOT)/model/rot_ref.c $(ROOT)/model/stc_fixed.c $(ROOT)/model/stc_fixed.h
 RATE_JOBS ?= 400
 BURST_JOBS ?= 240
@@ -14,7 +14,7 @@ JOBS_rate = $(RATE_JOBS) 1
 JOBS_burst = $(BURST_JOBS) 7
 JOBS_lane = $(LANE_JOBS) 3
 
-.PHONY: all test build synth clean
+.PHONY: all test build stage-timing clean
 
 all: test
 
@@ -55,54 +55,19 @@ test: $(BUILD)/obj/Vrot_tb $(foreach t,$(TESTS),$(BUILD)/$(t).jobs.hex $(BUILD)/
 	    else echo "rot unit test: $$t FAILED"; failed=$$((failed + 1)); fi; \
 	done; echo "rot: $$passed passed, $$failed failed"; test $$failed -eq 0
 
-# Trial synthesis of rot alone, slow corner, and a timing report of the mapped netlist
-LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-PERIOD_PS := 7234
+# Timing of the engine's register groups in the flow's synthesised database, slow corner, no wires:
+#   make -f flow/flow.mk synth FLOW_BUILD=$(ROOT)/build/rot/flow
+#   make -C tests/rot stage-timing
+FLOW_BUILD ?= $(BUILD)/flow
+STAGE_TIMING_TARGET ?= 5.5
 
-$(BUILD)/synth.ys: Makefile | $(BUILD)
-	@echo "read_liberty -lib $(LIBERTY)" > $@
-	@echo "read_verilog -sv $(RTL)" >> $@
-	@echo "synth -top rot -flatten -extra-map $(FLOW_HOME)/platforms/common/lcu_kogge_stone.v" >> $@
-	@echo "dfflibmap -liberty $(LIBERTY)" >> $@
-	@echo "abc -D $(PERIOD_PS) -liberty $(LIBERTY)" >> $@
-	@echo "opt_clean -purge" >> $@
-	@echo "rename -wire" >> $@
-	@echo "hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO" >> $@
-	@echo "tee -o $(BUILD)/synth_stat.txt stat -liberty $(LIBERTY)" >> $@
-	@echo "write_verilog -noattr $(BUILD)/rot_netlist.v" >> $@
-
-# Buffer and size the netlist without wires, then time it: a rough figure before placement
-LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef
-
-$(BUILD)/timing.tcl: Makefile | $(BUILD)
-	@echo "read_lef $(LEF)/sg13g2_tech.lef" > $@
-	@echo "read_lef $(LEF)/sg13g2_stdcell.lef" >> $@
-	@echo "read_liberty $(LIBERTY)" >> $@
-	@echo "read_verilog $(BUILD)/rot_netlist.v" >> $@
-	@echo "link_design rot" >> $@
-	@echo "create_clock -name clk -period [expr $(PERIOD_PS) / 1000.0] [get_ports clk]" >> $@
-	@echo "set_clock_uncertainty 0.22 [get_clocks clk]" >> $@
-	@echo "set_input_delay 0 -clock clk [delete_from_list [all_inputs] [get_ports clk]]" >> $@
-	@echo "set_output_delay 0 -clock clk [all_outputs]" >> $@
-	@echo "set_max_fanout 8 [current_design]" >> $@
-	@echo "set_wire_rc -signal -layer Metal3" >> $@
-	@echo "set_wire_rc -clock -layer Metal5" >> $@
-	@echo "repair_design" >> $@
-	@echo "repair_timing -setup" >> $@
-	@echo "report_checks -path_delay max -group_path_count 3 -format full -fields {fanout} -digits 3" >> $@
-	@echo "report_wns" >> $@
-	@echo "report_tns" >> $@
-	@echo "report_design_area" >> $@
-	@echo "report_checks -path_delay max -group_path_count 2000 -format end" >> $@
-	@echo "report_cell_usage" >> $@
-
-synth: $(BUILD)/synth.ys $(BUILD)/timing.tcl $(RTL)
-	@echo "rot trial synthesis"
-	cd $(BUILD) && yosys -q -l $(BUILD)/synth.log -s $(BUILD)/synth.ys
-	@grep "cells$$" $(BUILD)/synth_stat.txt
-	@echo "rot timing after buffering and sizing, $(PERIOD_PS) ps, no wires"
-	openroad -threads 2 -exit $(BUILD)/timing.tcl > $(BUILD)/timing.log 2>&1
-	@grep -E "^wns|^tns|^Design area|slack" $(BUILD)/timing.log | head -8
+stage-timing: | $(BUILD)
+	@echo "rot stage timing on $(FLOW_BUILD)/1_synth.odb, log $(BUILD)/stage_timing.log"
+	STAGE_TIMING_ODB=$(FLOW_BUILD)/1_synth.odb STAGE_TIMING_REPORT=$(BUILD)/stage_timing.txt \
+	    STAGE_TIMING_TARGET=$(STAGE_TIMING_TARGET) \
+	    openroad -no_init -threads 2 -exit stage_timing.tcl > $(BUILD)/stage_timing.log 2>&1 \
+	    || (tail -20 $(BUILD)/stage_timing.log; exit 1)
+	@cat $(BUILD)/stage_timing.txt
 
 clean:
 	rm -rf $(BUILD)
