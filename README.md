@@ -8,7 +8,7 @@ two-port factor banks.
 
 ![Placed stc](runs/images/4_place.png)
 
-Placement of run P2 (commit in the Runs table): chip buffer at the south-west corner, lane 0 banks at the
+Placement of run P3 (commit in the Runs table): chip buffer at the south-west corner, lane 0 banks at the
 west end of their band, lane 1 banks mirrored at the east end, pins on their edges.
 
 **Status: not signed off.** The design is taken through placement. Clock tree, routing, GDS and a whole
@@ -18,14 +18,14 @@ sign-off run are open (see Open items).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 7.234 ns (138.24 MHz) | placed WNS -4.56 ns, TNS -4,772 ns in func; shift met (slow corner, ideal clock, placement parasitics) | P2 |
-| Throughput | at most 36.0 core clocks per soft symbol | 36.000 | bench workload, B1 |
-| Function | bit-exact to the C model | 10 of 10 bench runs pass | B1 |
-| Rotation loop | at most 22 core clocks | 15 in both lanes (LOOP_LAT, RTL) | B1 |
+| Core clock | 7.234 ns (138.24 MHz) | placed WNS -0.13 ns, TNS -0.69 ns in func (10 endpoints); shift met (slow corner, ideal clock, placement parasitics) | P3 |
+| Throughput | at most 36.0 core clocks per soft symbol | 36.000 | bench workload, B1 and B2 |
+| Function | bit-exact to the C model | 10 of 10 bench runs pass | B1 and B2 |
+| Rotation loop | at most 22 core clocks | 15 in both lanes (LOOP_LAT, RTL) | B1 and B2 |
 | Coverage | 90% lines and branches | lines 99.3%, branches 98.3% | C1 |
 | Mutants | 26 of 30, 14 of 20 control | 25 of 30 (83%): missed; 14 of 20 control (70%): met | C2 |
-| Cells | about 32,000 | 74,460 before scan (Yosys, hierarchical); 92,000 ORFS after buffer removal | S1 |
-| Outline | 4:1, 53% at the floorplan | die 4188.48 x 1047.06 um (4.0:1), 53.1% at the floorplan, 56.0% placed | P2 |
+| Cells | about 32,000 | 74,460 before scan (Yosys, hierarchical, commit e58fe5a); ORFS after buffer removal 92,300 at e58fe5a, 101,500 at f6138e0 | S1, P3 |
+| Outline | 4:1, 53% at the floorplan | die 4309.44 x 1077.30 um (4.0:1), 52.9% at the floorplan, 59.2% placed | P3 |
 | Macros | 5 SRAMs | 1 RM_IHPSG13_1P_256x64, 4 RM_IHPSG13_2P_256x32; 478,247 um2 | P2 |
 | Scan | full scan, 8 chains | 8 chains of 1,953 to 1,954 flops, lock-up latches between domains | P2 |
 | Routing layers | Metal2 to Metal5, grid Metal5 and TopMetal1 | placement check passes (14 of 14) | P2 |
@@ -67,10 +67,11 @@ specification is corrected to about 75,000 cells; the requirements' 32,000 is no
 ## Open items
 - Cell count: 74,460 against about 32,000 (rotation engine 24,860 per lane). No function may be cut; the
   gain multipliers and contexts are the candidates for a smaller implementation.
-- Placed timing: WNS -4.56 ns against the trial target of -0.36 ns (run P2). 80% of the failing endpoints
-  are in the rotation engine (context-state decode into `job_ready`, CORDIC stages mapped to near-ripple
-  adders); the rest in `cmac`'s accumulator, `cfg_if`'s read select and `sym_out`. Hold is not repaired
-  yet (-0.40 ns at the chip-buffer inputs).
+- Placed timing: WNS -0.13 ns, TNS -0.69 ns (run P3), within the trial target of -0.36 ns but not met:
+  9 endpoints in the CORDIC stages (a prefix-adder cell driving 50 fF), 1 in `cfg_if`'s read select. Hold
+  is not repaired yet (-0.26 ns at the chip-buffer inputs).
+- Size: the prefix adders of P3 raise the ORFS netlist to about 101,500 logic cells, over sign-off's size
+  bar of 96,000 (1.5 times the limits' 64,000); the size check has not been run.
 - Mutants: 25 of 30 caught against a bar of 26 (run C2); control 14 of 20 meets its bar. Survivors 4 and
   101 need new model cases, 18, 22, 99, 105 and 107 directed scheduling tests (`signoff/pending`).
   Mutants are not yet in CI.
@@ -107,3 +108,5 @@ Figures above name these runs; the table and the records are in `runs/`.
 | E1 | e58fe5a | `signoff run signoff/stc.toml --early` on the scan-stage database of P2 | PARTIAL: lock, sdc, constrained, exceptions pass |
 | P1 | f6d417a | placement, repair_design only | WNS -11.61 ns, TNS -14,031 ns |
 | P2 | e58fe5a, flow 54c2763 | placement with reset trees and setup repair | WNS -4.56 ns, TNS -4,772 ns, hold -0.40 ns, no overflow |
+| B2 | f6138e0 | `signoff run signoff/stc.toml --only lock,design,bench` | PASS, 10 runs, FIGURE clocks_per_symbol 36.000 |
+| P3 | f6138e0 | prefix-adder CORDIC, timing-driven placement with held trees | WNS -0.13 ns, TNS -0.69 ns, hold -0.26 ns, no overflow, 59.2% |
