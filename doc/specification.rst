@@ -538,7 +538,7 @@ Rotation engine interface
 - ``rot`` has a ``scan_en`` input for its clock gates.
 - Scheduling rules that keep the data safe: V(x0, \\|a\ :sub:`i`\ \|) runs on CORDIC A only; CORDIC A moves the
   odd entries and CORDIC B the even ones; the V of the next row waits until every R of the current row has
-  issued; R on k = i waits until every M of the row above has issued; the reciprocal is taken before the
+  issued; R on k = i waits until every M of the row above has issued, and for i > 1 also until V(a\ :sub:`i-1`) has returned phi\ :sub:`i-1` (a young context's angle vectorings can lag about 30 clocks under oldest-first arbitration); the reciprocal is taken before the
   update job is offered.
 - Measured in the unit test at the design rate: job latency 259 clocks alone, 311 mean, 327 worst;
   at most 5 contexts in use; saturated throughput one job every 63.6 clocks against the 72 needed.
