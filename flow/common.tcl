@@ -24,11 +24,13 @@ proc read_corners {corners} {
 
 # Read a stage's database with its corners, parasitics and the flow's constraints.
 # The flow times the functional SDC with scan_en and test_mode left free.
-proc read_stage {odb {corners {slow fast}}} {
+# From the clock-tree stage on, the budgets count from the built tree (tree_built 1).
+proc read_stage {odb {corners {slow fast}} {tree_built 0}} {
     read_corners $corners
     read_db $odb
     source $::platform_dir/setRC.tcl
     set ::flow_test_inputs_free 1
+    set ::clock_tree_built $tree_built
     read_sdc $::flow_root/stc_func.sdc
 }
 

@@ -13,7 +13,7 @@ FLOW_STAMPS = $(FLOW_BUILD)/stamps
 FLOW_LOGS = $(FLOW_BUILD)/logs
 
 FLOW_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_SYNTH_ODB=$(FLOW_BUILD)/1_synth.odb \
-    FLOW_PLACE_DENSITY=$(FLOW_PLACE_DENSITY) FLOW_REPAIR_PASSES=$(FLOW_REPAIR_PASSES) QT_QPA_PLATFORM=offscreen
+    FLOW_PLACE_DENSITY=$(FLOW_PLACE_DENSITY) FLOW_REPAIR_PASSES=$(FLOW_REPAIR_PASSES) FLOW_ROUTE_THREADS=$(FLOW_ROUTE_THREADS) QT_QPA_PLATFORM=offscreen
 FLOW_OPENROAD = env $(FLOW_ENV) openroad -no_init -threads 4 -exit
 
 # Inputs of each stage
@@ -24,6 +24,13 @@ FLOW_FLOORPLAN_INPUTS = $(FLOW_BUILD)/1_synth.odb $(FLOW_COMMON) $(FLOW_DIR)/flo
 FLOW_SCAN_INPUTS = $(FLOW_BUILD)/2_floorplan.odb $(FLOW_COMMON) $(FLOW_DIR)/scan.tcl
 FLOW_PLACE_INPUTS = $(FLOW_BUILD)/3_scan.odb $(FLOW_COMMON) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/fastroute.tcl \
     $(FLOW_DIR)/fanout_trees.tcl
+FLOW_CTS_INPUTS = $(FLOW_BUILD)/4_place.odb $(FLOW_COMMON) $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/cts_shift.tcl \
+    $(FLOW_DIR)/stc_shift.sdc
+FLOW_GRT_INPUTS = $(FLOW_BUILD)/5_cts.odb $(FLOW_COMMON) $(FLOW_DIR)/grt.tcl $(FLOW_DIR)/fastroute.tcl
+FLOW_ROUTE_INPUTS = $(FLOW_BUILD)/6_grt.odb $(FLOW_COMMON) $(FLOW_DIR)/route.tcl
+FLOW_FINAL_INPUTS = $(FLOW_BUILD)/7_route.odb $(FLOW_COMMON) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/stream.sh
+# The router's thread count, pinned: detailed routing repeats exactly only at a fixed count
+FLOW_ROUTE_THREADS ?= 8
 FLOW_REPORT_INPUTS = $(FLOW_DIR)/common.tcl $(FLOW_DIR)/report.tcl $(FLOW_DIR)/unit_slack.tcl \
     $(FLOW_DIR)/stc_func.sdc $(FLOW_DIR)/stc_shift.sdc
 
@@ -39,6 +46,10 @@ $(eval $(call flow_stamp,synth,$(FLOW_SYNTH_INPUTS),$(FLOW_HOME)))
 $(eval $(call flow_stamp,floorplan,$(FLOW_FLOORPLAN_INPUTS),))
 $(eval $(call flow_stamp,scan,$(FLOW_SCAN_INPUTS),$(FLOW_PLACE_DENSITY)))
 $(eval $(call flow_stamp,place,$(FLOW_PLACE_INPUTS),$(FLOW_PLACE_DENSITY) $(FLOW_REPAIR_PASSES)))
+$(eval $(call flow_stamp,cts,$(FLOW_CTS_INPUTS),$(FLOW_REPAIR_PASSES)))
+$(eval $(call flow_stamp,grt,$(FLOW_GRT_INPUTS),$(FLOW_REPAIR_PASSES)))
+$(eval $(call flow_stamp,route,$(FLOW_ROUTE_INPUTS),$(FLOW_ROUTE_THREADS)))
+$(eval $(call flow_stamp,final,$(FLOW_FINAL_INPUTS),))
 $(eval $(call flow_stamp,report,$(FLOW_REPORT_INPUTS),))
 
 # Run one OpenROAD script with its log. If it fails: print the log's end, and remove the target,
@@ -53,7 +64,7 @@ define flow_run
 endef
 
 # Synthesis (ORFS)
-.PHONY: synth floorplan scan place ci-flow early-flow clean-flow
+.PHONY: synth floorplan scan place cts grt route final ci-flow early-flow clean-flow
 synth: $(FLOW_BUILD)/1_synth.odb
 
 $(FLOW_BUILD)/1_synth.odb: $(FLOW_STAMPS)/synth.sha256
@@ -91,6 +102,35 @@ $(FLOW_BUILD)/4_place.odb: $(FLOW_STAMPS)/place.sha256
 	$(call flow_run,place,4_place)
 	@cat $(FLOW_BUILD)/reports/4_place.txt $(FLOW_BUILD)/reports/4_place_route.txt
 
+# Clock tree: trees for both clocks, the SDC again on the tree, setup and hold repair
+cts: $(FLOW_BUILD)/5_cts.odb $(FLOW_BUILD)/reports/5_cts_func.txt $(FLOW_BUILD)/reports/5_cts_shift.txt
+	@cat $(FLOW_BUILD)/reports/5_cts_func_units.txt
+
+$(FLOW_BUILD)/5_cts.odb: $(FLOW_STAMPS)/cts.sha256
+	$(call flow_run,cts,5_1_cts)
+	$(call flow_run,cts_shift,5_cts)
+	@cat $(FLOW_BUILD)/reports/5_cts.txt
+
+# Global route: antenna cells at the SRAMs, routes, antenna and timing repair on them
+grt: $(FLOW_BUILD)/6_grt.odb
+
+$(FLOW_BUILD)/6_grt.odb: $(FLOW_STAMPS)/grt.sha256
+	$(call flow_run,grt,6_grt)
+	@cat $(FLOW_BUILD)/reports/6_grt.txt
+
+# Detailed route: fill cells, routes on Metal2 to Metal5, antenna rounds
+route: $(FLOW_BUILD)/7_route.odb
+
+$(FLOW_BUILD)/7_route.odb: $(FLOW_STAMPS)/route.sha256
+	$(call flow_run,route,7_route)
+
+# Final: database, DEF, netlist, extracted timing, GDS
+final: $(FLOW_BUILD)/final.gds
+
+$(FLOW_BUILD)/final.gds: $(FLOW_STAMPS)/final.sha256
+	$(call flow_run,final,8_final)
+	$(FLOW_DIR)/stream.sh $(FLOW_BUILD)
+
 # Timing reports by stage and mode, at the slow corner; they fail on a name that matches nothing
 # or an unconstrained endpoint
 $(FLOW_BUILD)/reports/%_func.txt: $(FLOW_BUILD)/%.odb $(FLOW_STAMPS)/report.sha256
@@ -112,6 +152,33 @@ ci-flow: $(FLOW_BUILD)/reports/3_scan_func.txt $(FLOW_BUILD)/reports/3_scan_shif
 # Sign-off's early checks on the database that CI places
 early-flow: $(FLOW_BUILD)/3_scan.odb
 	signoff run signoff/stc.toml --early $(FLOW_BUILD)/3_scan.odb --out build/signoff-early-flow
+
+# Hand-off views: abstract, netlists, constraints by mode, timing models by corner, parasitics.
+# Each comes from an OpenROAD session of its own, so that no two corners are ever loaded together.
+FLOW_VIEWS_ODB ?= $(FLOW_BUILD)/final.odb
+FLOW_VIEW_DIR = $(FLOW_BUILD)/views
+# Parasitics of each corner's model: the final stage's SPEF (one nominal corner) where it exists, else estimated
+FLOW_VIEWS_SPEF_SLOW ?= $(wildcard $(FLOW_BUILD)/final.spef)
+FLOW_VIEWS_SPEF_FAST ?= $(wildcard $(FLOW_BUILD)/final.spef)
+FLOW_VIEWS_INPUTS = $(FLOW_VIEWS_ODB) $(FLOW_DIR)/common.tcl $(FLOW_DIR)/views.tcl
+FLOW_VIEWS_RUN = FLOW_VIEWS_ODB=$(abspath $(FLOW_VIEWS_ODB))
+.PHONY: views check-topmetal2
+views: $(FLOW_VIEW_DIR)/stc.lef $(FLOW_VIEW_DIR)/stc_func.sdc $(FLOW_VIEW_DIR)/stc_shift.sdc \
+    $(FLOW_VIEW_DIR)/stc_slow_1p08V_125C.lib $(FLOW_VIEW_DIR)/stc_fast_1p32V_m40C.lib $(FLOW_VIEW_DIR)/stc.spef
+$(FLOW_VIEW_DIR)/stc.lef $(FLOW_VIEW_DIR)/stc.v $(FLOW_VIEW_DIR)/stc_pg.v &: $(FLOW_VIEWS_INPUTS)
+	$(call flow_run,views,views_netlist,$(FLOW_VIEWS_RUN) FLOW_VIEWS_STEP=netlist)
+$(FLOW_VIEW_DIR)/stc_func.sdc $(FLOW_VIEW_DIR)/stc_shift.sdc: $(FLOW_VIEW_DIR)/stc_%.sdc: $(FLOW_VIEWS_INPUTS) $(FLOW_DIR)/stc_%.sdc
+	$(call flow_run,views,views_sdc_$*,$(FLOW_VIEWS_RUN) FLOW_VIEWS_STEP=sdc FLOW_VIEWS_MODE=$*)
+$(FLOW_VIEW_DIR)/stc_slow_1p08V_125C.lib: $(FLOW_VIEWS_INPUTS) $(FLOW_DIR)/stc_func.sdc $(FLOW_VIEWS_SPEF_SLOW)
+	$(call flow_run,views,views_liberty_slow,$(FLOW_VIEWS_RUN) FLOW_VIEWS_STEP=liberty FLOW_VIEWS_CORNER=slow FLOW_VIEWS_SPEF=$(FLOW_VIEWS_SPEF_SLOW))
+$(FLOW_VIEW_DIR)/stc_fast_1p32V_m40C.lib: $(FLOW_VIEWS_INPUTS) $(FLOW_DIR)/stc_func.sdc $(FLOW_VIEWS_SPEF_FAST)
+	$(call flow_run,views,views_liberty_fast,$(FLOW_VIEWS_RUN) FLOW_VIEWS_STEP=liberty FLOW_VIEWS_CORNER=fast FLOW_VIEWS_SPEF=$(FLOW_VIEWS_SPEF_FAST))
+# Parasitics need a routed database: this step stops on one without wires
+$(FLOW_VIEW_DIR)/stc.spef: $(FLOW_VIEWS_INPUTS)
+	$(call flow_run,views,views_spef,$(FLOW_VIEWS_RUN) FLOW_VIEWS_STEP=spef)
+# TopMetal2 wide-line spacing (TM2.bR) of the final GDS, which the requirements ask the project to measure
+check-topmetal2: $(FLOW_BUILD)/final.gds
+	$(PYTHON_EXE) $(FLOW_DIR)/check_topmetal2.py $<
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)

@@ -9,7 +9,9 @@ read_db $flow_build/$stage.odb
 source $platform_dir/setRC.tcl
 set block [ord::get_db_block]
 
-# Read the mode's constraints, catching names that match nothing
+# Read the mode's constraints, catching names that match nothing.
+# From the clock-tree stage (5_*) on, the port budgets count from the built tree.
+set ::clock_tree_built [expr {[string index $stage 0] >= 5}]
 utl::teeStringBegin
 read_sdc $flow_root/stc_$mode.sdc
 set sdc_log [utl::teeStringEnd]

@@ -22,6 +22,11 @@ if {![info exists ::flow_test_inputs_free]} {
     set_case_analysis 0 [get_ports scan_en]
     # Test mode is off: resets pass their synchronisers.
     set_case_analysis 0 [get_ports test_mode]
+} else {
+    # Flow only: the shift paths (SCD) stay timed for hold repair, but scan_en and test_mode themselves
+    # never change in a timed mode (both are held by case analysis in func and in shift), so their own
+    # paths are not timed.
+    set_false_path -from [get_ports {scan_en test_mode}]
 }
 
 # Drivers and loads, clocks included

@@ -1,0 +1,54 @@
+# Clock-tree stage, first part: trees for clk_core and clk_cfg, the SDC again on the built tree,
+# setup and hold repair in functional mode
+
+source [file join [file dirname [info script]] common.tcl]
+
+# Both corners: setup binds at slow_1p08V_125C, hold at fast_1p32V_m40C
+read_stage $flow_build/4_place.odb {slow fast}
+set block [ord::get_db_block]
+set stage_start [clock seconds]
+proc step_done {name} {
+    puts [format "cts: %s done at %d s" $name [expr {[clock seconds] - $::stage_start}]]
+}
+
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set_max_transition 1.0 [current_design]
+estimate_parasitics -placement
+
+# Trees within the kit's fanout limit of 8: leaf clusters of 8 sinks at most, repeaters every 100 um
+# on the trunk. Non-default rules are left off: with them, repair after the tree stops with ODB-0445.
+repair_clock_inverters
+clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+    -distance_between_buffers 100 -root_buf sg13g2_buf_16 \
+    -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -repair_clock_nets -apply_ndr none
+step_done "clock_tree_synthesis"
+
+estimate_parasitics -placement
+detailed_placement
+write_db $flow_build/5_1_tree.odb
+step_done "legalisation of the tree"
+
+# The SDC again on the built tree: the port budgets now count from the registers' mean arrival
+# (at_mean_arrival adds a reference pin at each corner), and the clocks are propagated.
+set ::clock_tree_built 1
+read_sdc $flow_root/stc_func.sdc
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+step_done "constraints on the tree"
+
+# Setup at the slow corner, then hold at both with a margin of 0.05 ns; the tree is not touched
+repair_timing -setup -max_passes $::env(FLOW_REPAIR_PASSES) -max_iterations 3000 -verbose
+step_done "setup repair"
+repair_timing -hold -hold_margin 0.05 -max_utilization 75 -verbose
+step_done "hold repair"
+
+global_connect
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+step_done "detailed placement"
+
+write_stage 5_1_cts
+step_done "write"

@@ -1,0 +1,48 @@
+# Final stage: supplies connected, parasitics extracted, timing at both corners, the final database,
+# DEF and netlist; the GDS is streamed from the DEF by flow/stream.sh
+
+source [file join [file dirname [info script]] common.tcl]
+
+read_stage $flow_build/7_route.odb {slow fast} 1
+set block [ord::get_db_block]
+global_connect
+
+# Every net routed, no open supply
+if {![design_is_routed]} {
+    error "final: the design has unrouted nets"
+}
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# Database, DEF and netlist before extraction, which drops the router's patches
+write_db $flow_build/final.odb
+write_def $flow_build/final.def
+write_verilog $flow_build/final.v
+puts "final: written $flow_build/final.odb"
+
+# Parasitics from the routed wires, by the platform's OpenRCX rules
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $flow_build/final.spef
+read_spef $flow_build/final.spef
+
+# Timing at both corners, functional mode as the flow times it (test inputs free)
+set path $report_dir/8_final_timing.txt
+set report [open $path w]
+puts $report "# Timing: final, extracted parasitics, corners slow and fast, flow constraints (scan_en and test_mode free)"
+close $report
+foreach corner {slow fast} {
+    set report [open $path a]
+    puts $report "\n## corner $corner"
+    close $report
+    report_worst_slack -max -corner $corner >> $path
+    report_worst_slack -min -corner $corner >> $path
+    report_tns -corner $corner >> $path
+}
+report_checks -path_delay max -corner slow -group_path_count 3 -fields {slew cap fanout} -digits 3 >> $path
+report_checks -path_delay min -corner fast -group_path_count 3 -digits 3 >> $path
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $path
+report_clock_skew >> $path
+
+write_summary 8_final
+write_picture 8_final

@@ -1,0 +1,82 @@
+# Global-route stage: antenna cells at the SRAM edges, global route, antenna repair, timing on the routes
+
+source [file join [file dirname [info script]] common.tcl]
+
+read_stage $flow_build/5_cts.odb {slow fast} 1
+set block [ord::get_db_block]
+set stage_start [clock seconds]
+proc step_done {name} {
+    puts [format "grt: %s done at %d s" $name [expr {[clock seconds] - $::stage_start}]]
+}
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set_max_transition 1.0 [current_design]
+
+# Antenna cells at the SRAMs
+# The SRAMs' abstracts carry no antenna values, so a net that crosses a macro's edge can break the antenna
+# rule in the GDS while check_antennas passes. Each SRAM input gets an sg13g2_antennanp beside its
+# driver's net end at the pin, and each gate that an SRAM output drives gets one beside it.
+set antenna_master [[ord::get_db] findMaster sg13g2_antennanp]
+set antenna_count 0
+proc add_antenna {net x y} {
+    set name "sram_antenna_$::antenna_count"
+    incr ::antenna_count
+    set inst [odb::dbInst_create $::block $::antenna_master $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    odb::dbITerm_connect [$inst findITerm A] $net
+}
+set done_nets [dict create]
+foreach macro [macro_instances] {
+    foreach term [$macro getITerms] {
+        set net [$term getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        if {[llength [$net getBTerms]]} continue
+        if {[$term getIoType] eq "INPUT"} {
+            lassign [$term getAvgXY] ok x y
+            # Just outside the SRAM's pin edge (bottom, or top when the macro is mirrored)
+            set box [$macro getBBox]
+            if {$y - [$box yMin] < [$box yMax] - $y} {
+                set y [expr {[$box yMin] - [dbu 4.0]}]
+            } else {
+                set y [expr {[$box yMax] + [dbu 4.0]}]
+            }
+            add_antenna $net $x $y
+        } elseif {[$term getIoType] eq "OUTPUT" && ![dict exists $done_nets [$net getName]]} {
+            dict set done_nets [$net getName] 1
+            foreach load [$net getITerms] {
+                if {[$load getIoType] ne "INPUT" || [[$load getInst] isBlock]} continue
+                set location [[$load getInst] getLocation]
+                add_antenna $net [lindex $location 0] [lindex $location 1]
+            }
+        }
+    }
+}
+puts "grt: $antenna_count antenna cells at the SRAMs"
+global_connect
+detailed_placement
+check_placement -verbose
+step_done "antenna cells"
+
+# Global route on Metal2 to Metal5, with the reserves of fastroute.tcl
+source $flow_root/fastroute.tcl
+global_route -verbose -congestion_iterations 30 -congestion_report_file $report_dir/6_grt_congestion.rpt
+step_done "global route"
+
+# Antenna repair on the global routes
+repair_antennas -iterations 5 -ratio_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/6_grt_congestion_antennas.rpt
+step_done "antenna repair"
+
+# Timing on the global routes, reported only: repair here is slow and, at this size, made setup worse
+# (run R1). The clock-tree stage repairs with margin instead.
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+step_done "timing on the routes"
+
+write_stage 6_grt
+write_summary 6_grt
+step_done "reports"
