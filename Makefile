@@ -3,7 +3,7 @@ SHELL := /bin/bash
 THREADS ?= 4
 OUT := build
 
-.PHONY: all test ci model model-test cases unit-test bench signoff-early clean-signoff
+.PHONY: all test ci model model-test cases unit-test bench function fourstate fourstate-fail-demo signoff-early clean-signoff
 
 all: test
 
@@ -28,7 +28,19 @@ unit-test:
 bench:
 	signoff run signoff/stc.toml --only lock,design,bench --out $(OUT)/signoff/bench
 
+# Sign-off's function checks on the sources: the bench, line and branch coverage, and mutants (about 8 minutes)
+function:
+	signoff run signoff/stc.toml --only lock,design,bench,coverage,mutants --out $(OUT)/signoff/function
+
+# Four-state simulation (Icarus): no control output unknown after reset; the demo shows it failing on a
+# copy of the RTL with one reset removed
+fourstate:
+	$(MAKE) -C tests/fourstate
+
+fourstate-fail-demo:
+	$(MAKE) -C tests/fourstate fail-demo
+
 -include flow/flow.mk
 
 # The README's test command
-test: model-test unit-test bench ci-flow early-flow
+test: model-test unit-test function fourstate ci-flow early-flow

@@ -65,7 +65,8 @@
       "+test=halt",
       "+test=overflow",
       "+test=reset",
-      "+test=reset +seed=2"
+      "+test=reset +seed=2",
+      "+test=corners"
     ]
   },
   "spec": "doc/specification.rst",

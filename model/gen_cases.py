@@ -86,6 +86,9 @@ class Scenario:
         self.pilot_pattern = 0
         self.offsets = [0] * USERS
         self.transmit_pattern = None  # pilots sent with another pattern than the register's (tests only)
+        self.power_steps = []     # (user, first frame, last frame, amplitude factor) of the user's own signal
+        self.exact_taps = []      # (user, frame, chips): the user's window in that frame gives every tap (2 chips, 0)
+        self.integer_chips = False  # noise-free chips: path gains are complex integers in chip LSB
 
     # registers
     def take_slot(self, frame):
@@ -116,6 +119,10 @@ class Scenario:
         """A path with Rayleigh fading, independent at each antenna."""
         gains = amplitude * (self.rng.standard_normal(4) + 1j * self.rng.standard_normal(4)) / np.sqrt(2)
         self.paths[user].append((delay, gains))
+
+    def add_integer_path(self, user, delay, gains):
+        """A static path whose gains, times 2 x symbol, are the chip samples (integer_chips only)."""
+        self.paths[user].append((delay, np.array(gains, dtype=complex)))
 
     def standard_users(self, users=range(USERS)):
         for user in users:
@@ -189,8 +196,11 @@ class Scenario:
         chip_codes = (code_i + 1j * code_q).reshape(USERS, count * 16)
 
         received = np.zeros((chips_total, 4), dtype=complex)
+        amplitude = np.ones((USERS, count))
+        for user, first, last, factor in self.power_steps:
+            amplitude[user, first:last + 1] *= factor
         for user in range(USERS):
-            spread = np.sqrt(self.power[user]) * np.repeat(symbols[user], 16) * chip_codes[user]
+            spread = np.sqrt(self.power[user]) * np.repeat(symbols[user] * amplitude[user], 16) * chip_codes[user]
             for path_index, (delay, gains) in enumerate(self.paths[user]):
                 # chip n carries spread index n - delay + 16 LAG (symbol m starts at chip 16 m + delay)
                 index = np.arange(chips_total) - delay + 16 * LAG
@@ -207,14 +217,22 @@ class Scenario:
                 else:
                     received += contribution[:, None] * gains[None, :]
 
-        signal_power = np.mean(np.abs(received) ** 2)
-        noise_sigma = np.sqrt(signal_power * 10 ** (-self.snr_db / 10) / 2)
-        received += noise_sigma * (self.rng.standard_normal(received.shape)
-                                   + 1j * self.rng.standard_normal(received.shape))
-        scale = self.chip_rms / np.sqrt(np.mean(np.abs(received) ** 2) / 2)
+        if self.integer_chips:
+            # symbols are +-0.5 +-0.5j, so twice the sum is exact in integers
+            scale = 2.0
+            if np.max(np.abs(np.concatenate([received.real, received.imag]))) * scale > 127:
+                raise ValueError(f"{self.name}: integer chips beyond 8 bits")
+        else:
+            signal_power = np.mean(np.abs(received) ** 2)
+            noise_sigma = np.sqrt(signal_power * 10 ** (-self.snr_db / 10) / 2)
+            received += noise_sigma * (self.rng.standard_normal(received.shape)
+                                       + 1j * self.rng.standard_normal(received.shape))
+            scale = self.chip_rms / np.sqrt(np.mean(np.abs(received) ** 2) / 2)
         quantised_i = np.clip(np.round(received.real * scale), -128, 127).astype(np.int64)
         quantised_q = np.clip(np.round(received.imag * scale), -128, 127).astype(np.int64)
         self.saturated = float(np.mean((np.abs(quantised_i) >= 127) | (np.abs(quantised_q) >= 127)))
+        for user, frame, chips in self.exact_taps:
+            self.set_exact_window(quantised_i, quantised_q, code_words, user, frame, chips)
 
         words = np.zeros(chips_total, dtype=np.uint64)
         for antenna in range(4):
@@ -230,6 +248,23 @@ class Scenario:
         self.code_stream = stream
         self.symbols = symbols
         self.pilot = pilot
+
+    def set_exact_window(self, quantised_i, quantised_q, code_words, user, frame, chips):
+        """Chips of the user's window equal to its code chips at the first `chips` positions and 0 elsewhere,
+        on every antenna, so that both fingers despread to (2 chips, 0) on every tap."""
+        delays = {delay for delay, _ in self.paths[user]}
+        if len(delays) != 1:
+            raise ValueError(f"{self.name}: exact taps need both fingers of user {user} at one delay")
+        start = 16 * (frame - LAG) + delays.pop()
+        word = int(code_words[user, frame])
+        for j in range(16):
+            if j < chips:
+                sample_i = 1 - 2 * ((word >> (2 * j + 1)) & 1)
+                sample_q = 1 - 2 * ((word >> (2 * j)) & 1)
+            else:
+                sample_i, sample_q = 0, 0
+            quantised_i[start + j, :] = sample_i
+            quantised_q[start + j, :] = sample_q
 
     def redraw_channel(self, frame, users):
         new = {}
@@ -418,6 +453,38 @@ def case_overflow(seed):
     return sc
 
 
+def case_corners(seed):
+    # User 0 alone on a static, noise-free channel for 130 symbols at k = 8, then one symbol 15 times
+    # stronger with the pilot opposite to what was sent: y saturates and the update scalar s reaches
+    # 6.0 and more in its imaginary part, the top radix-4 digit +2 of the lane 0 multiplier. Inverse-QR
+    # RLS keeps |s| below about 6 for a shorter history. The gains set the phase of s; a search of small
+    # integer gains against the model chose them.
+    history = 130
+    jump = LAG + history
+    sc = Scenario("corners", jump + 3, seed)
+    sc.integer_chips = True
+    sc.add_integer_path(0, 40, [3j, -2j, -1 - 1j, 1 - 2j])
+    sc.add_integer_path(0, 40, [0, 0, 0, 0])
+    sc.add_integer_path(1, 24, [0, 0, 0, 0])
+    sc.add_integer_path(1, 24, [0, 0, 0, 0])
+    for user in range(2, USERS):
+        silent = int(sc.rng.integers(0, 200))
+        sc.add_integer_path(user, silent, [0, 0, 0, 0])
+        sc.add_integer_path(user, silent + 1, [0, 0, 0, 0])
+    offsets = [0] * USERS
+    offsets[0] = offsets_for_first_pilot([jump])[0]
+    pattern = int(sc.rng.integers(0, 1 << 16))
+    sc.configure(0, k=8, train=0, offsets=offsets, np_pilots=1, pattern=pattern, slots=sc.slots_from_paths())
+    sc.transmit_pattern = pattern ^ 3
+    sc.power_steps.append((0, jump, jump, 15))
+
+    # First update of users 0 and 1 (one in each lane) with every tap at (6, 0): every |a_i| is 48, x0 stays
+    # at 4096 through the eight vectorings and the reciprocal clamps from 32768 to 32767. User 1's window,
+    # chips 24 to 39, is the part of user 0's signal that no symbol of user 0 reads.
+    sc.exact_taps += [(0, LAG, 3), (1, LAG, 3)]
+    return sc
+
+
 CASES = {
     "workload": case_workload,
     "delays": case_delays,
@@ -427,6 +494,7 @@ CASES = {
     "reinit": case_reinit,
     "halt": case_halt,
     "overflow": case_overflow,
+    "corners": case_corners,
 }
 
 SEEDS = {name: 100 + index for index, name in enumerate(CASES)}

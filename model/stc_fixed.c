@@ -14,6 +14,8 @@ const int32_t stc_gain_ck[9] = {0, 0, 0, 0, 41102, 40434, 40112, 39953, 39875};
 
 long stc_cordic_overflows = 0;
 
+int16_t stc_last_x0 = 0;
+
 #define CORDIC_BITS 20
 #define CORDIC_ITERATIONS 16
 
@@ -280,6 +282,7 @@ void rot_update_variant(cplx16 S[36], const cplx16 a[8], cplx16 xi, int k, cplx1
     }
 
     /* scalar */
+    stc_last_x0 = x0;
     r = recip(x0);
     q.re = sat16(rnd_shift((int64_t)xi.re * r, 15));
     q.im = sat16(rnd_shift((int64_t)xi.im * r, 15));

@@ -51,6 +51,9 @@ cplx16 stc_symbol(user_state *st, const cplx16 u[8], int k, int use_pilot, int p
 /* CORDIC register overflows seen since start (never expected) */
 extern long stc_cordic_overflows;
 
+/* x0 after the last row of the last update, for traces */
+extern int16_t stc_last_x0;
+
 /* 32-bit word {re, im} */
 uint32_t cplx_pack(cplx16 c);
 cplx16 cplx_unpack(uint32_t w);

@@ -503,6 +503,8 @@ static void user_symbol(long frame, int user)
                 xi.re, xi.im, in_force.k, pilot, training, update);
         for (i = 0; i < 8; i++)
             fprintf(trace, " %d %d", u[i].re, u[i].im);
+        if (update)
+            fprintf(trace, " s %d %d x0 %d", s.re, s.im, stc_last_x0);
         fprintf(trace, "\n");
     }
 }

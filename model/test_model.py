@@ -241,6 +241,37 @@ def test_cases_current(broken):
         verdict(same, "cases_current", f"tests/cases/{name} matches a fresh run of the generator and model")
 
 
+# stage: the corners case reaches the arithmetic it was written for
+def update_traces(name, broken):
+    """(frame, user, s, x0) of every update of a committed case, from a model trace."""
+    folder = os.path.join(ROOT, "tests", "cases", "workload" if broken == "corners" else name)
+    trace = os.path.join(BUILD, f"{name}_trace.txt")
+    subprocess.run([gen_cases.MODEL, folder, "-o", os.path.join(BUILD, f"{name}_expected.txt"), "-t", trace],
+                   check=True)
+    updates = []
+    for line in open(trace):
+        t = line.split()
+        if "x0" in t:
+            at = t.index("s")
+            updates.append((int(t[0]), int(t[1]), complex(int(t[at + 1]), int(t[at + 2])), int(t[at + 4])))
+    return updates
+
+
+def test_corners(broken):
+    # r = 2^27 / max(x0, 4096) is 32768 at x0 = 4096 and clamps to 32767
+    updates = update_traces("corners", broken)
+    for user in (0, 1):
+        clamped = [frame for frame, u, _, x0 in updates if u == user and x0 <= 4096]
+        verdict(len(clamped) >= 1, "corners",
+                f"corners case, user {user} (lane {user}): reciprocal clamped in frames {clamped}")
+
+    # s.im from 0x6000 to 0x7fff has bits [15:13] = 011, the radix-4 digit +2 at the top of the multiplier
+    top = [f"frame {frame} user {user} {int(s.imag):04x}" for frame, user, s, _ in updates
+           if user % 2 == 0 and 0x6000 <= s.imag <= 0x7FFF]
+    verdict(len(top) >= 1, "corners",
+            f"corners case: {len(top)} lane 0 update(s) with the scalar's imaginary part in 6000 to 7fff hex {top}")
+
+
 # stage: the model refuses a case it cannot run
 def test_bad_case(broken):
     folder = os.path.join(BUILD, "bad_case")
@@ -283,6 +314,7 @@ TESTS = {
     "case_convergence": test_case_convergence,
     "despread": test_despread,
     "cases_current": test_cases_current,
+    "corners": test_corners,
     "bad_case": test_bad_case,
 }
 
@@ -292,7 +324,7 @@ def main():
     parser.add_argument("--only", choices=list(TESTS), help="run one stage")
     parser.add_argument("--break", dest="broken", default="",
                         help="give one test a wrong input on purpose: convergence, final_phase, forgetting, lock, "
-                             "case_convergence, despread, cases_current, bad_case, tools")
+                             "case_convergence, despread, cases_current, corners, bad_case, tools")
     args = parser.parse_args()
     for name, test in TESTS.items():
         if args.only and name != args.only:

@@ -1,6 +1,8 @@
 # stc sign-off configuration: paths and lists that follow the implementation.
 include = "signoff/stc.limits.toml"
 design = "design.json"
+# About 150,000 cells after the tree and repair: every tool's time-out times 4
+patience = 4
 
 [files]
 synth = "build/flow/1_synth.v"
