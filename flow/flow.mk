@@ -23,7 +23,7 @@ FLOW_FLOORPLAN_INPUTS = $(FLOW_BUILD)/1_synth.odb $(FLOW_COMMON) $(FLOW_DIR)/flo
     $(FLOW_DIR)/make_tracks.tcl $(FLOW_DIR)/fastroute.tcl $(FLOW_DIR)/pdn.tcl
 FLOW_SCAN_INPUTS = $(FLOW_BUILD)/2_floorplan.odb $(FLOW_COMMON) $(FLOW_DIR)/scan.tcl
 FLOW_PLACE_INPUTS = $(FLOW_BUILD)/3_scan.odb $(FLOW_COMMON) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/fastroute.tcl \
-    $(FLOW_DIR)/fanout_trees.tcl
+    $(FLOW_DIR)/fanout_trees.tcl $(FLOW_DIR)/clone.tcl
 FLOW_CTS_INPUTS = $(FLOW_BUILD)/4_place.odb $(FLOW_COMMON) $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/cts_shift.tcl \
     $(FLOW_DIR)/stc_shift.sdc
 FLOW_GRT_INPUTS = $(FLOW_BUILD)/5_cts.odb $(FLOW_COMMON) $(FLOW_DIR)/grt.tcl $(FLOW_DIR)/fastroute.tcl
@@ -130,6 +130,9 @@ final: $(FLOW_BUILD)/final.gds
 $(FLOW_BUILD)/final.gds: $(FLOW_STAMPS)/final.sha256
 	$(call flow_run,final,8_final)
 	$(FLOW_DIR)/stream.sh $(FLOW_BUILD)
+
+# The final stage writes the database, DEF, netlist and SPEF with the GDS
+$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef: $(FLOW_BUILD)/final.gds
 
 # Timing reports by stage and mode, at the slow corner; they fail on a name that matches nothing
 # or an unconstrained endpoint

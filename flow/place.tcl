@@ -34,6 +34,9 @@ global_placement -skip_initial_place -timing_driven -density $::env(FLOW_PLACE_D
 set_tree_dont_touch 0
 step_done "global placement"
 
+# Register cloning in the rotation engines and MACs, from the placed timing
+source $flow_root/clone.tcl
+
 # Electrical repair: slew, capacitance, fanout
 estimate_parasitics -placement
 repair_design -slew_margin $repair_margin -cap_margin $repair_margin
@@ -71,6 +74,9 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 step_done "detailed placement"
+
+# Clone table after repair and legalisation
+write_register_clone_report
 
 write_stage 4_place
 write_picture 4_place

@@ -21,8 +21,9 @@ filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 step_done "fill cells"
 
-set route_args [list -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
-    -output_drc $report_dir/7_route_drc.rpt -droute_end_iter 64 -verbose 1]
+# Signal and clock layers Metal2 to Metal5, as the global route had them
+source $flow_root/fastroute.tcl
+set route_args [list -output_drc $report_dir/7_route_drc.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
 step_done "detailed route"
 
