@@ -42,7 +42,8 @@ proc location_groups {nodes size} {
 # One buffer driving a group, at the group's centre; returns its input as a node of the level above
 proc group_buffer {block master name group} {
     set buffer [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block $name]
+    # The net takes its own name: Verilog allows no instance and net of one name
+    set net [odb::dbNet_create $block ${name}_net]
     set x 0
     set y 0
     foreach node $group {

@@ -14,6 +14,17 @@ if {![design_is_routed]} {
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+# A legal Verilog netlist: no instance shares its name with a net
+set clashes 0
+foreach inst [$block getInsts] {
+    if {[$block findNet [$inst getName]] ne "NULL"} {
+        incr clashes
+    }
+}
+if {$clashes} {
+    error "final: $clashes instances share their names with nets; the netlist would not be legal Verilog"
+}
+
 # Database, DEF and netlist before extraction, which drops the router's patches
 write_db $flow_build/final.odb
 write_def $flow_build/final.def
