@@ -3,7 +3,7 @@ SHELL := /bin/bash
 THREADS ?= 4
 OUT := build
 
-.PHONY: all test ci model model-test cases unit-test bench function fourstate fourstate-fail-demo signoff-early clean-signoff
+.PHONY: all test ci model model-test cases unit-test bench function fourstate fourstate-fail-demo scan-flush signoff-early clean-signoff
 
 all: test
 
@@ -42,5 +42,10 @@ fourstate-fail-demo:
 
 -include flow/flow.mk
 
+# Scan flush of the eight chains on a stage's netlist: the scan stage's in CI, the final one in make signoff
+FLUSH_STAGE ?= 3_scan
+scan-flush: $(FLOW_BUILD)/$(FLUSH_STAGE).odb
+	$(MAKE) -C tests/scan ODB=$(FLOW_BUILD)/$(FLUSH_STAGE).odb CHAIN_REPORT=$(FLOW_BUILD)/reports/3_scan_chains.txt
+
 # The README's test command
-test: model-test unit-test function fourstate ci-flow early-flow
+test: model-test unit-test function fourstate ci-flow scan-flush early-flow

@@ -176,3 +176,22 @@ proc write_picture {name {show_supplies 0}} {
         error "layout picture $name.png was not written"
     }
 }
+
+# Remove repair's chains of rebuffer cells
+# repair_timing strings up to 35 sg13g2_buf_1 cells on one path of a critical net, and each after the
+# first adds only delay (0.2 ns of worst slack at placement, 3.4 ns on one CORDIC path after the tree).
+# The list must not be empty: remove_buffers without names strips every buffer, the trees included.
+proc remove_rebuffer_chains {} {
+    set chained_buffers {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match rebuffer* [$inst getName]]} continue
+        set driver [net_driver [[$inst findITerm A] getNet]]
+        if {$driver ne "NULL" && [string match rebuffer* [[$driver getInst] getName]]} {
+            lappend chained_buffers [$inst getName]
+        }
+    }
+    puts "[llength $chained_buffers] chained rebuffer cells removed"
+    if {[llength $chained_buffers]} {
+        remove_buffers {*}$chained_buffers
+    }
+}

@@ -41,6 +41,13 @@ step_done "constraints on the tree"
 # Setup at the slow corner, then hold at both with a margin of 0.05 ns; the tree is not touched
 repair_timing -setup -max_passes $::env(FLOW_REPAIR_PASSES) -max_iterations 3000 -verbose
 step_done "setup repair"
+
+# Chains of rebuffer cells out, then sizing and swaps alone on what they leave
+remove_rebuffer_chains
+global_connect
+estimate_parasitics -placement
+repair_timing -setup -skip_buffering -max_passes $::env(FLOW_REPAIR_PASSES) -max_iterations 1000 -verbose
+step_done "setup repair without buffering"
 repair_timing -hold -hold_margin 0.05 -max_utilization 75 -verbose
 step_done "hold repair"
 

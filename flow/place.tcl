@@ -51,22 +51,8 @@ estimate_parasitics -placement
 repair_timing -setup -max_passes $::env(FLOW_REPAIR_PASSES) -max_iterations 3000 -verbose
 step_done "repair_timing"
 
-# Remove repair's chains of rebuffer cells
-# repair_timing strings up to 25 sg13g2_buf_1 cells on one side path of a critical net, and each after the
-# first adds only delay (0.2 ns of worst slack here). The list must not be empty: remove_buffers without
-# names strips every buffer, the trees included.
-set chained_buffers {}
-foreach inst [$block getInsts] {
-    if {![string match rebuffer* [$inst getName]]} continue
-    set driver [net_driver [[$inst findITerm A] getNet]]
-    if {$driver ne "NULL" && [string match rebuffer* [[$driver getInst] getName]]} {
-        lappend chained_buffers [$inst getName]
-    }
-}
-puts "place: [llength $chained_buffers] chained rebuffer cells removed"
-if {[llength $chained_buffers]} {
-    remove_buffers {*}$chained_buffers
-}
+# Remove repair's chains of rebuffer cells (see common.tcl)
+remove_rebuffer_chains
 global_connect
 
 # Legalisation
