@@ -63,7 +63,9 @@ global_route -verbose -congestion_iterations 30 -congestion_report_file $report_
 step_done "global route"
 
 # Antenna repair on the global routes
-repair_antennas -iterations 5 -ratio_margin 10
+# A 30% margin: each antenna round after detailed routing costs about 15 minutes here (R1: 8 nets left
+# at a 10% margin, two rounds)
+repair_antennas -iterations 5 -ratio_margin 30
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/6_grt_congestion_antennas.rpt
