@@ -48,8 +48,8 @@ foreach corner {slow fast} {
     close $report
     report_worst_slack -max -corner $corner >> $path
     report_worst_slack -min -corner $corner >> $path
-    report_tns -corner $corner >> $path
 }
+report_tns >> $path
 report_checks -path_delay max -corner slow -group_path_count 3 -fields {slew cap fanout} -digits 3 >> $path
 report_checks -path_delay min -corner fast -group_path_count 3 -digits 3 >> $path
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $path
