@@ -256,7 +256,7 @@ foreach inst $clone_candidates {
         }
     }
 
-    # Split the loads by location into equal groups of at most the limit (location_groups of fanout_trees.tcl)
+    # Split the loads by location into equal groups of at most the limit (location_groups of common.tcl)
     set nodes {}
     set successor ""
     foreach entry $load_slack($inst) {

@@ -195,3 +195,91 @@ proc remove_rebuffer_chains {} {
         remove_buffers {*}$chained_buffers
     }
 }
+
+# Parasitics as sign-off extracts them: the kit's OpenRCX rules with the cut resistances of its extraction
+# set-up, capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one. Writes PREFIX.spef
+# (nominal), PREFIX_slow.spef and PREFIX_fast.spef, and reads each into its corner.
+# Extraction drops the router's patches from the database: write the database first, and don't write it
+# again in the same session.
+proc extract_corners {prefix} {
+    set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+    foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $rules
+    write_spef $prefix.spef
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        exec sed -e "s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" $prefix.spef > ${prefix}_$corner.spef
+        if {[catch {exec grep -c "^\\*C_UNIT $scale PF" ${prefix}_$corner.spef}]} {
+            error "extract_corners: ${prefix}_$corner.spef has no scaled capacitance unit"
+        }
+        read_spef -corner $corner ${prefix}_$corner.spef
+    }
+}
+
+# Split nodes {term x y} by location into groups of at most size: halve the longer side at a count that
+# keeps every group but the last full
+proc location_groups {nodes size} {
+    set count [llength $nodes]
+    if {$count <= $size} {
+        return [list $nodes]
+    }
+    set xs [lmap node $nodes {lindex $node 1}]
+    set ys [lmap node $nodes {lindex $node 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $nodes]
+    set groups [expr {($count + $size - 1) / $size}]
+    set first [expr {($groups / 2) * $size}]
+    return [concat [location_groups [lrange $sorted 0 [expr {$first - 1}]] $size] \
+        [location_groups [lrange $sorted $first end] $size]]
+}
+
+# Split every clock-tree net whose buffer drives more than limit sinks: the sinks are grouped by location
+# and each group past the first gets a copy of the buffer, fed from the buffer's own input
+proc split_clock_fanout {limit} {
+    set block [ord::get_db_block]
+    set split 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} continue
+        set buffer [$driver getInst]
+        if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} continue
+        set nodes {}
+        foreach term [$net getITerms] {
+            if {[$term getIoType] eq "INPUT"} {
+                lassign [$term getAvgXY] ok x y
+                lappend nodes [list $term $x $y]
+            }
+        }
+        if {[llength $nodes] <= $limit} continue
+        set groups [location_groups $nodes $limit]
+        set index 0
+        foreach group [lrange $groups 1 end] {
+            incr index
+            set name "[$buffer getName]_split$index"
+            set copy [odb::dbInst_create $block [$buffer getMaster] $name]
+            set copy_net [odb::dbNet_create $block "[$net getName]_split$index"]
+            $copy_net setSigType CLOCK
+            [$copy findITerm A] connect [[$buffer findITerm A] getNet]
+            [$copy findITerm X] connect $copy_net
+            set sum_x 0
+            set sum_y 0
+            foreach node $group {
+                lassign $node term x y
+                $term disconnect
+                $term connect $copy_net
+                incr sum_x $x
+                incr sum_y $y
+            }
+            $copy setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+            $copy setPlacementStatus PLACED
+        }
+        puts "split_clock_fanout: [$net getName] of [llength $nodes] sinks into [llength $groups] nets"
+        incr split
+    }
+    return $split
+}

@@ -20,24 +20,6 @@ proc term_location {term} {
     return [lrange $xy 1 2]
 }
 
-# Split nodes {term x y} by location into groups of at most size: halve the longer side at a count that
-# keeps every group but the last full
-proc location_groups {nodes size} {
-    set count [llength $nodes]
-    if {$count <= $size} {
-        return [list $nodes]
-    }
-    set xs [lmap node $nodes {lindex $node 1}]
-    set ys [lmap node $nodes {lindex $node 2}]
-    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set axis [expr {$width >= $height ? 1 : 2}]
-    set sorted [lsort -integer -index $axis $nodes]
-    set groups [expr {($count + $size - 1) / $size}]
-    set first [expr {($groups / 2) * $size}]
-    return [concat [location_groups [lrange $sorted 0 [expr {$first - 1}]] $size] \
-        [location_groups [lrange $sorted $first end] $size]]
-}
 
 # One buffer driving a group, at the group's centre; returns its input as a node of the level above
 proc group_buffer {block master name group} {

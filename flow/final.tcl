@@ -3,7 +3,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-read_stage $flow_build/7_route.odb {slow fast} 1
+read_stage $flow_build/7_eco.odb {slow fast} 1
 set block [ord::get_db_block]
 global_connect
 
@@ -31,11 +31,8 @@ write_def $flow_build/final.def
 write_verilog $flow_build/final.v
 puts "final: written $flow_build/final.odb"
 
-# Parasitics from the routed wires, by the platform's OpenRCX rules
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $flow_build/final.spef
-read_spef $flow_build/final.spef
+# Parasitics from the routed wires, as sign-off extracts them
+extract_corners $flow_build/final
 
 # Timing at both corners, functional mode as the flow times it (test inputs free)
 set path $report_dir/8_final_timing.txt

@@ -28,7 +28,9 @@ FLOW_CTS_INPUTS = $(FLOW_BUILD)/4_place.odb $(FLOW_COMMON) $(FLOW_DIR)/cts.tcl $
     $(FLOW_DIR)/stc_shift.sdc
 FLOW_GRT_INPUTS = $(FLOW_BUILD)/5_cts.odb $(FLOW_COMMON) $(FLOW_DIR)/grt.tcl $(FLOW_DIR)/fastroute.tcl
 FLOW_ROUTE_INPUTS = $(FLOW_BUILD)/6_grt.odb $(FLOW_COMMON) $(FLOW_DIR)/route.tcl
-FLOW_FINAL_INPUTS = $(FLOW_BUILD)/7_route.odb $(FLOW_COMMON) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/stream.sh
+FLOW_ECO_INPUTS = $(FLOW_BUILD)/7_route.odb $(FLOW_COMMON) $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/eco.tcl \
+    $(FLOW_DIR)/fastroute.tcl
+FLOW_FINAL_INPUTS = $(FLOW_BUILD)/7_eco.odb $(FLOW_COMMON) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/stream.sh
 # The router's thread count, pinned: detailed routing repeats exactly only at a fixed count
 FLOW_ROUTE_THREADS ?= 8
 FLOW_REPORT_INPUTS = $(FLOW_DIR)/common.tcl $(FLOW_DIR)/report.tcl $(FLOW_DIR)/unit_slack.tcl \
@@ -49,6 +51,7 @@ $(eval $(call flow_stamp,place,$(FLOW_PLACE_INPUTS),$(FLOW_PLACE_DENSITY) $(FLOW
 $(eval $(call flow_stamp,cts,$(FLOW_CTS_INPUTS),$(FLOW_REPAIR_PASSES)))
 $(eval $(call flow_stamp,grt,$(FLOW_GRT_INPUTS),$(FLOW_REPAIR_PASSES)))
 $(eval $(call flow_stamp,route,$(FLOW_ROUTE_INPUTS),$(FLOW_ROUTE_THREADS)))
+$(eval $(call flow_stamp,eco,$(FLOW_ECO_INPUTS),$(FLOW_REPAIR_PASSES) $(FLOW_ROUTE_THREADS)))
 $(eval $(call flow_stamp,final,$(FLOW_FINAL_INPUTS),))
 $(eval $(call flow_stamp,report,$(FLOW_REPORT_INPUTS),))
 
@@ -64,7 +67,7 @@ define flow_run
 endef
 
 # Synthesis (ORFS)
-.PHONY: synth floorplan scan place cts grt route final ci-flow early-flow clean-flow
+.PHONY: synth floorplan scan place cts grt route eco final ci-flow early-flow clean-flow
 synth: $(FLOW_BUILD)/1_synth.odb
 
 $(FLOW_BUILD)/1_synth.odb: $(FLOW_STAMPS)/synth.sha256
@@ -124,6 +127,13 @@ route: $(FLOW_BUILD)/7_route.odb
 $(FLOW_BUILD)/7_route.odb: $(FLOW_STAMPS)/route.sha256
 	$(call flow_run,route,7_route)
 
+# ECO: extraction of the routed database, then repair on it and routing of the changed nets
+eco: $(FLOW_BUILD)/7_eco.odb
+
+$(FLOW_BUILD)/7_eco.odb: $(FLOW_STAMPS)/eco.sha256
+	$(call flow_run,extract,7_extract)
+	$(call flow_run,eco,7_eco)
+
 # Final: database, DEF, netlist, extracted timing, GDS
 final: $(FLOW_BUILD)/final.gds
 
@@ -132,7 +142,7 @@ $(FLOW_BUILD)/final.gds: $(FLOW_STAMPS)/final.sha256
 	$(FLOW_DIR)/stream.sh $(FLOW_BUILD)
 
 # The final stage writes the database, DEF, netlist and SPEF with the GDS
-$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef: $(FLOW_BUILD)/final.gds
+$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final_slow.spef $(FLOW_BUILD)/final_fast.spef: $(FLOW_BUILD)/final.gds
 
 # Timing reports by stage and mode, at the slow corner; they fail on a name that matches nothing
 # or an unconstrained endpoint
@@ -160,9 +170,9 @@ early-flow: $(FLOW_BUILD)/3_scan.odb
 # Each comes from an OpenROAD session of its own, so that no two corners are ever loaded together.
 FLOW_VIEWS_ODB ?= $(FLOW_BUILD)/final.odb
 FLOW_VIEW_DIR = $(FLOW_BUILD)/views
-# Parasitics of each corner's model: the final stage's SPEF (one nominal corner) where it exists, else estimated
-FLOW_VIEWS_SPEF_SLOW ?= $(wildcard $(FLOW_BUILD)/final.spef)
-FLOW_VIEWS_SPEF_FAST ?= $(wildcard $(FLOW_BUILD)/final.spef)
+# Parasitics of each corner's model: the final stage's SPEF of that corner where it exists, else estimated
+FLOW_VIEWS_SPEF_SLOW ?= $(wildcard $(FLOW_BUILD)/final_slow.spef)
+FLOW_VIEWS_SPEF_FAST ?= $(wildcard $(FLOW_BUILD)/final_fast.spef)
 FLOW_VIEWS_INPUTS = $(FLOW_VIEWS_ODB) $(FLOW_DIR)/common.tcl $(FLOW_DIR)/views.tcl
 FLOW_VIEWS_RUN = FLOW_VIEWS_ODB=$(abspath $(FLOW_VIEWS_ODB))
 .PHONY: views check-topmetal2

@@ -50,3 +50,14 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "asynchronous assertion, release through a two-flop synchroniser in each domain"
+
+# Lock-up latches (sg13g2_dllrq_1) where a scan chain passes from one clock domain to the other
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lock-up latches between clk_cfg and clk_core on the chains; transparent while the launching clock is low, so shift holds across the domains"
+
+# About 150,000 cells: the kit's main rules only, as at a release; the extra rules took most of the memory
+# of a whole run (five KLayout sessions of 2 to 6 GB beside sign-off's own 17 GB)
+[decks]
+extra_rules = false
