@@ -4,10 +4,14 @@ design = "design.json"
 # About 150,000 cells after the tree and repair: every tool's time-out times 4
 patience = 4
 
+# The flow's build folder (make's FLOW_BUILD); -D flow_build=... judges another
+[vars]
+flow_build = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+synth = "$flow_build/1_synth.v"
+odb = "$flow_build/final.odb"
+gds = "$flow_build/final.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,67 @@
+R2: first full pass with register clones, to GDS, and the whole sign-off run
+============================================================================
+
+RTL f6138e0 (unchanged since; the RTL freeze). Flow through detailed routing by ``make place cts grt route``
+with ``FLOW_BUILD=build/flow2`` at commit 49b7108 (antenna margin of commit 76d133a from the global route on);
+extraction, ECO and final stages by hand with the scripts of commit 0d5fa69 and later, which make runs in
+the same order (``make eco final``). 4 threads; the router at 8.
+
+Stages and times
+----------------
+
+- Synthesis 145 s, floorplan 9 s, scan 80 s (8 chains of 1,988 to 1,989 flops, 4 lock-up latches).
+- Placement 392 s: 35 rotation and MAC registers over 40 loads cloned into 107 copies
+  (``R2_4_place_clones.txt``); repair; legalisation. The placed database was written twice, at dc2ddfa and
+  49b7108, with the same sha256.
+- Clock tree 384 s: setup repair, 65 chained rebuffer cells removed, sizing-only repair, 2,570 hold buffers;
+  shift hold 95 s, 399 hold buffers.
+- Global route 163 s: no overflow, 31.75% of the resource; 94 antenna violations repaired to 0 on the routes.
+- Detailed route 3,205 s: 2,286 s to 0 router violations, one antenna round (9 nets) of 890 s.
+- Extraction as sign-off extracts, then the ECO stage: clock net ``clknet_0_u_chip_buf.sample_clock`` split
+  from 16 sinks into 2 nets of 8; slew repair on 103 nets; sizing-only setup repair; hold repair at both
+  corners (756 buffers); changed nets rerouted.
+
+Results by stage
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Parasitics
+     - WNS ns
+     - TNS ns
+     - Hold ns
+     - Notes
+   * - 4_place
+     - placement, ideal clock
+     - -0.11
+     - -0.67
+     - -0.26
+     - 9 endpoints; shift met
+   * - 5_cts
+     - placement, propagated clock
+     - -0.26
+     - -1.82
+     - +0.05
+     - 21 endpoints: port to chip buffer -0.26, rotation engines -0.19
+   * - 6_grt
+     - global route, both corners
+     - -0.84
+     - -229.6
+     - -0.25
+     - read as pessimistic; reported only
+   * - 7_route
+     - extracted (x1.12 slow, x0.88 fast)
+     - -0.87
+     - n/a
+     - -0.38
+     - before the ECO
+   * - 7_eco
+     - extracted, then estimates on the changed nets
+     - -0.36
+     - -4.4 (end-point)
+     - +0.05
+     - 30 endpoints after sizing
+
+The final figures are sign-off's, in the README (run R2 there).
