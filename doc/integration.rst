@@ -21,7 +21,9 @@ File                            Contents
 ``stc_shift.sdc``               Scan-shift constraints, resolved alike
 ``stc_slow_1p08V_125C.lib``     Timing model, slow corner, functional mode
 ``stc_fast_1p32V_m40C.lib``     Timing model, fast corner, functional mode
-``stc.spef``                    Parasitics extracted with the platform's OpenRCX rules (one nominal corner)
+``stc.spef``                    Parasitics extracted with the platform's OpenRCX rules (one nominal corner);
+                                the final stage also writes ``final_slow.spef`` and ``final_fast.spef``
+                                (capacitance x1.12 and x0.88), which the timing models read
 ``build/flow/final.gds``        Layout, from the finish stage
 ``model/``                      C model, the reference for every soft symbol and status bit
 ==============================  ==========================================================================

@@ -166,6 +166,11 @@ ci-flow: $(FLOW_BUILD)/reports/3_scan_func.txt $(FLOW_BUILD)/reports/3_scan_shif
 early-flow: $(FLOW_BUILD)/3_scan.odb
 	signoff run signoff/stc.toml --early $(FLOW_BUILD)/3_scan.odb --out build/signoff-early-flow
 
+# Congestion map of the global route (reports/6_grt_congestion.png)
+.PHONY: congestion-map
+congestion-map: $(FLOW_BUILD)/6_grt.odb
+	$(call flow_run,congestion_map,6_grt_congestion_map)
+
 # Hand-off views: abstract, netlists, constraints by mode, timing models by corner, parasitics.
 # Each comes from an OpenROAD session of its own, so that no two corners are ever loaded together.
 FLOW_VIEWS_ODB ?= $(FLOW_BUILD)/final.odb
