@@ -34,21 +34,17 @@ puts "final: written $flow_build/final.odb"
 # Parasitics from the routed wires, as sign-off extracts them
 extract_corners $flow_build/final
 
-# Timing at both corners, functional mode as the flow times it (test inputs free)
+# Timing over both corners, functional mode as the flow times it (test inputs free); sign-off times each
+# corner and mode on its own
 set path $report_dir/8_final_timing.txt
 set report [open $path w]
-puts $report "# Timing: final, extracted parasitics, corners slow and fast, flow constraints (scan_en and test_mode free)"
+puts $report "# Timing: final, extracted parasitics, worst of slow and fast, flow constraints (scan_en and test_mode free)"
 close $report
-foreach corner {slow fast} {
-    set report [open $path a]
-    puts $report "\n## corner $corner"
-    close $report
-    report_worst_slack -max -corner $corner >> $path
-    report_worst_slack -min -corner $corner >> $path
-}
+report_worst_slack -max >> $path
+report_worst_slack -min >> $path
 report_tns >> $path
-report_checks -path_delay max -corner slow -group_path_count 3 -fields {slew cap fanout} -digits 3 >> $path
-report_checks -path_delay min -corner fast -group_path_count 3 -digits 3 >> $path
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 >> $path
+report_checks -path_delay min -group_path_count 3 -digits 3 >> $path
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $path
 report_clock_skew >> $path
 
