@@ -163,7 +163,7 @@ proc write_route_estimate {name} {
 }
 
 # Layout picture; the supply nets hide the cells once they are placed
-proc write_picture {name {show_supplies 0}} {
+proc write_picture {name {show_supplies 0} {um_per_pixel 2}} {
     if {[info commands save_image] eq "" || ![ord::openroad_gui_compiled]} {
         error "save_image is not available: no layout picture for $name"
     }
@@ -171,8 +171,8 @@ proc write_picture {name {show_supplies 0}} {
     if {!$show_supplies} {
         set options {-display_option {Nets/Power false} -display_option {Nets/Ground false}}
     }
-    save_image -resolution 2 {*}$options $::report_dir/$name.png
-    if {![file exists $::report_dir/$name.png] || [file size $::report_dir/$name.png] < 10000} {
+    save_image -resolution $um_per_pixel {*}$options $::report_dir/$name.png
+    if {![file exists $::report_dir/$name.png] || [file size $::report_dir/$name.png] < 5000} {
         error "layout picture $name.png was not written"
     }
 }

@@ -50,3 +50,5 @@ report_clock_skew >> $path
 
 write_summary 8_final
 write_picture 8_final
+# A small picture for the README: 6 um a pixel
+write_picture 8_final_small 0 6
