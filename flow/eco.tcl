@@ -5,7 +5,7 @@
 # This stage repairs them on the routed wires and reroutes only what changed.
 #
 # Round 1 (FLOW_ECO_ROUND 1) repairs 7_route into 7_eco. Round 2 repairs 7_eco into 7_eco2, with the
-# electrical repair on global-route parasitics: after read_spef, repair_design sees no wire at all
+# electrical repair on placement parasitics: after read_spef, repair_design sees no wire at all
 # (EST-0027, wire-load models), which left R2's SRAM data pins over their slew and capacitance limits and
 # a buf_1 driving 258 fF at 1.6 ns of slew on a -0.71 ns path.
 
@@ -45,8 +45,10 @@ global_route -start_incremental
 split_clock_fanout 8
 
 # Slew, capacitance and fanout; then setup; then hold at both corners with a margin of 0.05 ns
+# Round 2 estimates wires by placement: the routed database's global routes no longer build every net's
+# tree (RSZ-0074 with -global_routing)
 if {$eco_round == 2} {
-    estimate_parasitics -global_routing
+    estimate_parasitics -placement
 }
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -skip_buffering -max_passes $::env(FLOW_REPAIR_PASSES) -max_iterations 500 -verbose
