@@ -51,6 +51,12 @@ if {$eco_round == 2} {
     estimate_parasitics -placement
 }
 repair_design -slew_margin 10 -cap_margin 10
+# The extracted wires again for timing; the nets that repair_design made keep their placement estimate
+if {$eco_round == 2} {
+    foreach corner {slow fast} {
+        read_spef -corner $corner $flow_build/${eco_input}_$corner.spef
+    }
+}
 repair_timing -setup -skip_buffering -max_passes $::env(FLOW_REPAIR_PASSES) -max_iterations 500 -verbose
 repair_timing -hold -hold_margin 0.05 -max_utilization 80 -verbose
 step_done "repair"
