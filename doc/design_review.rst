@@ -77,7 +77,7 @@ First round
      - Medium
      - Trunk to a root near the die centre; port registers near the mean arrival; hold buffers counted in the area
      - Clock and slack checks at the fast and slow corners
-     - Open
+     - Closed
 
 Second round
 ------------
@@ -128,4 +128,6 @@ Notes on the states, from the runs named in the README:
   address-decoder check; a full march does not fit the run's time (see the specification, Verification).
 - DR-8 is open: one CORDIC pair per lane is built, but the block synthesises to 74,460 cells against about
   32,000 (the specification, Cell count).
-- DR-10 is open until the clock tree is built and both corners are timed.
+- DR-10 is closed by run R2's sign-off: port registers within 0.178 ns of the mean arrival (limit 0.5 ns),
+  every hold, input and output item met at the slow, typical and fast corners, hold buffers counted in the
+  routed area. The setup miss inside the block at the slow corner is a separate open item (README).

@@ -141,21 +141,23 @@ Reset
 Figures from the routed run
 ---------------------------
 
-These figures need the routed database. Until the routed run is recorded, each cell points to it.
+Run R2, sign-off on extracted parasitics, and the views of its final database.
 
-================================================  ======================================
+================================================  ==========================================================
 Figure                                            Value
-================================================  ======================================
-``clk_core`` mean insertion delay, slow corner    from the routed run, see README
-``clk_core`` mean insertion delay, fast corner    from the routed run, see README
-``clk_cfg`` mean insertion delay, slow corner     from the routed run, see README
-``clk_cfg`` mean insertion delay, fast corner     from the routed run, see README
-Port register spread from the mean, each corner   from the routed run, see README
-Clock-to-output at 25 fF, slow and fast corner    from the routed run, see README
-Input setup and hold, slow and fast corner        from the routed run, see README
-Largest input pin capacitance                     from the routed run, see README
-Power at the sustained workload, typical corner   from the routed run, see README
-Static IR drop of the macro, each rail            from the routed run, see README
-Scan chain lengths                                from the routed run, see README
-TopMetal2 shapes in the GDS                       from the routed run, see README
-================================================  ======================================
+================================================  ==========================================================
+``clk_core`` mean insertion delay                 4.028 ns slow, 2.610 ns typical, 1.830 ns fast
+``clk_cfg`` mean insertion delay                  1.336 ns slow, 0.832 ns typical, 0.553 ns fast
+Port register spread from the mean                ``clk_core`` 0.178 ns slow, 0.099 ns typical, 0.063 ns fast;
+                                                  ``clk_cfg`` 0.037, 0.038 and 0.031 ns
+Clock-to-output, input setup and hold             in ``stc_slow_1p08V_125C.lib`` and ``stc_fast_1p32V_m40C.lib``
+Power at the sustained workload, typical corner   165.4 mW (clock network 62.1 mW, SRAMs 5.8 mW)
+Static IR drop of the macro                       VSS 0.120% (1.44 mV), VDD 0.117% (1.40 mV), fed over the
+                                                  171 TopMetal1 pin shapes of each rail
+Scan chain lengths                                1,988 to 1,989 flops, 8 chains, 4 lock-up latches
+TopMetal2 shapes in the GDS                       0
+================================================  ==========================================================
+
+The macro is not signed off: setup at the slow corner misses by 0.706 ns inside the block, and nine SRAM
+data pins of the chip buffer exceed their slew limit (README, Open items). The timing models hold only the
+port paths, so the internal setup miss does not show in them.

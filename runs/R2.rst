@@ -64,4 +64,32 @@ Results by stage
      - +0.05
      - 30 endpoints after sizing
 
-The final figures are sign-off's, in the README (run R2 there).
+Sign-off, whole run
+-------------------
+
+``signoff run signoff/stc.toml -D flow_build=build/flow2 --record``, run alone (sign-off itself peaked at
+18.4 GB): SIGNOFF FAIL, 26 checks passed, 3 failed, 1,600 s (``excerpts/R2_signoff_summary.txt``).
+
+- ``slack``: 38 of 39 items. Setup at slow_1p08V_125C in ``func`` -0.706 ns, 88 endpoints, 17.7 ns in all;
+  typical +1.634 ns, fast +2.169 ns; hold +0.168, +0.090 and +0.029 ns; ``shift`` met at every corner.
+- ``electrical``: 11 of 19 items. Chip-buffer SRAM ``A_DIN`` slew (9 pins, worst 0.983 ns against
+  0.595 ns) and ``A_DOUT`` capacitance (4 nets, worst 78.7 fF against 64 fF) at slow and typical.
+- ``size``: 101,529 logic cells against 96,000.
+- Passed: drc (0 markers, 590 rules, main rules only), lvs, routing, antenna, ir (0.120%), clocks (port
+  skew 0.178 ns, clock-pin slew 127.6 ps), crossings, equiv, rtl, gatesim (22 of 22), bench, coverage,
+  mutants, power (165.4 mW), placement, macros, grid, parasitics, corners, sdc, constrained, exceptions,
+  structure, goals.
+
+Diagnosis
+---------
+
+- The worst path (``excerpts/R2_worst_setup_path.txt``) has a ``buf_1`` (``wire50429``) driving 258 fF at
+  1.6 ns of slew, then four ``buf_1`` fan-out repeaters at 0.34 ns each. These nets were rerouted by the
+  ECO; its ``repair_design`` ran after ``read_spef`` and saw no wires (EST-0027, wire-load models), so it
+  neither sized these drivers nor buffered the SRAM data pins.
+- Fix: ECO round 2 (``flow/eco.tcl`` with ``FLOW_ECO_ROUND=2``): electrical repair on placement estimates,
+  then the extracted wires again for timing repair.
+
+Own checks on R2's final layout: scan flush of the final netlist 8 of 8 chains (150,635 instances, 107
+clones beside their originals); TopMetal2 check passes with 0 shapes; hand-off views written
+(``build/flow2/views``).

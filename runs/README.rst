@@ -1,9 +1,9 @@
 Runs
 ====
 
-Each row is one run of the flow or of sign-off. Timing is ``func`` at slow_1p08V_125C with placement
-parasitics and an ideal clock, from the flow's own report; hold is the worst hold slack in the same
-report. Excerpts of the reports are in ``excerpts/``, pictures in ``images/``.
+Each row is one run of the flow or of sign-off. Up to P3, timing is ``func`` at slow_1p08V_125C with
+placement parasitics and an ideal clock, from the flow's own report; hold is the worst hold slack in the
+same report. Excerpts of the reports are in ``excerpts/``, pictures in ``images/``.
 
 .. list-table::
    :header-rows: 1
@@ -72,4 +72,28 @@ report. Excerpts of the reports are in ``excerpts/``, pictures in ``images/``.
      - n/a
      - 2.197 mm2 cells, 59.2%
 
-Records of the runs that decided something are ``P1.rst``, ``P2.rst`` and ``P3.rst``.
+   * - R1
+     - f6138e0, flow db0dda5 to 35c952a
+     - routed, GDS; partial sign-off
+     - -0.80
+     - n/a
+     - -0.28
+     - 0
+     - 0 router
+     - 2.50 mm2 cells after the tree
+   * - R2
+     - f6138e0, flow 49b7108 to 35c952a
+     - routed, ECO round 1, GDS, whole sign-off
+     - -0.706
+     - -17.7
+     - +0.029
+     - 0
+     - 0 (590 rules)
+     - 2.528 mm2 cells, 66.5%
+
+Timing of R1 and R2 is sign-off's on extracted parasitics (worst over modes and corners; setup at
+slow_1p08V_125C, hold at fast_1p32V_m40C); R1's sign-off ran out of memory before drc and lvs.
+
+Records of the runs that decided something are ``P1.rst``, ``P2.rst``, ``P3.rst``, ``R1.rst`` and
+``R2.rst``. The main figures of R2's whole sign-off run are in ``signoff.csv`` (written by
+``signoff run ... --record``).
