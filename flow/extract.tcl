@@ -2,9 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-# FLOW_EXTRACT_STAGE: 7_route before ECO round 1, 7_eco before round 2
-set stage $::env(FLOW_EXTRACT_STAGE)
-read_stage $flow_build/$stage.odb {slow fast} 1
-extract_corners $flow_build/$stage
+read_stage $flow_build/7_route.odb {slow fast} 1
+extract_corners $flow_build/7_route
 report_worst_slack -max
 report_worst_slack -min

@@ -19,7 +19,13 @@ Stages and times
 - Detailed route 3,205 s: 2,286 s to 0 router violations, one antenna round (9 nets) of 890 s.
 - Extraction as sign-off extracts, then the ECO stage: clock net ``clknet_0_u_chip_buf.sample_clock`` split
   from 16 sinks into 2 nets of 8; slew repair on 103 nets; sizing-only setup repair; hold repair at both
-  corners (756 buffers); changed nets rerouted.
+  corners (756 buffers); changed nets rerouted: 7,412 nets, 1,131 s to 0 router violations, one antenna
+  round (19 nets); 2,053 s in all. A first start of this stage was stopped by hand in detailed routing and
+  run again from the start.
+- Final stage (``final.tcl`` of 0d5fa69): database, DEF, netlist and the three SPEFs written, then it
+  stopped in its own timing report (``report_worst_slack -corner`` is not an option here; fixed in
+  1cda5ab). The GDS by ``stream.sh``; the stage summary and pictures by ``write_summary`` and
+  ``write_picture`` in a session of their own.
 
 Results by stage
 ----------------
@@ -87,8 +93,7 @@ Diagnosis
   1.6 ns of slew, then four ``buf_1`` fan-out repeaters at 0.34 ns each. These nets were rerouted by the
   ECO; its ``repair_design`` ran after ``read_spef`` and saw no wires (EST-0027, wire-load models), so it
   neither sized these drivers nor buffered the SRAM data pins.
-- Fix: ECO round 2 (``flow/eco.tcl`` with ``FLOW_ECO_ROUND=2``): electrical repair on placement estimates,
-  then the extracted wires again for timing repair.
+- Fix tried as a second ECO round (run R3): it stopped in the incremental global route, see ``R3.rst``.
 
 Own checks on R2's final layout: scan flush of the final netlist 8 of 8 chains (150,635 instances, 107
 clones beside their originals); TopMetal2 check passes with 0 shapes; hand-off views written

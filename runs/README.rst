@@ -82,7 +82,7 @@ same report. Excerpts of the reports are in ``excerpts/``, pictures in ``images/
      - 0 router
      - 2.50 mm2 cells after the tree
    * - R2
-     - f6138e0, flow 49b7108 to 35c952a
+     - f6138e0, flow 49b7108 to 0d5fa69
      - routed, ECO round 1, GDS, whole sign-off
      - -0.706
      - -17.7
@@ -94,6 +94,6 @@ same report. Excerpts of the reports are in ``excerpts/``, pictures in ``images/
 Timing of R1 and R2 is sign-off's on extracted parasitics (worst over modes and corners; setup at
 slow_1p08V_125C, hold at fast_1p32V_m40C); R1's sign-off ran out of memory before drc and lvs.
 
-Records of the runs that decided something are ``P1.rst``, ``P2.rst``, ``P3.rst``, ``R1.rst`` and
-``R2.rst``. The main figures of R2's whole sign-off run are in ``signoff.csv`` (written by
+Records of the runs that decided something are ``P1.rst``, ``P2.rst``, ``P3.rst``, ``R1.rst``,
+``R2.rst`` and ``R3.rst`` (a failed second ECO round). The main figures of R2's whole sign-off run are in ``signoff.csv`` (written by
 ``signoff run ... --record``).

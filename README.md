@@ -20,8 +20,8 @@ simulation pass.
 
 ## Targets and results
 
-Sign-off figures are from run R2 (RTL f6138e0, flow through detailed routing at 49b7108, ECO round 1 and
-final stage at 0d5fa69 to 35c952a; sign-off configuration be41638), `runs/excerpts/R2_signoff_summary.txt`.
+Sign-off figures are from run R2 (RTL f6138e0, flow through detailed routing at 49b7108, ECO and final
+stage at 0d5fa69; sign-off configuration be41638), `runs/excerpts/R2_signoff_summary.txt`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -108,14 +108,15 @@ pass with them.
 
 ## Open items
 - Setup at slow_1p08V_125C: -0.706 ns, 88 endpoints (R2, `runs/excerpts/R2_worst_setup_path.txt`). The
-  worst path runs through weak repeaters of nets that the first ECO rerouted (a `buf_1` drives 258 fF at
-  1.6 ns). Others: rotation-engine operand selects from `issue2_a_tag` (-0.70 ns) and the chip-buffer read
-  registers into the despreader (skew between their clock-gate branches, 0.74 ns in R1). ECO round 2
-  (`make eco2`, electrical repair on placement estimates, then timing repair on the extracted wires) is
-  built; its first run is R3 (runs/R3.rst).
+  worst path runs through weak repeaters of nets that the ECO rerouted (a `buf_1` drives 258 fF at 1.6 ns).
+  Others: rotation-engine operand selects from `issue2_a_tag` (-0.70 ns) and the chip-buffer read
+  registers into the despreader (skew between their clock-gate branches, 0.74 ns in R1). A second ECO
+  round on R2's database stopped twice in the incremental global route (RSZ-0074, GRT-0703; run R3,
+  `runs/R3.rst`) and is not in the flow.
 - Electrical: 9 `A_DIN` pins of the chip-buffer SRAM over its 0.595 ns slew limit (worst 0.983 ns, slow)
-  and 4 `A_DOUT` nets over its 64 fF (worst 78.7 fF, slow; antenna diodes count). The first ECO's
-  `repair_design` saw no wires after `read_spef` (EST-0027); round 2 targets this.
+  and 4 `A_DOUT` nets over its 64 fF (worst 78.7 fF, slow; antenna diodes count). The ECO's
+  `repair_design` runs after `read_spef` and sees no wires (EST-0027), so it leaves these; the fix is the
+  electrical repair on placement estimates ahead of the SPEF (R3's next step).
 - Size: 101,529 logic cells against sign-off's 96,000 and the requirements' about 32,000. One lane halves
   the throughput; no function may be cut. DR-8 stays open.
 - The kit's extra DRC rules and the density rules were not run (`decks.extra_rules = false`, allowed over
@@ -134,10 +135,10 @@ with numpy, and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
 - `make test`: the test command that CI runs (about 20 minutes): model tests, unit tests, sign-off's
   function checks (bench, coverage, mutants), the four-state check, the flow through the scan stage with
   the floorplan and scan check, the scan flush of the scan-stage netlist, and sign-off's early checks.
-- `make signoff`: the flow to GDS with both ECO rounds, the views, the whole sign-off run, then the scan
+- `make signoff`: the flow to GDS with the ECO, the views, the whole sign-off run, then the scan
   flush of the final netlist, the TopMetal2 check and the four-state check. About 3 hours at 4 threads and
   the router at 8; sign-off alone peaks near 20 GB.
-- `make synth floorplan scan place cts grt route eco eco2 final`: the flow stages, each saving a database
+- `make synth floorplan scan place cts grt route eco final`: the flow stages, each saving a database
   under `build/flow/` (`FLOW_BUILD`). A stage reruns when the content of one of its inputs changes.
 - `make cases`: regenerates the bench cases in `tests/cases/` from `model/gen_cases.py`.
 - `tb/run.sh [RUN...]`: the bench outside sign-off.
@@ -162,5 +163,6 @@ Figures above name these runs; the table and the records are in `runs/`.
 | P3 | f6138e0 | prefix-adder CORDIC, timing-driven placement with held trees | WNS -0.13 ns, TNS -0.69 ns, hold -0.26 ns, no overflow, 59.2% |
 | M3 | RTL f6138e0, bench 91a4f99 | `signoff run signoff/stc.toml --only mutants` | 26/30 (bar 26), 16/20 (bar 14) |
 | R1 | RTL f6138e0, flow db0dda5 to 35c952a | P3's placement through the new stages to GDS; partial sign-off (killed by the out-of-memory killer in ir, drc, lvs) | setup -0.80 ns, hold -0.28 ns on extracted parasitics; 0 router violations |
-| R2 | RTL f6138e0, flow 49b7108 to 35c952a | full flow with register clones, ECO round 1, whole sign-off (`--record`) | FAIL: size, slack (setup -0.706 ns), electrical; DRC and LVS clean; 165.4 mW; IR 0.12% |
+| R2 | RTL f6138e0, flow 49b7108 to 0d5fa69 | full flow with register clones, ECO round 1, whole sign-off (`--record`) | FAIL: size, slack (setup -0.706 ns), electrical; DRC and LVS clean; 165.4 mW; IR 0.12% |
+| R3 | R2's database, flow db3de81 to b4cf80f (taken out) | second ECO round | stopped in the incremental global route (RSZ-0074, GRT-0703); not landed |
 | CI | 4392a46 | `.ci/run` from a fresh clone, empty HOME | passed in 18 min |
