@@ -14,8 +14,8 @@ Congestion map of its global route: `runs/images/R2_6_grt_congestion.png`.
 
 **Status: not signed off.** The whole sign-off run on the routed design (run R2: modes `func` and
 `shift`, corners slow, typical and fast) ends SIGNOFF FAIL with 26 checks passed and 3 failed: `size`
-(1 item), `slack` (1 of 39 items) and `electrical` (8 of 19 items). Each miss is in `signoff/pending` and
-under Open items. DRC, LVS, routing, antennas, IR drop, clocks, crossings, equivalence and gate-level
+(1 item), `slack` (1 of 39 items) and `electrical` (8 of 19 items). Each miss is now in `signoff/pending`
+and under Open items; the run was made before those rows were listed, so it reads FAIL, not OPEN. DRC, LVS, routing, antennas, IR drop, clocks, crossings, equivalence and gate-level
 simulation pass.
 
 ## Targets and results
