@@ -165,4 +165,4 @@ Figures above name these runs; the table and the records are in `runs/`.
 | R1 | RTL f6138e0, flow db0dda5 to 35c952a | P3's placement through the new stages to GDS; partial sign-off (killed by the out-of-memory killer in ir, drc, lvs) | setup -0.80 ns, hold -0.28 ns on extracted parasitics; 0 router violations |
 | R2 | RTL f6138e0, flow 49b7108 to 0d5fa69 | full flow with register clones, ECO round 1, whole sign-off (`--record`) | FAIL: size, slack (setup -0.706 ns), electrical; DRC and LVS clean; 165.4 mW; IR 0.12% |
 | R3 | R2's database, flow db3de81 to b4cf80f (taken out) | second ECO round | stopped in the incremental global route (RSZ-0074, GRT-0703); not landed |
-| CI | 4392a46 | `.ci/run` from a fresh clone, empty HOME | passed in 18 min |
+| CI | 4392a46, 73f02ef | `.ci/run` from a fresh clone, empty HOME | passed in 18 and 19 min |
