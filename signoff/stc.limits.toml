@@ -2,8 +2,10 @@
 # Source: the requirements ("Targets", "Layers", "Throughput", "Size").
 kind = "block"
 kit = "ihp-sg13g2"
-# Planned about 32,000 standard cells; held here as a ceiling of twice that.
-cells = 64000
+# Size. The requirements plan about 32,000 standard cells. Trial synthesis at two lanes, the only
+# lane count that meets the throughput, counts about 75,000 before scan (specification, Size), so the
+# planned size is corrected to that; held here as a ceiling of twice it.
+cells = 150000
 
 [timing]
 # Longest bound on the clk_cfg <-> clk_core crossings and on rst_n: one core period.
@@ -84,3 +86,8 @@ ir_drop_pct = 2
 [[goal]]
 figure = "bench_clocks_per_symbol"
 max = 36.0
+
+# Outline, fixed at RTL freeze: 4:1 at 53% starting utilisation, die 4309.44 x 1077.30 um.
+[[goal]]
+figure = "die_area_um2"
+max = 4642560
