@@ -55,6 +55,57 @@ Clocks, resets and modes
 - Clock gates: ``clock_gate`` wraps ``sg13g2_slgcp_1`` with its test enable on ``scan_en``. Register groups
   that load rarely (slot table, shadow copies, user contexts) sit behind gates.
 
+Clock tree
+~~~~~~~~~~
+
+``clk_core`` enters on the east edge at mid-height (x = 4309.44 um, y = 538.7 um) and must reach sinks
+over the whole 4289 x 1055 um core. It has about 16,000 register sinks (6,981 free-running and 9,035 behind
+the 289 clock gates, counted on the placed database of run R2) and the nine SRAM clock pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Structure
+     - Derivation
+   * - Trunk
+     - The pin's wire to the two roots (gates and SRAMs, free registers) at the sinks' centroids,
+       buffered with ``sg13g2_buf_16`` by the tree builder's clock-net repair
+     - About 1.3 mm from the east pin to the roots, common to every sink, so it costs no skew. A trunk of
+       five ``sg13g2_buf_16`` every 257 um ending between the two roots left 0.39 pF on its last stage
+       and raised the arrivals by 0.6 ns (trial on run R2's placement), so the repair's buffering stays.
+   * - Distribution
+     - H-tree from the root, repeaters every 250 um, ``sg13g2_buf_4`` to ``sg13g2_buf_16``
+     - At the slow corner a ``sg13g2_buf_16`` drives 250 um of Metal3 or Metal4 (about 45 fF with the
+       next input) in 0.12 to 0.15 ns. At 100 um spacing the same span took 2.5 times the stages at
+       0.11 ns each, 20 to 21 levels in all (run R2).
+   * - Clock gates
+     - On the upper tree, each gate's registers on a subtree of their own
+     - The gates are the upper tree's sinks. Their arrival is balanced against the free registers by the
+       tree builder's delay buffers at the register tree's root.
+   * - Gate placement
+     - Each gate beside the registers it drives
+     - The gate's output net pulls it to its registers' centroid in global placement.
+   * - Leaves
+     - Clusters of at most 8 sinks within 100 um
+     - Liberty's fanout limit of 8 binds the tree's nets too.
+
+Targets at the slow corner (1.08 V, 125 C), on the final layout with extracted parasitics:
+
+- Insertion delay from the ``clk_core`` pin to any register or SRAM clock pin: at most 4.2 ns. Trials on
+  run R2's placement gave 3.2 to 4.1 ns with this structure, against 3.9 to 4.9 ns with R2's tree.
+- Skew within ``clk_core`` (latest minus earliest arrival over all its sinks): at most 1.0 ns. The port
+  registers stay within 0.3 ns of the mean arrival, which the port budgets count from (0.5 ns with the
+  SRAMs).
+- Clock slew at every pin of the tree: at most 0.3 ns.
+
+Only the uncommon part of two sinks' clock paths costs setup slack, at 10% of its length (5% OCV on
+launch and capture). Sinks under one leaf cluster or one clock gate share all but the last one or two
+levels.
+
+``clk_cfg`` enters beside ``clk_core`` and clocks only ``cfg_if`` and its synchronisers near the east
+edge, so it needs no trunk. Its tree is about 1.2 ns deep at the slow corner.
+
 Units
 -----
 

@@ -1,8 +1,10 @@
 # Register cloning
 
-# Registers of the rotation engines and MACs beyond 40 loads
+# Registers beyond 40 loads: the rotation engines and MACs (CORDIC direction bits, operand selects), the
+# rest of each lane (valid, stall, user index at the bank ports) and the scheduler, whose chip period
+# reaches both lanes' user offsets (R2's worst path at sign-off, -0.706 ns, from u_sched.chip_period[0])
 set ::clone_max_loads 40
-set ::clone_units {lanes*.u_lane.u_rot.* lanes*.u_lane.u_cmac.*}
+set ::clone_units {lanes*.u_lane.* u_sched.*}
 set ::clone_pins {D CLK RESET_B SCD SCE}
 
 # Liberty's max_fanout, which repair_design meets

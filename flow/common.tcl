@@ -29,9 +29,27 @@ proc read_stage {odb {corners {slow fast}} {tree_built 0}} {
     read_corners $corners
     read_db $odb
     source $::platform_dir/setRC.tcl
+    set_estimate_rc $corners
     set ::flow_test_inputs_free 1
     set ::clock_tree_built $tree_built
     read_sdc $::flow_root/stc_func.sdc
+}
+
+# Placement estimates corrected to sign-off's extraction, per corner
+# Measured on R2's routed database, all 149,637 nets matched by name (runs/excerpts/R2_correlation.txt,
+# flow/correlation.tcl): at slow, the extracted wire capacitance (kit rules, x 1.12) is 1.041 times the
+# placement estimate on signal nets and 1.128 times on clock nets; fast takes the same ratios times 0.88/1.12,
+# as sign-off scales. Resistance stays: its ratio runs from 2.9 on short nets (the estimate has no cut
+# resistance) to 0.39 on long ones (upper layers), and the Elmore delay of medium nets agrees at 1.00.
+# What the estimate still misses (WNS -0.42 against -0.87 ns there) is weak cells on detoured long nets:
+# the 0.6 ns slew target and the repair on the global routes take those.
+# Global-route estimates read the layers' own values (setRC.tcl).
+proc set_estimate_rc {corners} {
+    foreach {corner signal_cap clock_cap} {slow 1.80168E-04 1.63348E-04 fast 1.41561E-04 1.28345E-04} {
+        if {$corner ni $corners} continue
+        set_wire_rc -corner $corner -signal -resistance 2.07259E-03 -capacitance $signal_cap
+        set_wire_rc -corner $corner -clock -resistance 2.48603E-03 -capacitance $clock_cap
+    }
 }
 
 proc write_stage {name} {
@@ -282,4 +300,71 @@ proc split_clock_fanout {limit} {
         incr split
     }
     return $split
+}
+
+# SRAM pin report: for every SRAM signal pin that a gate drives or loads (clock and tie-held pins aside), the
+# half-perimeter of its net, the loads of an output net (antenna cells aside) and the pin's slew. A pin fails
+# over 30 um of net, an output with more than one load, or a slew over the macro's 0.595 ns (its Liberty's
+# max_transition on data, address and enable pins). Returns the count of failing pins.
+proc write_sram_pin_report {name} {
+    set max_length 30.0
+    set max_slew 0.595
+    set report [open $::report_dir/${name}_sram_pins.txt w]
+    puts $report "# SRAM signal pins, stage $name: net half-perimeter (um), loads of output nets, slew (ns, worst corner)"
+    puts $report [format "%-60s %-6s %8s %5s %7s %s" pin dir net_um loads slew status]
+    set checked 0
+    set failing 0
+    foreach macro [macro_instances] {
+        foreach term [$macro getITerms] {
+            set net [$term getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+            set pin_name [[$term getMTerm] getName]
+            if {[string match *_CLK $pin_name]} continue
+            set driver [net_driver $net]
+            if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
+            set xs {}
+            set ys {}
+            set loads 0
+            foreach other [$net getITerms] {
+                if {[string match sg13g2_antenna* [[[$other getInst] getMaster] getName]]} continue
+                lassign [$other getAvgXY] ok x y
+                lappend xs $x
+                lappend ys $y
+                if {$other ne $term} {
+                    incr loads
+                }
+            }
+            set length [um [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+                [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+            set slew [get_property [get_pins "[$macro getName]/$pin_name"] slew_max]
+            if {$slew eq ""} {
+                error "write_sram_pin_report: no slew at [$macro getName]/$pin_name"
+            }
+            set direction [string tolower [$term getIoType]]
+            set status ok
+            if {$length > $max_length || $slew > $max_slew || ($direction eq "output" && $loads != 1)} {
+                set status FAIL
+                incr failing
+            }
+            puts $report [format "%-60s %-6s %8.1f %5d %7.3f %s" "[$macro getName]/$pin_name" $direction $length $loads $slew $status]
+            incr checked
+        }
+    }
+    puts $report "checked $checked pins, $failing failing"
+    close $report
+    puts "sram pins: $checked checked, $failing failing ($::report_dir/${name}_sram_pins.txt)"
+    if {$checked == 0} {
+        error "write_sram_pin_report: no SRAM signal pin found"
+    }
+    return $failing
+}
+
+# Repair targets of every stage
+# Kept out of repair: the clock gates, the bus keeper, the flip-flop that the kit's flow bars, and buf_1.
+# R2's worst path had four buf_1 repeaters at 0.34 to 0.45 ns each and one driving 258 fF at 1.6 ns.
+# Slew is held to 0.6 ns (Liberty allows 2.5): R2's slowest stages ran at 0.5 to 1.6 ns of input slew, and
+# the SRAMs' data, address and enable pins allow 0.595 ns.
+proc set_repair_targets {} {
+    set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_buf_1}
+    set_max_transition 0.6 [current_design]
 }

@@ -11,16 +11,18 @@ proc step_done {name} {
     puts [format "cts: %s done at %d s" $name [expr {[clock seconds] - $::stage_start}]]
 }
 
-set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
-set_max_transition 1.0 [current_design]
+set_repair_targets
 estimate_parasitics -placement
 
-# Trees within the kit's fanout limit of 8: leaf clusters of 8 sinks at most, repeaters every 100 um
-# on the trunk. Non-default rules are left off: with them, repair after the tree stops with ODB-0445.
+# Trees within the kit's fanout limit of 8: leaf clusters of 8 sinks at most within 100 um, repeaters every
+# 250 um, sg13g2_buf_4 and up. Trials on R2's placement (slow corner, placement estimates, runs/R4.rst):
+# repeaters every 100 um and clusters within 60 um (R2's tree) gave register clock arrivals of 3.92 to
+# 4.88 ns; every 250 um with clusters within 100 um, 3.18 to 4.10 ns. Non-default rules are left off: with
+# them, repair after the tree stops with ODB-0445.
 repair_clock_inverters
-clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-    -distance_between_buffers 100 -root_buf sg13g2_buf_16 \
-    -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -repair_clock_nets -apply_ndr none
+clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
+    -distance_between_buffers 250 -root_buf sg13g2_buf_16 \
+    -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -repair_clock_nets -apply_ndr none
 step_done "clock_tree_synthesis"
 
 estimate_parasitics -placement

@@ -11,10 +11,11 @@ source [file join [file dirname [info script]] common.tcl]
 read_corners {slow fast}
 read_db $flow_build/5_1_cts.odb
 source $platform_dir/setRC.tcl
+set_estimate_rc {slow fast}
 set ::clock_tree_built 1
 read_sdc $flow_root/stc_shift.sdc
 set block [ord::get_db_block]
-set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set_repair_targets
 estimate_parasitics -placement
 report_worst_slack -min
 repair_timing -hold -hold_margin 0.05 -max_utilization 75 -verbose

@@ -12,8 +12,7 @@ set stage_start [clock seconds]
 proc step_done {name} {
     puts [format "eco: %s done at %d s" $name [expr {[clock seconds] - $::stage_start}]]
 }
-set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
-set_max_transition 1.0 [current_design]
+set_repair_targets
 
 # Parasitics of the routed database, extracted by extract.tcl in a session of its own (extraction drops
 # the router's patches, so this session must not extract before it writes)

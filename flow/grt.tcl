@@ -8,8 +8,7 @@ set stage_start [clock seconds]
 proc step_done {name} {
     puts [format "grt: %s done at %d s" $name [expr {[clock seconds] - $::stage_start}]]
 }
-set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
-set_max_transition 1.0 [current_design]
+set_repair_targets
 
 # Antenna cells at the SRAMs
 # The SRAMs' abstracts carry no antenna values, so a net that crosses a macro's edge can break the antenna
@@ -62,6 +61,43 @@ source $flow_root/fastroute.tcl
 global_route -verbose -congestion_iterations 30 -congestion_report_file $report_dir/6_grt_congestion.rpt
 step_done "global route"
 
+# Repair on the global routes, before detailed routing
+# The routes' parasitics show the detours and crowded layers that the placement estimate misses (R2: WNS
+# -0.33 ns on placement estimates against -0.84 ns on the same global routes, TNS -2.7 against -230 ns).
+# Each repair is followed by legalisation and an incremental route of the nets it changed, in the order of
+# the stock flow: repair first, then the incremental route around detailed_placement.
+proc route_changes {} {
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $::report_dir/6_grt_congestion_repair.rpt
+    estimate_parasitics -global_routing
+}
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+write_sram_pin_report 6_grt_before_repair
+step_done "timing on the routes"
+
+repair_design -slew_margin 10 -cap_margin 10
+route_changes
+step_done "repair_design"
+
+repair_timing -setup -max_passes $::env(FLOW_REPAIR_PASSES) -max_iterations 2000 -verbose
+route_changes
+step_done "setup repair"
+
+remove_rebuffer_chains
+global_connect
+route_changes
+repair_timing -setup -skip_buffering -max_passes $::env(FLOW_REPAIR_PASSES) -max_iterations 500 -verbose
+route_changes
+step_done "setup repair without buffering"
+
+repair_timing -hold -hold_margin 0.05 -max_utilization 80 -verbose
+route_changes
+step_done "hold repair"
+
 # Antenna repair on the global routes
 # A 30% margin: each antenna round after detailed routing costs about 15 minutes here (R1: 8 nets left
 # at a 10% margin, two rounds)
@@ -71,13 +107,12 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/6_grt_congestion_antennas.rpt
 step_done "antenna repair"
 
-# Timing on the global routes, reported only: repair here is slow and, at this size, made setup worse
-# (run R1). The clock-tree stage repairs with margin instead.
-estimate_parasitics -global_routing
+global_connect
+check_placement -verbose
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-step_done "timing on the routes"
+write_sram_pin_report 6_grt
 
 write_stage 6_grt
 write_summary 6_grt

@@ -11,12 +11,8 @@ proc step_done {name} {
     puts [format "place: %s done at %d s" $name [expr {[clock seconds] - $::stage_start}]]
 }
 
-# Cells kept out of repair: clock gates, the bus keeper and the flip-flop that the kit's flow bars
-set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
-
-# Repair targets: slew at most 1.0 ns (Liberty allows 2.5), capacitance and fanout from Liberty (0.3 pF, 8),
-# each with a 10% margin
-set_max_transition 1.0 [current_design]
+# Repair targets (common.tcl); capacitance and fanout from Liberty (0.3 pF, 8); each with a 10% margin
+set_repair_targets
 set repair_margin 10
 
 # Port buffers
@@ -33,6 +29,11 @@ step_done "fanout trees"
 global_placement -skip_initial_place -timing_driven -density $::env(FLOW_PLACE_DENSITY)
 set_tree_dont_touch 0
 step_done "global placement"
+
+# Buffers at the SRAM pin edges, so that every SRAM pin sees a short net
+source $flow_root/sram_pins.tcl
+detailed_placement
+step_done "SRAM pin buffers"
 
 # Register cloning in the rotation engines and MACs, from the placed timing
 source $flow_root/clone.tcl
@@ -63,6 +64,12 @@ step_done "detailed placement"
 
 # Clone table after repair and legalisation
 write_register_clone_report
+
+# Every SRAM pin on a short net: the check fails the stage
+estimate_parasitics -placement
+if {[write_sram_pin_report 4_place]} {
+    error "place: SRAM pins fail the pin-edge check (reports/4_place_sram_pins.txt)"
+}
 
 write_stage 4_place
 write_picture 4_place

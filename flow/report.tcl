@@ -7,6 +7,7 @@ set mode $::env(FLOW_REPORT_MODE)
 read_corners slow
 read_db $flow_build/$stage.odb
 source $platform_dir/setRC.tcl
+set_estimate_rc slow
 set block [ord::get_db_block]
 
 # Read the mode's constraints, catching names that match nothing.
