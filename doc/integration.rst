@@ -2,88 +2,136 @@ Integration of the stc macro
 ============================
 
 The stc macro is the space-time MMSE combiner of one sector, hardened flat on IHP SG13G2. The chip places
-three instances, one per sector. This sheet gives what you need to place, supply, route and time the macro
-at the chip level. Port behaviour is in the stc interface document.
+three instances, one per sector. This sheet gives what you need to place, supply, route, time and test each
+instance. Port behaviour is in the stc interface document.
+
+Every figure below names the run that made it and the make target that regenerates it. The figures are those
+of run R2, whose database is the best routed one so far. Tables marked as generated are rewritten from the
+committed views by ``make view-tables``, which ``make views-commit`` runs after it copies the views.
 
 Views
 -----
 
-``make views`` writes the views of the final database into ``build/flow/views/``
-(``$(FLOW_BUILD)/views/``). Each view comes from ``flow/views.tcl`` in an OpenROAD session of its own.
+``make views`` writes the views of the final database into ``$(FLOW_BUILD)/views/`` (``build/flow/views/``
+by default). ``flow/views.tcl`` writes each view that needs OpenROAD in a session of its own, so that no two
+corners are ever loaded together. The SPEF and GDS files are the final stage's own, copied under the views'
+names.
 
-==============================  ==========================================================================
-File                            Contents
-==============================  ==========================================================================
-``stc.lef``                     Abstract (``write_abstract_lef -bloat_occupied_layers``)
-``stc.v``                       Netlist without fill and decap cells
-``stc_pg.v``                    Netlist with every cell and the ``VDD`` and ``VSS`` connections, for LVS
-``stc_func.sdc``                Functional constraints as resolved on the built clock tree
-``stc_shift.sdc``               Scan-shift constraints, resolved alike
-``stc_slow_1p08V_125C.lib``     Timing model, slow corner, functional mode
-``stc_fast_1p32V_m40C.lib``     Timing model, fast corner, functional mode
-``stc.spef``                    Parasitics extracted with the platform's OpenRCX rules (one nominal corner);
-                                the final stage also writes ``final_slow.spef`` and ``final_fast.spef``
-                                (capacitance x1.12 and x0.88), which the timing models read
-``build/flow/final.gds``        Layout, from the finish stage
-``model/``                      C model, the reference for every soft symbol and status bit
-==============================  ==========================================================================
+=================  ================================  ===================================================
+View               File in ``$(FLOW_BUILD)/views/``  Contents
+=================  ================================  ===================================================
+Layout             ``stc.gds``                       The final stage's GDS, with the cells' and SRAMs'
+                                                     layouts
+Abstract           ``stc.lef``                       Pins on their layers, supply pins on TopMetal1,
+                                                     Metal1 to Metal5 and TopMetal1 blocked over the
+                                                     outline; committed as ``views/stc.lef``
+Timing, slow       ``stc_slow_1p08V_125C.lib``       Functional mode, slow corner, on the slow SPEF;
+                                                     committed as ``views/stc_slow_1p08V_125C.lib``
+Timing, fast       ``stc_fast_1p32V_m40C.lib``       Functional mode, fast corner, on the fast SPEF;
+                                                     committed as ``views/stc_fast_1p32V_m40C.lib``
+Netlist            ``stc.v``                         Every cell but fill and decap cells
+Netlist for LVS    ``stc_pg.v``                      Every cell, with the ``VDD`` and ``VSS``
+                                                     connections
+Parasitics, slow   ``stc_slow_1p08V_125C.spef``      The final stage's extraction, capacitance x1.12
+Parasitics, fast   ``stc_fast_1p32V_m40C.spef``      The final stage's extraction, capacitance x0.88
+Constraints        ``stc_func.sdc``                  Functional mode, resolved on the built clock tree
+Constraints        ``stc_shift.sdc``                 Scan shift, resolved alike
+=================  ================================  ===================================================
 
-- Each timing model is written with only its own corner loaded. With two corners in one session, the fast
-  model would get the slow clock-to-output and hide hold misses at the top.
-- The timing models leave the clock ports undriven, so no port driver delay is counted into the arcs.
-  Your clock tree drives ``clk_core`` and ``clk_cfg``.
-- The models cover the functional mode: ``scan_en`` and ``test_mode`` are held at 0, and the scan arcs are
-  absent. Time scan shift with the netlist, ``stc_shift.sdc`` and the SPEF.
-- Each model is timed on the final stage's SPEF, at the extraction rules' one nominal corner, and on the
-  placement estimate where no SPEF exists. Its header says which.
-- The SPEF is written only from a routed database. The SPEF step stops on a database without wires.
+The C model is the reference for every soft symbol, user tag and status bit. ``make model`` builds it into
+``build/model/``, and ``build/model/stc_model CASE_DIR -o expected.txt`` runs it on a case folder such as
+those in ``tests/cases/``.
+
+Committed views
+~~~~~~~~~~~~~~~
+
+The abstract and both timing models are kept in ``views/`` so that you can start from a checkout. Their first
+comment lines name ``flow/views.tcl``, the make target, and the database and SPEF that they come from.
+
+- ``make views-commit`` copies them from ``$(FLOW_BUILD)/views/`` and then runs ``make view-tables``.
+- Sign-off's ``rebuilt`` check holds each committed view to the one just built: the LEF byte for byte, and
+  every Liberty figure within 1% or 0.5 ps. It does not compare Liberty comments.
+- The generator writes no date and no path into these files, so a rebuild from the same database gives the
+  same bytes from any build folder.
+
+Timing models
+~~~~~~~~~~~~~
+
+- Each model is written with only its own corner loaded. With two corners in one session, the fast model
+  would get the slow clock-to-output and hide hold misses at your level.
+- The clock ports carry no driver while the models are written, so no port driver delay is counted into the
+  arcs. Your clock tree drives ``clk_core`` and ``clk_cfg``.
+- The models cover the functional mode, with ``scan_en`` and ``test_mode`` held at 0. Time scan shift with the
+  netlist, ``stc_shift.sdc`` and the SPEF.
+- The models hold only the paths from and to the ports. Paths inside the macro are not in them.
+- In ``stc_func.sdc`` and ``stc_shift.sdc`` each port delay names its reference register, the one nearest to
+  the mean clock arrival on the slow corner's extracted tree.
 
 Outline and pins
 ----------------
 
-The die is a 4:1 rectangle, 4309.44 x 1077.30 um (run P3), with the long edges north and south. Signal
-pins are 0.20 x 0.84 um, on Metal2 along the long edges and on Metal3 along the short ones, each group
-spread evenly along its stretch in bit order. The spans below are pin centres as ``stc.lef`` gives them for
-that outline. The LEF is the reference.
+The die is 4309.44 x 1077.30 um (run R2), a 4:1 rectangle with the long edges north and south. The abstract
+has no ``SYMMETRY`` statement, so place each instance in R0, as drawn. The south edge then faces the antenna
+front end, the north edge the decoder, the west edge the code generator, and the east edge your clocks,
+reset, register bus and scan.
 
-=====  =======  ============================================================  ======================
-Edge   Layer    Ports, in order along the edge                                Span (um)
-=====  =======  ============================================================  ======================
-South  Metal2   ``chip_data[0..63]``, ``chip_strobe`` (west to east)          x 805.4 to 928.3
-North  Metal2   ``sym_data[0..31]``, ``sym_user[0..3]``, ``sym_valid``,       x 1677.6 to 3561.1
-                ``sym_ready`` (west to east)
-West   Metal3   ``code_data[0..31]``, ``code_valid``, ``code_ready``          y 153.7 to 1052.5
-                (south to north)
-East   Metal3   ``scan_out[0..7]``, ``scan_in[0..7]``, ``scan_en``,            y 162.1 to 915.2
-                ``test_mode``, ``cfg_req``, ``cfg_we``, ``cfg_addr[0..7]``,
-                ``cfg_wdata[0..17]``, ``clk_cfg`` (y 526.7), ``rst_n``
-                (y 534.7), ``clk_core`` (y 542.6), ``cfg_wdata[18..31]``,
-                ``cfg_ack``, ``cfg_rdata[0..31]`` (south to north)
-=====  =======  ============================================================  ======================
+Signal pins lie on the outline, on Metal2 along the long edges and on Metal3 along the short ones. The table
+gives each group's pin centres along its edge. Every pin's centre is in the pin list at the end of this
+sheet.
 
-Place each instance so that the south edge faces the antenna front end, the north edge the decoder and the
-west edge the code generator. The clock pins sit mid-way up the east edge.
+Pin groups, run R2 (generated from ``views/stc.lef``):
 
-Supplies and layers
--------------------
+.. include:: views_pins.inc
 
-- Supplies: ``VDD`` and ``VSS`` only. The SRAMs' ``VDD!`` and ``VDDARRAY!`` are joined to ``VDD`` inside.
-- Supply pins: vertical TopMetal1 straps, 2.2 um wide, over the full height of the die. There are 57 of each
-  net, 75.6 um apart. The left edges of the ``VSS`` straps lie at x = 22.58 um + k x 75.6 um, and each
-  ``VDD`` strap lies 37.8 um east of a ``VSS`` strap.
-- Inside: Metal1 rails along the rows, joined directly to the TopMetal1 straps; Metal5 straps (2.0 um,
-  12 um pitch) over each SRAM, joined to its Metal4 supply pins and to TopMetal1.
-- Signals are routed on Metal2 to Metal5. The abstract blocks Metal1 to TopMetal1 over the whole outline.
-- TopMetal2 belongs to the top level, and the macro's flow draws none on it. Join the TopMetal1 straps from your
-  horizontal TopMetal2 grid through TopVia2 (in OpenROAD, a macro grid with ``add_pdn_connect`` only).
+Supplies, layers and keep-outs
+------------------------------
+
+The macro has two supplies, ``VDD`` and ``VSS``. The SRAMs' ``VDD!`` and ``VDDARRAY!`` are joined to
+``VDD`` inside. The supply pins are upright TopMetal1 straps over the full height of the die.
+
+Supply straps, run R2 (generated from ``views/stc.lef``):
+
+.. include:: views_supply.inc
+
+- Inside, Metal1 rails along the rows join the TopMetal1 straps directly. Metal5 straps (2.0 um, 12 um pitch)
+  over each SRAM join its Metal4 supply pins to TopMetal1.
+- Join the straps from your TopMetal2 grid through TopVia2. In OpenROAD this is a macro grid with
+  ``add_pdn_connect`` only.
+- Signals inside are routed on Metal2 to Metal5. The abstract blocks Metal1 to Metal5 and TopMetal1 over the
+  whole outline, so you can route over the macro on TopMetal2 only.
+- TopMetal2 belongs to your level. The macro's GDS holds no TopMetal2 shape (run R2, ``make check-topmetal2``).
 - Keep 5 um between TopMetal2 lines where one is wider than 5 um and they run side by side for more than
-  50 um (TM2.bR), straps and rings included. ``flow/check_topmetal2.py GDS`` measures it on any GDS and
-  reports the TopMetal2 shape count.
-- The static IR-drop limit of 2% per rail is shared between the levels, because their drops add. The
-  macro's own drop is in the table of routed-run figures below.
+  50 um (TM2.bR), in straps and rings too. ``flow/check_topmetal2.py GDS`` measures it on any GDS, the chip's
+  included.
+- The macro keeps its cells 10.08 um inside its east and west edges and 11.34 um inside its north and south
+  edges. Only the pins' wires and the TopMetal1 straps run there.
+- Give each instance a placement halo of at least 10 um, the keep-out that the macro holds around its own
+  SRAMs, so that your router can reach every edge pin on its own layer.
 
-Clocks and port budgets
------------------------
+Static IR drop
+~~~~~~~~~~~~~~
+
+The requirements allow 2% of static drop per rail, and the drops of the two levels add. The limit is shared
+out as the table gives.
+
+=============================================  ===========================  ==================================
+Share                                          Limit                        Measured
+=============================================  ===========================  ==================================
+Macro, from its TopMetal1 pins to every cell   0.5% (6.0 mV at 1.20 V)      VSS 0.120% (1.44 mV), VDD 0.117%
+                                                                            (1.40 mV); run R2, sign-off
+                                                                            ``ir``, ``make signoff``
+Chip, from its supply to the macro's pins      1.5% (18.0 mV at 1.20 V)     Your level's analysis
+Sum                                            2% (24.0 mV at 1.20 V)
+=============================================  ===========================  ==================================
+
+- The macro's figure is the typical corner at the workload's power, and it holds each of the 171 TopMetal1
+  pin shapes of a rail at the supply along its full length. The drop along the straps between your
+  TopMetal2 crossings therefore falls in your share.
+- Sign-off holds the macro to the full 2%. Run R2 meets the 0.5% share by 0.38 points.
+- At 165.4 mW and 1.20 V one instance draws about 138 mA (run R2, typical corner, workload).
+
+Clocks and port timing
+----------------------
 
 ============  ==========  ============================  ======================================
 Clock         Period      Uncertainty (setup, hold)     Relation
@@ -92,72 +140,130 @@ Clock         Period      Uncertainty (setup, hold)     Relation
 ``clk_cfg``   20.0 ns     0.22 ns, 0.05 ns              Asynchronous to ``clk_core``
 ============  ==========  ============================  ======================================
 
-Every port is registered inside the macro, and no combinational path joins two ports. Budgets are the
-external delays that the macro's constraints allow, in functional mode, counted from the mean clock arrival
-at the macro's registers.
+Every port is registered inside the macro, and no combinational path joins two ports. The budgets are the
+external delays that the macro's constraints (``flow/stc_func.sdc``) allow in functional mode. They are
+counted from the mean clock arrival at the macro's registers, at every corner.
 
-================================  ============================================  ==========  ========
-Inputs                            Outputs                                       Clock       Budget
-================================  ============================================  ==========  ========
-``chip_data``, ``chip_strobe``    (none)                                        clk_core    2.9 ns
-``code_data``, ``code_valid``     ``code_ready``                                clk_core    3.9 ns
-``sym_ready``                     ``sym_data``, ``sym_user``, ``sym_valid``     clk_core    3.3 ns
-``cfg_req``, ``cfg_we``,          ``cfg_ack``, ``cfg_rdata``                    clk_cfg     10.0 ns
+================================  ============================================  ==========  =======  ====
+Inputs                            Outputs                                       Clock       Max      Min
+================================  ============================================  ==========  =======  ====
+``chip_data``, ``chip_strobe``    (none)                                        clk_core    2.9 ns   0 ns
+``code_data``, ``code_valid``     ``code_ready``                                clk_core    3.9 ns   0 ns
+``sym_ready``                     ``sym_data``, ``sym_user``, ``sym_valid``     clk_core    3.3 ns   0 ns
+``cfg_req``, ``cfg_we``,          ``cfg_ack``, ``cfg_rdata``                    clk_cfg     10 ns    0 ns
 ``cfg_addr``, ``cfg_wdata``
-``scan_en``, ``scan_in``          ``scan_out``                                  clk_core    1.81 ns
-================================  ============================================  ==========  ========
+``scan_en``, ``scan_in``          ``scan_out``                                  clk_core    1.81 ns  0 ns
+================================  ============================================  ==========  =======  ====
 
-- Minimum delays are 0 ns on every port. The scan budget is a quarter of the period.
-- Every input is driven by an ``sg13g2_buf_4`` in the constraints, and every port has a 25 fF load.
-- The timing models count the macro's clock insertion delay into each arc. Balance your tree to the
-  latency that the models give, at each corner.
-- ``clk_core`` and ``clk_cfg`` meet only inside the macro, through synchronisers.
+- Each input is driven by an ``sg13g2_buf_4`` in the constraints, and each port has a 25 fF load.
+- The scan budget in functional mode is a quarter of the core period. In shift mode every port has 10 ns, a
+  quarter of the 40 ns shift period.
 - Paths from ``rst_n`` are held to one core period (7.234 ns), with no hold check.
+- ``clk_core`` and ``clk_cfg`` meet only inside the macro, through synchronisers.
 
-Modes and scan
---------------
+Port timing in the models
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-======  =========================================  =====================================================
-Mode    Inputs                                     Clocks
-======  =========================================  =====================================================
-func    ``scan_en`` = 0, ``test_mode`` = 0         As above
-shift   ``scan_en`` = 1, ``test_mode`` = 1         Both 40 ns (25 MHz), in phase; every port 10 ns budget
-======  =========================================  =====================================================
+The timing models carry the budgets as arcs from the macro's clock pins, with the macro's clock insertion
+delay inside them. An input meets the macro's setup when it arrives at the pin no later than the period less
+the setup figure, counted from the clock edge at the macro's clock pin. It meets hold when it changes no
+earlier than the hold figure. A budget of *B* corresponds to an arrival of the mean insertion delay plus *B*.
+An output is valid at the clock-to-output figure after the edge at the macro's clock pin.
 
-- Eight chains, ``scan_in[i]`` to ``scan_out[i]``, are stitched by location. Chains that pass both clock
-  domains do so through lock-up latches.
-- ``scan_en`` also opens every clock gate (``sg13g2_slgcp_1`` test enable).
-- ``test_mode`` = 1 makes ``rst_n`` reach every register directly, past the release synchronisers.
-- Hold ``scan_en`` and ``test_mode`` at 0 in functional operation.
+Port arcs, run R2 (generated from ``views/stc_slow_1p08V_125C.lib`` and ``views/stc_fast_1p32V_m40C.lib``):
 
-Reset
+.. include:: views_timing.inc
+
+- ``scan_en`` and ``test_mode`` have no arc, because the functional mode holds them at 0. The arc of
+  ``rst_n`` is its recovery check, written as setup.
+- ``scan_in`` reaches the first register of each chain, which is clocked by ``clk_core`` or ``clk_cfg``.
+- The mean of the registers is ``mean_clock_arrival`` in the session that wrote each model. The models carry
+  it in their header comment.
+
+Clock insertion for your tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Balance your tree so that each macro clock pin leads your registers that talk to the macro by the macro's
+mean insertion delay. The insertion delay differs by corner, so balance at the slow corner and check hold at
+the fast one with the fast model.
+
+Sign-off measures the mean arrival with the constraints' ``sg13g2_buf_4`` driving each clock port, so its
+figures lie above the models' undriven ones.
+
+======================================  ===============  ===============  ===============
+Run R2, sign-off ``clocks``             slow_1p08V_125C  typ_1p20V_25C    fast_1p32V_m40C
+======================================  ===============  ===============  ===============
+``clk_core`` mean arrival               4.028 ns         2.610 ns         1.830 ns
+``clk_cfg`` mean arrival                1.336 ns         0.832 ns         0.553 ns
+``clk_core`` port registers from mean   0.178 ns         0.099 ns         0.063 ns
+``clk_cfg`` port registers from mean    0.037 ns         0.038 ns         0.031 ns
+======================================  ===============  ===============  ===============
+
+``make signoff`` regenerates these figures (``build/signoff/stc/report.json``).
+
+Power
 -----
 
-- ``rst_n`` is active low. It clears both domains at once, asynchronously, and each domain leaves reset on
-  its own second clock edge after ``rst_n`` rises.
-- The minimum low time is 100 ns. Both clocks may run or stop meanwhile.
+======  ==========  ===============  =========================================================  ======
+Mode    Power       Corner           Parts                                                      Run
+======  ==========  ===============  =========================================================  ======
+func    165.4 mW    typ_1p20V_25C    clock network 62.1 mW, sequential 57.8 mW, combinational   R2
+                                     39.7 mW, SRAMs 5.8 mW, leakage 0.04 mW
+shift   not run
+======  ==========  ===============  =========================================================  ======
+
+- The func figure is sign-off's ``power`` check on the bench's sustained workload (``test=workload``),
+  209.6 us with ``clk_core`` at 7.234 ns and ``clk_cfg`` at 20 ns, on the final netlist with its parasitics.
+  ``make signoff`` regenerates it.
+- The workload's activity comes from a simulation without cell delays, so glitch power is left out.
+- Sign-off measures power in the workload's mode only, so scan shift has no figure.
+- Three instances take 496 mW at the typical corner in functional operation.
+
+What the macro needs from your level
+------------------------------------
+
+Clocks
+~~~~~~
+
+- ``clk_core`` at 138.24 MHz and ``clk_cfg`` at 50 MHz. The two clocks need no phase or frequency relation.
+- In scan shift, drive both clocks at 25 MHz (40 ns) from one test clock, in phase at the macro's pins. The
+  shift constraints time them together, and chains that pass both domains do so through lock-up latches.
+
+Reset
+~~~~~
+
+- ``rst_n`` is active low and asserts asynchronously in both domains. Hold it low for at least 100 ns (stc
+  interface document, Reset). The clocks may run or stop meanwhile.
+- Each domain leaves reset on its own second clock edge after ``rst_n`` rises, so you need no synchroniser
+  for the macro. Each clock must run for the domain behind it to leave reset.
 - While the macro is in reset, ``code_ready``, ``sym_valid`` and ``cfg_ack`` are 0.
 
-Figures from the routed run
----------------------------
+Scan
+~~~~
 
-Run R2, sign-off on extracted parasitics, and the views of its final database.
+======  ========================  ===============================================  ==================
+Chains  Length                    Domains                                          Run
+======  ========================  ===============================================  ==================
+8       1,988 to 1,989 registers  Chains 1 to 4 pass both clocks, through 4        R2, ``make scan``
+                                  lock-up latches. Chains 0, 5, 6 and 7 hold only
+                                  ``clk_core`` registers.
+======  ========================  ===============================================  ==================
 
-================================================  ==========================================================
-Figure                                            Value
-================================================  ==========================================================
-``clk_core`` mean insertion delay                 4.028 ns slow, 2.610 ns typical, 1.830 ns fast
-``clk_cfg`` mean insertion delay                  1.336 ns slow, 0.832 ns typical, 0.553 ns fast
-Port register spread from the mean                ``clk_core`` 0.178 ns slow, 0.099 ns typical, 0.063 ns fast;
-                                                  ``clk_cfg`` 0.037, 0.038 and 0.031 ns
-Clock-to-output, input setup and hold             in ``stc_slow_1p08V_125C.lib`` and ``stc_fast_1p32V_m40C.lib``
-Power at the sustained workload, typical corner   165.4 mW (clock network 62.1 mW, SRAMs 5.8 mW)
-Static IR drop of the macro                       VSS 0.120% (1.44 mV), VDD 0.117% (1.40 mV), fed over the
-                                                  171 TopMetal1 pin shapes of each rail
-Scan chain lengths                                1,988 to 1,989 flops, 8 chains, 4 lock-up latches
-TopMetal2 shapes in the GDS                       0
-================================================  ==========================================================
+- Chain *i* runs from ``scan_in[i]`` to ``scan_out[i]``.
+- For shift, set ``scan_en`` = 1 and ``test_mode`` = 1. ``scan_en`` also opens every clock gate, and
+  ``test_mode`` makes ``rst_n`` reach every register directly, past the release synchronisers.
+- Hold ``scan_en`` and ``test_mode`` at 0 in functional operation.
 
-The macro is not signed off: setup at the slow corner misses by 0.706 ns inside the block, and nine SRAM
-data pins of the chip buffer exceed their slew limit (README, Open items). The timing models hold only the
-port paths, so the internal setup miss does not show in them.
+Status
+------
+
+The macro is not signed off. In run R2, setup at the slow corner misses by 0.706 ns on paths inside the
+macro. Nine data inputs of the chip-buffer SRAM exceed their slew limit, and four of its data outputs carry
+more than their 64 fF. The timing models hold only the port paths, so none of these misses shows in them.
+
+Pin list
+--------
+
+Every signal pin's centre, run R2 (generated from ``views/stc.lef``):
+
+.. include:: views_pin_list.inc

@@ -1,29 +1,59 @@
 # Hand-off views
 
-# Hand-off views: abstract, netlists, constraints by mode, timing models by corner, parasitics.
-# Each comes from an OpenROAD session of its own, so that no two corners are ever loaded together.
+# Every view comes from the final stage's database, SPEF and GDS, or from those named on the command line.
+# Each OpenROAD step is a session of its own, so that no two corners are ever loaded together.
 FLOW_VIEWS_ODB ?= $(FLOW_BUILD)/final.odb
+FLOW_VIEWS_GDS ?= $(FLOW_VIEWS_ODB:.odb=.gds)
+FLOW_VIEWS_SPEF_SLOW ?= $(FLOW_VIEWS_ODB:.odb=_slow.spef)
+FLOW_VIEWS_SPEF_FAST ?= $(FLOW_VIEWS_ODB:.odb=_fast.spef)
 FLOW_VIEW_DIR = $(FLOW_BUILD)/views
-# Parasitics of each corner's model: the final stage's SPEF of that corner where it exists, else estimated
-FLOW_VIEWS_SPEF_SLOW ?= $(wildcard $(FLOW_BUILD)/final_slow.spef)
-FLOW_VIEWS_SPEF_FAST ?= $(wildcard $(FLOW_BUILD)/final_fast.spef)
 FLOW_VIEWS_INPUTS = $(FLOW_VIEWS_ODB) $(FLOW_DIR)/common.tcl $(FLOW_DIR)/views.tcl
 FLOW_VIEWS_RUN = FLOW_VIEWS_ODB=$(abspath $(FLOW_VIEWS_ODB))
-.PHONY: views check-topmetal2
-views: $(FLOW_VIEW_DIR)/stc.lef $(FLOW_VIEW_DIR)/stc_func.sdc $(FLOW_VIEW_DIR)/stc_shift.sdc \
-    $(FLOW_VIEW_DIR)/stc_slow_1p08V_125C.lib $(FLOW_VIEW_DIR)/stc_fast_1p32V_m40C.lib $(FLOW_VIEW_DIR)/stc.spef
+
+# Views that are committed in views/ and held to the rebuilt ones by sign-off ([[rebuilt]])
+VIEWS_COMMITTED = stc.lef stc_slow_1p08V_125C.lib stc_fast_1p32V_m40C.lib
+VIEWS_DIR = $(STC_ROOT)/views
+
+.PHONY: views views-commit view-tables check-topmetal2
+views: $(addprefix $(FLOW_VIEW_DIR)/,stc.gds stc.lef stc.v stc_pg.v stc_func.sdc stc_shift.sdc \
+    stc_slow_1p08V_125C.lib stc_fast_1p32V_m40C.lib stc_slow_1p08V_125C.spef stc_fast_1p32V_m40C.spef)
+	@ls -l $^
+
+# Abstract and netlists
 $(FLOW_VIEW_DIR)/stc.lef $(FLOW_VIEW_DIR)/stc.v $(FLOW_VIEW_DIR)/stc_pg.v &: $(FLOW_VIEWS_INPUTS)
 	$(call flow_run,views,views_netlist,$(FLOW_VIEWS_RUN) FLOW_VIEWS_STEP=netlist)
-$(FLOW_VIEW_DIR)/stc_func.sdc $(FLOW_VIEW_DIR)/stc_shift.sdc: $(FLOW_VIEW_DIR)/stc_%.sdc: $(FLOW_VIEWS_INPUTS) $(FLOW_DIR)/stc_%.sdc
-	$(call flow_run,views,views_sdc_$*,$(FLOW_VIEWS_RUN) FLOW_VIEWS_STEP=sdc FLOW_VIEWS_MODE=$*)
+
+# Constraints by mode, resolved on the slow corner's extracted tree
+$(FLOW_VIEW_DIR)/stc_func.sdc $(FLOW_VIEW_DIR)/stc_shift.sdc: $(FLOW_VIEW_DIR)/stc_%.sdc: $(FLOW_VIEWS_INPUTS) $(FLOW_DIR)/stc_%.sdc $(FLOW_VIEWS_SPEF_SLOW)
+	$(call flow_run,views,views_sdc_$*,$(FLOW_VIEWS_RUN) FLOW_VIEWS_STEP=sdc FLOW_VIEWS_MODE=$* FLOW_VIEWS_SPEF=$(abspath $(FLOW_VIEWS_SPEF_SLOW)))
+
+# Timing models, one corner a session, each on its own corner's SPEF
 $(FLOW_VIEW_DIR)/stc_slow_1p08V_125C.lib: $(FLOW_VIEWS_INPUTS) $(FLOW_DIR)/stc_func.sdc $(FLOW_VIEWS_SPEF_SLOW)
-	$(call flow_run,views,views_liberty_slow,$(FLOW_VIEWS_RUN) FLOW_VIEWS_STEP=liberty FLOW_VIEWS_CORNER=slow FLOW_VIEWS_SPEF=$(FLOW_VIEWS_SPEF_SLOW))
+	$(call flow_run,views,views_liberty_slow,$(FLOW_VIEWS_RUN) FLOW_VIEWS_STEP=liberty FLOW_VIEWS_CORNER=slow FLOW_VIEWS_SPEF=$(abspath $(FLOW_VIEWS_SPEF_SLOW)))
 $(FLOW_VIEW_DIR)/stc_fast_1p32V_m40C.lib: $(FLOW_VIEWS_INPUTS) $(FLOW_DIR)/stc_func.sdc $(FLOW_VIEWS_SPEF_FAST)
-	$(call flow_run,views,views_liberty_fast,$(FLOW_VIEWS_RUN) FLOW_VIEWS_STEP=liberty FLOW_VIEWS_CORNER=fast FLOW_VIEWS_SPEF=$(FLOW_VIEWS_SPEF_FAST))
-# Parasitics need a routed database: this step stops on one without wires
-$(FLOW_VIEW_DIR)/stc.spef: $(FLOW_VIEWS_INPUTS)
-	$(call flow_run,views,views_spef,$(FLOW_VIEWS_RUN) FLOW_VIEWS_STEP=spef)
+	$(call flow_run,views,views_liberty_fast,$(FLOW_VIEWS_RUN) FLOW_VIEWS_STEP=liberty FLOW_VIEWS_CORNER=fast FLOW_VIEWS_SPEF=$(abspath $(FLOW_VIEWS_SPEF_FAST)))
+
+# Parasitics per corner and the layout: the final stage's own files, copied under the views' names
+$(FLOW_VIEW_DIR)/stc_slow_1p08V_125C.spef: $(FLOW_VIEWS_SPEF_SLOW)
+	@mkdir -p $(@D)
+	cp $< $@
+$(FLOW_VIEW_DIR)/stc_fast_1p32V_m40C.spef: $(FLOW_VIEWS_SPEF_FAST)
+	@mkdir -p $(@D)
+	cp $< $@
+$(FLOW_VIEW_DIR)/stc.gds: $(FLOW_VIEWS_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Refresh the committed views from this build, then the integration tables drawn from them
+views-commit: $(addprefix $(FLOW_VIEW_DIR)/,$(VIEWS_COMMITTED))
+	@mkdir -p $(VIEWS_DIR)
+	cp $^ $(VIEWS_DIR)/
+	$(MAKE) --no-print-directory view-tables
+
+# Integration tables (doc/views_*.inc) from the committed abstract and timing models
+view-tables: $(addprefix $(VIEWS_DIR)/,$(VIEWS_COMMITTED)) $(FLOW_DIR)/view_tables.tcl
+	tclsh $(FLOW_DIR)/view_tables.tcl $(VIEWS_DIR) $(STC_ROOT)/doc
+
 # TopMetal2 wide-line spacing (TM2.bR) of the final GDS, which the requirements ask the project to measure
 check-topmetal2: $(FLOW_BUILD)/final.gds
 	$(PYTHON_EXE) $(FLOW_DIR)/check_topmetal2.py $<
-

@@ -61,6 +61,19 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "scan lock-up latches between clk_cfg and clk_core on the chains; transparent while the launching clock is low, so shift holds across the domains"
 
+# Committed hand-off views (make views-commit), held to the ones that make views writes from the final database
+[[rebuilt]]
+committed = "views/stc.lef"
+built = "$flow_build/views/stc.lef"
+
+[[rebuilt]]
+committed = "views/stc_slow_1p08V_125C.lib"
+built = "$flow_build/views/stc_slow_1p08V_125C.lib"
+
+[[rebuilt]]
+committed = "views/stc_fast_1p32V_m40C.lib"
+built = "$flow_build/views/stc_fast_1p32V_m40C.lib"
+
 # About 150,000 cells: the kit's main rules only, as at a release; the extra rules took most of the memory
 # of a whole run (five KLayout sessions of 2 to 6 GB beside sign-off's own 17 GB)
 [decks]
