@@ -655,11 +655,13 @@ and buffering; two lanes at commit e58fe5a). Cells per lane are for one lane.
      - two lanes; one lane gives 40,600 but half the throughput
 
 - ``NUM_LANES`` = 2 is the only setting that meets the throughput (one lane serves 8 users), so it stays 2.
-- The planned size is corrected to about 75,000 cells before scan. The requirements' 32,000 is not met;
-  the excess is in the rotation engine (six user contexts of 20-bit state, two CORDICs of 8 double
-  stages, four gain multipliers) and in the MAC's multiplier.
+- The design is about 2.3 times the requirements' estimate of 32,000 cells, because two lanes are needed
+  for the throughput and each lane's rotation engine alone holds 24,860 cells (six user contexts of 20-bit
+  state, two CORDICs of 8 double stages, four gain multipliers), with the MAC's multiplier next.
+- The planned size is therefore corrected to about 75,000 cells before scan, and the limits hold the block
+  to 150,000 cells, twice that.
 - The ORFS synthesis (``ABC_AREA`` = 1) maps the same RTL to about 92,000 cells once its buffers are
-  removed, which is within the sign-off size bar of 1.5 times the limits' 64,000.
+  removed.
 
 Verification
 ------------

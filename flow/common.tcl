@@ -364,6 +364,11 @@ proc write_sram_pin_report {name} {
 # R2's worst path had four buf_1 repeaters at 0.34 to 0.45 ns each and one driving 258 fF at 1.6 ns.
 # Slew is held to 0.6 ns (Liberty allows 2.5): R2's slowest stages ran at 0.5 to 1.6 ns of input slew, and
 # the SRAMs' data, address and enable pins allow 0.595 ns.
+# Long wires are cut every 400 um whatever their slew: the delay calculation on estimates doesn't degrade slew
+# along a wire, so a buf_16 drove 3.2 mm of u_cfg_if's access address at a pin slew of 0.1 ns and 1.6 ns of
+# wire delay (R4 placement, -1.15 ns after the tree). At 2.07 ohm/um and 0.18 fF/um a 400 um segment
+# has 0.83 kohm and 72 fF, about 30 ps of Elmore delay.
+set ::repair_max_wire_length 400
 proc set_repair_targets {} {
     set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_buf_1}
     set_max_transition 0.6 [current_design]

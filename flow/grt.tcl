@@ -79,7 +79,7 @@ report_tns
 write_sram_pin_report 6_grt_before_repair
 step_done "timing on the routes"
 
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -max_wire_length $::repair_max_wire_length -slew_margin 10 -cap_margin 10
 route_changes
 step_done "repair_design"
 

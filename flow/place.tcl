@@ -40,7 +40,7 @@ source $flow_root/clone.tcl
 
 # Electrical repair: slew, capacitance, fanout
 estimate_parasitics -placement
-repair_design -slew_margin $repair_margin -cap_margin $repair_margin
+repair_design -max_wire_length $::repair_max_wire_length -slew_margin $repair_margin -cap_margin $repair_margin
 global_connect
 detailed_placement
 step_done "repair_design"
