@@ -22,7 +22,11 @@ proc add_antenna {net x y} {
     set inst [odb::dbInst_create $::block $::antenna_master $name]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
+    # The SRAM pin nets are dont_touch against repair (sram_pins.tcl); the diode joins them all the same
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
     odb::dbITerm_connect [$inst findITerm A] $net
+    $net setDoNotTouch $held
 }
 set done_nets [dict create]
 foreach macro [macro_instances] {
