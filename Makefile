@@ -48,13 +48,16 @@ scan-flush: $(FLOW_BUILD)/$(FLUSH_STAGE).odb
 	$(MAKE) -C tests/scan ODB=$(FLOW_BUILD)/$(FLUSH_STAGE).odb CHAIN_REPORT=$(FLOW_BUILD)/reports/3_scan_chains.txt
 
 # Sign-off: the flow to GDS with the ECO, the hand-off views, the whole sign-off run, then the project's own
-# checks on the final layout: scan flush of the final netlist, TopMetal2 spacing, four-state reset
+# checks on the final layout: scan flush of the final netlist, TopMetal2 spacing, four-state reset, clock-tree
+# insertion, skew and slew against the specification's targets, and the clone report
 .PHONY: signoff
 signoff: final views
 	signoff run signoff/stc.toml --out $(OUT)/signoff/stc
 	$(MAKE) scan-flush FLUSH_STAGE=final
 	$(MAKE) check-topmetal2
 	$(MAKE) fourstate
+	$(MAKE) clock-report
+	$(MAKE) clone-report
 
 # The README's test command
 test: model-test unit-test function fourstate ci-flow scan-flush early-flow
