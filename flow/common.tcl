@@ -304,10 +304,11 @@ proc split_clock_fanout {limit} {
 
 # SRAM pin report: for every SRAM signal pin that a gate drives or loads (clock and tie-held pins aside), the
 # half-perimeter of its net, the loads of an output net (antenna cells aside) and the pin's slew. A pin fails
-# over 30 um of net, an output with more than one load, or a slew over the macro's 0.595 ns (its Liberty's
-# max_transition on data, address and enable pins). Returns the count of failing pins.
+# over 50 um of net (about 9 fF of wire against the macro's 64 fF; legalisation moves the buffers up to 40 um
+# along the crowded pin edges), an output with more than one load, or a slew over the macro's 0.595 ns (its
+# Liberty's max_transition on data, address and enable pins). Returns the count of failing pins.
 proc write_sram_pin_report {name} {
-    set max_length 30.0
+    set max_length 50.0
     set max_slew 0.595
     set report [open $::report_dir/${name}_sram_pins.txt w]
     puts $report "# SRAM signal pins, stage $name: net half-perimeter (um), loads of output nets, slew (ns, worst corner)"

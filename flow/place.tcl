@@ -18,6 +18,35 @@ set repair_margin 10
 # Port buffers
 buffer_ports
 
+# Register-port core side beside the register file
+# The port's pins and clk_cfg registers are on the east edge, but its clk_core registers (address, write
+# data, valid, read data) meet u_regs in one core clock, and the register file sits in the front end. Placed
+# at the east, the read went 4141 um to 480 um and back to 3738 um in one clock (R4: -1.15 ns after the tree).
+# The clk_cfg side crosses over to them under the one-period crossing limit, with 2 core clocks of held data.
+# The region spans the middle 80% of the register file's registers in x, from the scan stage's placement.
+set regs_x {}
+foreach inst [$block getInsts] {
+    if {[string match u_regs.* [$inst getName]] && [$inst findITerm Q] ne "NULL"} {
+        lappend regs_x [lindex [$inst getLocation] 0]
+    }
+}
+set regs_x [lsort -integer $regs_x]
+set core [$block getCoreArea]
+set cfg_region [odb::dbRegion_create $block cfg_core_side]
+odb::dbBox_create $cfg_region [lindex $regs_x [expr {[llength $regs_x] / 10}]] [$core yMin] \
+    [lindex $regs_x [expr {[llength $regs_x] * 9 / 10}]] [$core yMax]
+$cfg_region setRegionType INCLUSIVE
+set cfg_group [odb::dbGroup_create $cfg_region cfg_core_side]
+set cfg_core_cells 0
+foreach inst [$block getInsts] {
+    if {![string match u_cfg_if.* [$inst getName]] || [$inst findITerm CLK] eq "NULL"} continue
+    if {[clock_domain $inst] ne "clk_core/0"} continue
+    $cfg_group addInst $inst
+    incr cfg_core_cells
+}
+puts [format "place: %d register-port clk_core cells in x %.0f to %.0f um" $cfg_core_cells \
+    [um [lindex $regs_x [expr {[llength $regs_x] / 10}]]] [um [lindex $regs_x [expr {[llength $regs_x] * 9 / 10}]]]]
+
 # Reset and scan-enable trees, from the scan stage's positions, so that the placer moves their buffers
 # with the registers that they drive
 source $flow_root/fanout_trees.tcl
