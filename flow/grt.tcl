@@ -91,12 +91,8 @@ repair_timing -setup -max_passes $::env(FLOW_REPAIR_PASSES) -max_iterations 2000
 route_changes
 step_done "setup repair"
 
-remove_rebuffer_chains
-global_connect
-route_changes
-repair_timing -setup -skip_buffering -max_passes $::env(FLOW_REPAIR_PASSES) -max_iterations 500 -verbose
-route_changes
-step_done "setup repair without buffering"
+# No rebuffer-chain removal here: remove_buffers on a globally routed database crashes in the router's
+# net callback (R4: signal 11 in grt::GlobalRouter::removeNet, 24 chained cells)
 
 repair_timing -hold -hold_margin 0.05 -max_utilization 80 -verbose
 route_changes
