@@ -23,29 +23,39 @@ buffer_ports
 # data, valid, read data) meet u_regs in one core clock, and the register file sits in the front end. Placed
 # at the east, the read went 4141 um to 480 um and back to 3738 um in one clock (R4: -1.15 ns after the tree).
 # The clk_cfg side crosses over to them under the one-period crossing limit, with 2 core clocks of held data.
-# The region spans the middle 80% of the register file's registers in x, from the scan stage's placement.
+# The detailed placer keeps every other cell out of a region, so the region is a square just large enough for
+# these cells at 50% density, centred on the register file's registers (median, from the scan stage).
 set regs_x {}
+set regs_y {}
 foreach inst [$block getInsts] {
     if {[string match u_regs.* [$inst getName]] && [$inst findITerm Q] ne "NULL"} {
-        lappend regs_x [lindex [$inst getLocation] 0]
+        lassign [$inst getLocation] x y
+        lappend regs_x $x
+        lappend regs_y $y
     }
 }
-set regs_x [lsort -integer $regs_x]
-set core [$block getCoreArea]
-set cfg_region [odb::dbRegion_create $block cfg_core_side]
-odb::dbBox_create $cfg_region [lindex $regs_x [expr {[llength $regs_x] / 10}]] [$core yMin] \
-    [lindex $regs_x [expr {[llength $regs_x] * 9 / 10}]] [$core yMax]
-$cfg_region setRegionType INCLUSIVE
-set cfg_group [odb::dbGroup_create $cfg_region cfg_core_side]
-set cfg_core_cells 0
+set centre_x [lindex [lsort -integer $regs_x] [expr {[llength $regs_x] / 2}]]
+set centre_y [lindex [lsort -integer $regs_y] [expr {[llength $regs_y] / 2}]]
+set cfg_cells {}
+set cfg_area 0.0
 foreach inst [$block getInsts] {
     if {![string match u_cfg_if.* [$inst getName]] || [$inst findITerm CLK] eq "NULL"} continue
     if {[clock_domain $inst] ne "clk_core/0"} continue
-    $cfg_group addInst $inst
-    incr cfg_core_cells
+    lappend cfg_cells $inst
+    set master [$inst getMaster]
+    set cfg_area [expr {$cfg_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
-puts [format "place: %d register-port clk_core cells in x %.0f to %.0f um" $cfg_core_cells \
-    [um [lindex $regs_x [expr {[llength $regs_x] / 10}]]] [um [lindex $regs_x [expr {[llength $regs_x] * 9 / 10}]]]]
+set half_side [dbu [expr {ceil(sqrt($cfg_area / 0.5) / 3.78) * 3.78 / 2.0}]]
+set cfg_region [odb::dbRegion_create $block cfg_core_side]
+odb::dbBox_create $cfg_region [expr {$centre_x - $half_side}] [expr {$centre_y - $half_side}] \
+    [expr {$centre_x + $half_side}] [expr {$centre_y + $half_side}]
+$cfg_region setRegionType INCLUSIVE
+set cfg_group [odb::dbGroup_create $cfg_region cfg_core_side]
+foreach inst $cfg_cells {
+    $cfg_group addInst $inst
+}
+puts [format "place: %d register-port clk_core cells (%.0f um2) in a %.1f um square at %.1f %.1f um" \
+    [llength $cfg_cells] $cfg_area [um [expr {2 * $half_side}]] [um $centre_x] [um $centre_y]]
 
 # Reset and scan-enable trees, from the scan stage's positions, so that the placer moves their buffers
 # with the registers that they drive
