@@ -84,4 +84,65 @@ out.
 Results
 -------
 
-(filled from the run's reports)
+Slow corner, func. Placement and tree on placement estimates (corrected RC), global route on its own
+estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - R2 WNS ns
+     - R4 WNS ns
+     - R4 TNS ns
+     - Worst endpoint in R4
+   * - Placement, after repair
+     - -0.11
+     - -0.857
+     - -9.8
+     - ``u_cfg_if.read_data_core[2]``
+   * - Tree, after setup repair
+     - -0.26
+     - -0.758
+     - -8.8
+     - same
+   * - Tree, after rebuffer-chain removal and sizing
+     - n/a
+     - -1.125
+     - -6.5
+     - same
+   * - Global route, before repair
+     - -0.84
+     - -0.79
+     - -116.5
+     - same
+   * - Global route, after electrical and setup repair
+     - n/a
+     - -0.623
+     - -20.3 (121 endpoints)
+     - ``lanes[0].u_lane.u_rot.cordic_b.g_stage[7].y_q[15]``
+
+- SRAM pins at placement: 739 checked, 0 failing (``reports/4_place_sram_pins.txt``).
+- Repair on the global routes: ``repair_design`` found 1,902 wires over 400 um and 119 slew violations and
+  inserted 2,591 buffers (574 s); setup repair took 355 s.
+- The stage then stopped in the rebuffer-chain removal::
+
+      Signal 11 received
+       2# grt::GlobalRouter::removeNet(odb::dbNet*) in /usr/local/bin/openroad.bin
+       5# rsz::UnbufferMove::removeBuffer(sta::Instance*)
+
+  ``remove_buffers`` on a globally routed database crashes in the router's net callback. The removal was
+  taken out of the global-route stage.
+
+Diagnosis of the two worst paths:
+
+- Register-port read: ``u_cfg_if.access_address[0]`` at x = 4141 um, decode at 932 um, read multiplexer at
+  480 um next to the register file, back to ``read_data_core[2]`` at 3738 um, in one core clock. One
+  ``buf_16`` drove 3.2 mm of the address net with 1.6 ns of wire delay at a pin slew of 0.1 ns: the slew
+  target doesn't see wire delay on estimates. Fixes: wires cut every 400 um in repair, and the port's clk_core
+  registers placed in a region over the register file.
+- CORDIC double stage (``g_stage[6].mode_q[1]`` to ``g_stage[7].y_q[15]``, -0.40 ns after the tree): the
+  first iteration's cells sit at x = 1680 to 1710 um, the second at 950 um and the register at 668 um, so one
+  pipeline stage spans 1 mm. Its logic alone (two 20-bit prefix adders, the direction's fan-out of 41) is
+  about 4.6 ns at slow.
+
+Not run for R4: detailed routing, ECO, final stage, sign-off. The next runs start again at placement.
