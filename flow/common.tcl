@@ -370,7 +370,11 @@ proc write_sram_pin_report {name} {
 # wire delay (R4 placement, -1.15 ns after the tree). At 2.07 ohm/um and 0.18 fF/um a 400 um segment
 # has 0.83 kohm and 72 fF, about 30 ps of Elmore delay.
 set ::repair_max_wire_length 400
-proc set_repair_targets {} {
+# The ECO on the routed database repairs to Liberty's limits alone (set_repair_targets liberty), so that it
+# changes only what sign-off would fail.
+proc set_repair_targets {{slew 0.6}} {
     set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_buf_1}
-    set_max_transition 0.6 [current_design]
+    if {$slew ne "liberty"} {
+        set_max_transition $slew [current_design]
+    }
 }

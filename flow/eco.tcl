@@ -12,7 +12,7 @@ set stage_start [clock seconds]
 proc step_done {name} {
     puts [format "eco: %s done at %d s" $name [expr {[clock seconds] - $::stage_start}]]
 }
-set_repair_targets
+set_repair_targets liberty
 
 # Parasitics of the routed database, extracted by extract.tcl in a session of its own (extraction drops
 # the router's patches, so this session must not extract before it writes). Placement estimates come first,
@@ -39,7 +39,7 @@ global_route -start_incremental
 split_clock_fanout 8
 
 # Slew, capacitance and fanout; then setup; then hold at both corners with a margin of 0.05 ns
-repair_design -max_wire_length $::repair_max_wire_length -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -skip_buffering -max_passes $::env(FLOW_REPAIR_PASSES) -max_iterations 500 -verbose
 repair_timing -hold -hold_margin 0.05 -max_utilization 80 -verbose
 step_done "repair"
