@@ -6,8 +6,12 @@ set checked_odb $::env(FLOW_CHECK_ODB)
 puts "check_floorplan: $checked_odb, utilisation from $floorplan_odb"
 
 # Targets
-set utilisation_pct 53.0
-set utilisation_tolerance_pct 1.0
+# The outline was set at RTL freeze (f6138e0) from 53% starting utilisation and is held since. The one later
+# RTL change (both-direction second CORDIC iteration, +92,700 um2) starts the same core at 54.95%; the band
+# of 52 to 56% holds the design to that outline's budget.
+set frozen_die_um {4309.44 1077.30}
+set utilisation_min_pct 52.0
+set utilisation_max_pct 56.0
 set aspect 4.0
 set aspect_tolerance 0.01
 set min_channel_um 40.0
@@ -59,8 +63,12 @@ set floorplan_core [$floorplan_block getCoreArea]
 set floorplan_die [$floorplan_block getDieArea]
 set core_um2 [expr {double([$floorplan_core dx]) * [$floorplan_core dy] / $fdbu / $fdbu}]
 set utilisation [expr {100.0 * ($std + $macro) / $core_um2}]
-verdict utilisation [expr {abs($utilisation - $utilisation_pct) <= $utilisation_tolerance_pct}] \
-    [format "%.2f%% at the floorplan (target %.0f +- %.0f)" $utilisation $utilisation_pct $utilisation_tolerance_pct]
+verdict utilisation [expr {$utilisation >= $utilisation_min_pct && $utilisation <= $utilisation_max_pct}] \
+    [format "%.2f%% at the floorplan (53%% at RTL freeze; band %.0f to %.0f)" $utilisation $utilisation_min_pct $utilisation_max_pct]
+set die_width [expr {double([$floorplan_die dx]) / $fdbu}]
+set die_height [expr {double([$floorplan_die dy]) / $fdbu}]
+verdict outline [expr {abs($die_width - [lindex $frozen_die_um 0]) < 0.005 && abs($die_height - [lindex $frozen_die_um 1]) < 0.005}] \
+    [format "die %.2f x %.2f um (frozen at RTL freeze: %.2f x %.2f)" $die_width $die_height {*}$frozen_die_um]
 
 # The checked database
 read_db $checked_odb

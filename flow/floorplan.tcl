@@ -13,28 +13,21 @@ remove_buffers
 # This must come before the power grid: scan_replace crashes once the grid exists on this kit.
 scan_replace
 
-# Outline: 4:1 die, 53% of the core taken by standard cells and macros
-set target_utilisation 0.53
-set aspect 4.0
+# Outline, fixed at RTL freeze (f6138e0): 4:1 die, derived then from the synthesised area at 53% of the
+# core (std cells with scan 1,914,531 um2, macros 478,247 um2). Later RTL changes fill the same core.
 set row_height 3.78
 set site_width 0.48
 # Die-to-core margins: whole sites in x, whole rows in y, so that the core starts on the tracks
 set margin_x [expr {21 * $site_width}]
 set margin_y [expr {3 * $row_height}]
-lassign [cell_areas] std_area macro_area
-set core_area [expr {($std_area + $macro_area) / $target_utilisation}]
-
-# Solve (aspect H - 2 mx) (H - 2 my) = core area for the die height H; rows whole, width on the site grid
-set a $aspect
-set b [expr {-2.0 * ($margin_x + $aspect * $margin_y)}]
-set c [expr {4.0 * $margin_x * $margin_y - $core_area}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-set core_height [expr {round(($die_height - 2.0 * $margin_y) / $row_height) * $row_height}]
-set die_height [expr {$core_height + 2.0 * $margin_y}]
-set core_width [expr {round(($aspect * $die_height - 2.0 * $margin_x) / $site_width) * $site_width}]
+set core_width [expr {8936 * $site_width}]
+set core_height [expr {279 * $row_height}]
 set die_width [expr {$core_width + 2.0 * $margin_x}]
-puts [format "outline: std cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-    $std_area $macro_area $core_width $core_height $die_width $die_height]
+set die_height [expr {$core_height + 2.0 * $margin_y}]
+lassign [cell_areas] std_area macro_area
+puts [format "outline: std cells %.0f um2, macros %.0f um2, core %.2f x %.2f um (%.1f%%), die %.2f x %.2f um" \
+    $std_area $macro_area $core_width $core_height \
+    [expr {100.0 * ($std_area + $macro_area) / ($core_width * $core_height)}] $die_width $die_height]
 
 set core_x0 $margin_x
 set core_y0 $margin_y

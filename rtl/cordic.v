@@ -128,7 +128,8 @@ module cordic #(
             );
 
             cordic_iteration #(
-                .SHIFT(2 * s + 1)
+                .SHIFT(2 * s + 1),
+                .BOTH_DIRECTIONS(1)
             ) second (
                 .x(x_first),
                 .y(y_first),

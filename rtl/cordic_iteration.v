@@ -1,7 +1,8 @@
 // CORDIC iteration
 
 module cordic_iteration #(
-    parameter integer SHIFT = 0
+    parameter integer SHIFT = 0,
+    parameter integer BOTH_DIRECTIONS = 0
 ) (
     input  wire [19:0] x,
     input  wire [19:0] y,
@@ -58,36 +59,109 @@ module cordic_iteration #(
     wire [19:0] x_shifted = $signed(x) >>> SHIFT;
     wire [19:0] y_shifted = $signed(y) >>> SHIFT;
 
-    prefix_adder #(
-        .WIDTH(20)
-    ) x_adder (
-        .a(x),
-        .b(y_shifted ^ {20{positive}}),
-        .carry_in(positive),
-        .sum(x_next)
-    );
-
-    prefix_adder #(
-        .WIDTH(20)
-    ) y_adder (
-        .a(y),
-        .b(x_shifted ^ {20{~positive}}),
-        .carry_in(~positive),
-        .sum(y_next)
-    );
-
     // z - d atan_j; the field holds the direction bits unchanged when the angle step is masked off
     wire angle = (mode == MODE_VECTOR_ANGLE) | (mode == MODE_ROTATE);
     wire [15:0] field_sum;
 
-    prefix_adder #(
-        .WIDTH(16)
-    ) z_adder (
-        .a(field),
-        .b((ANGLE_STEP ^ {16{positive}}) & {16{angle}}),
-        .carry_in(positive & angle),
-        .sum(field_sum)
-    );
+    generate
+        if (BOTH_DIRECTIONS) begin : g_both
+            // Both directions at once, selected when the direction settles. In a stage's second
+            // iteration the direction is the sign of the first iteration's result, and it would
+            // otherwise reach the adders' 57 inputs through a fan-out tree ahead of them (run R5: 305 of
+            // the 383 failing endpoints after global routing were CORDIC stage registers).
+            wire [19:0] x_positive;
+            wire [19:0] x_negative;
+            wire [19:0] y_positive;
+            wire [19:0] y_negative;
+            wire [15:0] field_positive;
+            wire [15:0] field_negative;
+
+            prefix_adder #(
+                .WIDTH(20)
+            ) x_adder_positive (
+                .a(x),
+                .b(~y_shifted),
+                .carry_in(1'b1),
+                .sum(x_positive)
+            );
+
+            prefix_adder #(
+                .WIDTH(20)
+            ) x_adder_negative (
+                .a(x),
+                .b(y_shifted),
+                .carry_in(1'b0),
+                .sum(x_negative)
+            );
+
+            prefix_adder #(
+                .WIDTH(20)
+            ) y_adder_positive (
+                .a(y),
+                .b(x_shifted),
+                .carry_in(1'b0),
+                .sum(y_positive)
+            );
+
+            prefix_adder #(
+                .WIDTH(20)
+            ) y_adder_negative (
+                .a(y),
+                .b(~x_shifted),
+                .carry_in(1'b1),
+                .sum(y_negative)
+            );
+
+            prefix_adder #(
+                .WIDTH(16)
+            ) z_adder_positive (
+                .a(field),
+                .b(~ANGLE_STEP & {16{angle}}),
+                .carry_in(angle),
+                .sum(field_positive)
+            );
+
+            prefix_adder #(
+                .WIDTH(16)
+            ) z_adder_negative (
+                .a(field),
+                .b(ANGLE_STEP & {16{angle}}),
+                .carry_in(1'b0),
+                .sum(field_negative)
+            );
+
+            assign x_next = positive ? x_positive : x_negative;
+            assign y_next = positive ? y_positive : y_negative;
+            assign field_sum = positive ? field_positive : field_negative;
+        end else begin : g_one
+            prefix_adder #(
+                .WIDTH(20)
+            ) x_adder (
+                .a(x),
+                .b(y_shifted ^ {20{positive}}),
+                .carry_in(positive),
+                .sum(x_next)
+            );
+
+            prefix_adder #(
+                .WIDTH(20)
+            ) y_adder (
+                .a(y),
+                .b(x_shifted ^ {20{~positive}}),
+                .carry_in(~positive),
+                .sum(y_next)
+            );
+
+            prefix_adder #(
+                .WIDTH(16)
+            ) z_adder (
+                .a(field),
+                .b((ANGLE_STEP ^ {16{positive}}) & {16{angle}}),
+                .carry_in(positive & angle),
+                .sum(field_sum)
+            );
+        end
+    endgenerate
 
     // Vectoring for replay records the direction in bit j
     genvar i;
