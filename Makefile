@@ -20,6 +20,7 @@ cases: model
 
 # Unit tests of the hardest units
 unit-test:
+	$(MAKE) -C tests/proofs
 	$(MAKE) -C tests/cordic_select
 	$(MAKE) -C tests/rot
 	$(MAKE) -C tests/lane

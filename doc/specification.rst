@@ -315,8 +315,8 @@ Ports: each bank has ports A and B, each able to read or write.
 - MAC reads, weight writes, initialisation writes and debug accesses take port A of their bank if it is
   free, else port B if free, else they wait a cycle.
 - No word is ever accessed on both ports of a bank in one cycle (the macro has no conflict handling).
-  The testbench cannot see inside the macro; ``lane`` carries a simulation assertion of this rule, and the
-  interlock guarantees it (a user's MAC never starts before its previous write-back is complete, and a
+  ``lane`` carries a simulation assertion of this rule, the testbench checks it at the macro pins in RTL
+  and netlist runs, and the interlock guarantees it (a user's MAC never starts before its previous write-back is complete, and a
   user's rotation reads start only after its MAC reads).
 
 Rotation loop
@@ -669,8 +669,11 @@ Verification
 - The C model (model/) is the reference: bit-exact fixed point, with a double-precision reference of the
   same update. It reads a case (chips, code words, events) and writes the expected symbols.
 - The testbench (tb/) drives the ports from a case in tests/cases/, compares every symbol and tag with
-  the model's, checks the status and counters, and asserts the loop latency of 15 clocks from
-  ``LOOP_LAT``.
+  the model's, and checks the status and counters. It times every rotation write-back at the factor-bank
+  SRAM pins from the read of the same word (15 clocks specified, 22 the limit), in RTL and gate-level runs,
+  and checks ``LOOP_LAT`` against those figures. Its SRAM models also check that no word is accessed on
+  both ports in one clock, that each debug access while halted reaches its SRAM exactly once, and that
+  weight updates yield to triangular terms only once a vector is 12 clocks late.
 - Case files, in tests/cases/NAME/, written by the model's generator:
 
   - ``chips.hex``: one 64-bit chip word a line, from chip 0 (the lock chip).

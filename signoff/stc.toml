@@ -21,11 +21,14 @@ sdc = ["flow/stc_func.sdc"]
 name = "shift"
 sdc = ["flow/stc_shift.sdc"]
 
+# The kit's functional SRAM cores behind the testbench's pin monitors
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/sram_pins.sv", "tb/chip_buffer_sram.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/factor_bank_sram.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
 
 # Scan chains and their ports are stitched by the flow after global placement.
 [[inserted]]
@@ -78,3 +81,8 @@ built = "$flow_build/views/stc_fast_1p32V_m40C.lib"
 # of a whole run (five KLayout sessions of 2 to 6 GB beside sign-off's own 17 GB)
 [decks]
 extra_rules = false
+
+# One more register stage on the rotation write-back: the bench's loop timing at the factor-bank pins fails
+[[fault]]
+patch = "tests/faults/loop_extra_stage.patch"
+fails = "bench:run/test=workload"

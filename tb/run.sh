@@ -13,7 +13,8 @@ if [ $# -gt 0 ]; then
   runs=("$@")
 fi
 
-# Design files, with the kit's SRAM models where the RTL uses them
+# Design files, with the SRAM models where the RTL uses them: the kit's functional cores behind the
+# bench's pin monitors (tb/sram_pins.sv first, as the monitors and the bench use its package)
 if [ -n "${RTL_FILES:-}" ]; then
   read -r -a rtl <<< "$RTL_FILES"
 else
@@ -24,16 +25,14 @@ if [ ! -e "${rtl[0]}" ]; then
   echo "BENCH FAIL"
   exit 1
 fi
-models=()
-defines=()
+models=(tb/sram_pins.sv)
+defines=(+define+FUNCTIONAL)
 sram_dir="${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
 if grep -q "RM_IHPSG13_1P_" "${rtl[@]}"; then
-  models+=("$sram_dir/RM_IHPSG13_1P_256x64_c2_bm_bist.v" "$sram_dir/RM_IHPSG13_1P_core_behavioral_bm_bist.v")
-  defines+=(+define+FUNCTIONAL)
+  models+=(tb/chip_buffer_sram.sv "$sram_dir/RM_IHPSG13_1P_core_behavioral_bm_bist.v")
 fi
 if grep -q "RM_IHPSG13_2P_" "${rtl[@]}"; then
-  models+=("$sram_dir/RM_IHPSG13_2P_256x32_c2_bm_bist.v" "$sram_dir/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v")
-  defines+=(+define+FUNCTIONAL)
+  models+=(tb/factor_bank_sram.sv "$sram_dir/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v")
 fi
 
 # The clock-gate cell, as a latch and an AND, for Verilator

@@ -17,7 +17,7 @@ module stc_tb;
   localparam int FIRST_CODE_FRAME = 15;
   localparam int ENTRIES = 32;
 
-  // Clocks, reset and loop figures
+  // Clocks, reset and register-port timing
   localparam real CFG_PERIOD_NS = 20.0;
   localparam real CFG_OFFSET_NS = 3.1;
   localparam real RESET_MIN_NS = 100.0;
@@ -25,8 +25,6 @@ module stc_tb;
   localparam real DRIVE_NS = 1.0;
   localparam real POWER_UP_NS = 61.0;
   localparam int CFG_TIMEOUT = 200;
-  localparam int LOOP_LATENCY = 15;
-  localparam int LOOP_LIMIT = 22;
   localparam int MARCH_FULL_ACCESSES = 4 * 256 * 7 + 256 * 11;
   localparam int MARCH_SHORT_ACCESSES = 4 * (256 * 3 + 18) + 256 * 4 + 28;
 
@@ -169,7 +167,6 @@ module stc_tb;
   int received_zero = 0;
   int dropped = 0;
   int dropped_zero = 0;
-  bit lane_live [0:1] = '{1'b0, 1'b0};
   bit hold_pending = 1'b0;
   logic [31:0] held_data = '0;
   logic [3:0] held_user = '0;
@@ -181,6 +178,7 @@ module stc_tb;
 
   // Register port state
   bit cfg_busy = 1'b0;
+  logic [10:0] debug_select = '0;
   real cfg_done_time = -1.0;
   logic [31:0] shadow [0:255];
   logic [31:0] readback_mask [0:255];
@@ -615,7 +613,6 @@ module stc_tb;
     chip = chip_at(cyc);
     received++;
     if (data == 0) received_zero++;
-    else lane_live[user[0]] = 1'b1;
     if (chip >= steady_from * CHIPS_PER_FRAME && chip < steady_to * CHIPS_PER_FRAME) steady_symbols++;
     // Find the symbol among the lines that may be missing, up to the next line that may not
     j = exp_ptr;
@@ -702,6 +699,15 @@ module stc_tb;
       error($sformatf("cfg_ack = %b while clk_cfg is in reset", cfg_ack));
   end
 
+  // SRAM pin records restart at each reset
+  always @(negedge rst_n) begin : pins_reset_assert
+    sram_pins::reset_asserted();
+  end
+
+  always @(posedge rst_n) begin : pins_reset_release
+    sram_pins::reset_released();
+  end
+
   always @(negedge rst_n) begin : watch_reset_assert
     reset_seen = 1'b1;
     #0.2;
@@ -769,6 +775,11 @@ module stc_tb;
     cfg_wdata = wdata;
     #(DRIVE_NS);
     if (gen != case_gen) return;
+
+    // A DBG_DATA access of a memory test must reach its SRAM exactly once
+    if (we && addr == REG_DBG_ADDR) debug_select = wdata[10:0];
+    if (sram_pins::debug_window && addr == REG_DBG_DATA && debug_select[10:8] <= 3'd4)
+      sram_pins::expect_debug(int'(debug_select[10:8]), we, debug_select[7:0], wdata);
     cfg_req = 1'b1;
 
     // Wait for the acknowledge
@@ -797,6 +808,9 @@ module stc_tb;
     cfg_done_time = $realtime;
     cfg_busy = 1'b0;
     ok = 1'b1;
+    if (sram_pins::debug_window && addr == REG_DBG_DATA && sram_pins::debug_memory.size() != 0)
+      error($sformatf("debug %s of memory %0d word %0d acknowledged before it reached the SRAM",
+                      we ? "write" : "read", debug_select[10:8], debug_select[7:0]));
     if (verbose)
       $display("cfg %s %02h %08h at %0.3f ns, chip %0d", we ? "write" : "read ", addr, we ? wdata : rdata,
                $realtime, chip_now());
@@ -1003,6 +1017,9 @@ module stc_tb;
     available = next_frame - int'(chip_now() / CHIPS_PER_FRAME) - 1;
     $display("frame %0d: halted at chip %0d; %0d frames to frame %0d, %0.1f ns a register access",
              f, chip_now(), available, next_frame, access_ns);
+
+    // While halted, every SRAM access is one that the memory test asks for
+    sram_pins::open_debug_window();
     if (frames_for(MARCH_FULL_ACCESSES, access_ns) <= available) begin
       $display("march test over every word, %0d frames", frames_for(MARCH_FULL_ACCESSES, access_ns));
       march_full(gen, ok);
@@ -1011,6 +1028,8 @@ module stc_tb;
                frames_for(MARCH_FULL_ACCESSES, access_ns), available, frames_for(MARCH_SHORT_ACCESSES, access_ns));
       march_short(gen, ok);
     end
+    $display("memory test: %0d SRAM accesses seen at the macro pins, each asked for once", sram_pins::debug_seen);
+    sram_pins::close_debug_window();
   endtask
 
   // ------------------------------------------------------------------
@@ -1032,8 +1051,6 @@ module stc_tb;
     received_zero = 0;
     dropped = 0;
     dropped_zero = 0;
-    lane_live[0] = 1'b0;
-    lane_live[1] = 1'b0;
     steady_symbols = 0;
     stall_clocks = 0;
     advance_required();
@@ -1058,6 +1075,7 @@ module stc_tb;
 
   task automatic plan_lock(input longint lock_edge);
     lock_cyc = lock_edge;
+    sram_pins::set_lock(lock_edge);
     run_deadline = chip_edge((n_frames + 8) * CHIPS_PER_FRAME);
   endtask
 
@@ -1157,16 +1175,59 @@ module stc_tb;
     finished = 1'b1;
   endtask
 
+  // Rotation loop from each factor-bank read to the write-back of the same word, at the macro pins
+  task automatic loop_checks(input int gen, output bit ok);
+    logic [31:0] loop_lat;
+    int last;
+    int max;
+    int updates;
+    if (sram_pins::banks_attached != 2 * sram_pins::LANES || sram_pins::buffers_attached != 1)
+      error($sformatf("pin monitors on %0d factor banks and %0d chip buffers, expected %0d and 1",
+                      sram_pins::banks_attached, sram_pins::buffers_attached, 2 * sram_pins::LANES));
+    for (int lane = 0; lane < sram_pins::LANES; lane++) begin
+      updates = sram_pins::lane_updates(lane);
+      $display("rotation loop, lane %0d: %0d write-backs timed at the SRAM pins, min %0d max %0d clocks (specified %0d, limit %0d); %0d updates since the last reset",
+               lane, sram_pins::loop_count[lane], sram_pins::loop_min[lane], sram_pins::loop_max[lane],
+               sram_pins::LOOP_LATENCY, sram_pins::LOOP_LIMIT, updates);
+      if (sram_pins::loop_count[lane] == 0) error($sformatf("lane %0d: no rotation write-back was timed", lane));
+      $display("MAC issue order, lane %0d: %0d reads checked against a part-done weight update, %0d triangular terms went ahead of one",
+               lane, sram_pins::order_checked[lane], sram_pins::order_yields[lane]);
+      if (test_name == "workload" && sram_pins::order_checked[lane] == 0)
+        error($sformatf("lane %0d: no read was checked against a part-done weight update", lane));
+      if (updates == 0) error($sformatf("lane %0d: no update since the last reset", lane));
+      for (int bank = 0; bank < 2; bank++)
+        if (sram_pins::a_edges[lane][bank] != sram_pins::b_edges[lane][bank])
+          error($sformatf("lane %0d bank %0d: %0d edges on A_CLK, %0d on B_CLK", lane, bank,
+                          sram_pins::a_edges[lane][bank], sram_pins::b_edges[lane][bank]));
+    end
+
+    // LOOP_LAT times rotation reads since the last reset, as the pins did
+    cfg_read(gen, REG_LOOP_LAT, loop_lat, ok);
+    if (!ok) return;
+    $display("LOOP_LAT %08h: lane 0 last %0d max %0d, lane 1 last %0d max %0d",
+             loop_lat, loop_lat[7:0], loop_lat[15:8], loop_lat[23:16], loop_lat[31:24]);
+    for (int lane = 0; lane < sram_pins::LANES; lane++) begin
+      last = loop_lat[16 * lane +: 8];
+      max = loop_lat[16 * lane + 8 +: 8];
+      if (sram_pins::pass_count[lane] == 0) begin
+        if (last != 0 || max != 0)
+          error($sformatf("lane %0d: LOOP_LAT last %0d max %0d with no write-back at the pins since the reset",
+                          lane, last, max));
+      end else if (last < sram_pins::pass_min[lane] || last > sram_pins::pass_max[lane] ||
+                   max < sram_pins::pass_min[lane] || max > sram_pins::pass_max[lane]) begin
+        error($sformatf("lane %0d: LOOP_LAT last %0d max %0d, the pins gave %0d to %0d since the reset", lane, last,
+                        max, sram_pins::pass_min[lane], sram_pins::pass_max[lane]));
+      end
+    end
+  endtask
+
   task automatic final_checks(input int gen);
     logic [31:0] status;
     logic [31:0] count;
     logic [31:0] erasures;
-    logic [31:0] loop_lat;
     logic [31:0] value;
     longint frame_before;
     int polls;
-    int last;
-    int max;
     bit ok;
 
     // Drain the symbols of the last frames
@@ -1209,21 +1270,9 @@ module stc_tb;
     if (erasures != exp_erasures - dropped_zero)
       error($sformatf("ERASE_COUNT reads %0d, case gives %0d less %0d dropped", erasures, exp_erasures, dropped_zero));
 
-    // Rotation loop, cycle-accurate
-    cfg_read(gen, REG_LOOP_LAT, loop_lat, ok);
+    // Rotation loop at the factor-bank pins, then LOOP_LAT against what the pins showed
+    loop_checks(gen, ok);
     if (!ok) return;
-    $display("LOOP_LAT %08h: lane 0 last %0d max %0d, lane 1 last %0d max %0d",
-             loop_lat, loop_lat[7:0], loop_lat[15:8], loop_lat[23:16], loop_lat[31:24]);
-    for (int lane = 0; lane < 2; lane++) begin
-      last = loop_lat[16 * lane +: 8];
-      max = loop_lat[16 * lane + 8 +: 8];
-      if (max > LOOP_LIMIT || last > LOOP_LIMIT)
-        error($sformatf("lane %0d rotation loop %0d clocks, over the limit of %0d", lane, max, LOOP_LIMIT));
-      if (lane_live[lane] && (last != LOOP_LATENCY || max != LOOP_LATENCY))
-        error($sformatf("lane %0d rotation loop last %0d max %0d, specified %0d", lane, last, max, LOOP_LATENCY));
-      if (!lane_live[lane] && !((last == 0 && max == 0) || (last == LOOP_LATENCY && max == LOOP_LATENCY)))
-        error($sformatf("lane %0d rotation loop last %0d max %0d, specified %0d", lane, last, max, LOOP_LATENCY));
-    end
 
     // Frame registers and identification
     if (force_known) begin
@@ -1662,6 +1711,7 @@ module stc_tb;
     steady_to = n_frames;
     wall_limit_ns = (3 * n_frames + 30) * CLOCKS_PER_FRAME * period_ns + 100000.0;
     reset_shadow();
+    sram_pins::clear_run();
 
     if (test_name == "reset") run_reset();
     else run_plain();
@@ -1677,6 +1727,10 @@ module stc_tb;
         $display("FIGURE steady_from_ns %0.1f", core_low_ns + chip_edge(steady_from * CHIPS_PER_FRAME) * period_ns);
         $display("FIGURE steady_to_ns %0.1f", core_low_ns + chip_edge(steady_to * CHIPS_PER_FRAME) * period_ns);
       end
+    end
+    if (sram_pins::errors != 0) begin
+      $display("%0d errors at the SRAM pins", sram_pins::errors);
+      error_count = error_count + sram_pins::errors;
     end
     if (error_count != 0) begin
       $display("%0d errors", error_count);
