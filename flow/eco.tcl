@@ -15,10 +15,9 @@ proc step_done {name} {
 set_repair_targets liberty
 
 # Parasitics of the routed database, extracted by extract.tcl in a session of its own (extraction drops
-# the router's patches, so this session must not extract before it writes). Placement estimates come first,
-# so that each net that repair changes is estimated again rather than left without wires: R2's ECO read
-# -0.36 ns that way (EST-0027, "Using wire load models") against -0.706 ns at sign-off.
-estimate_parasitics -placement
+# the router's patches, so this session must not extract before it writes). Nets that repair changes keep
+# no wires until the final stage extracts again (EST-0027), so the stage reads optimistic on them; placement
+# estimates under the SPEF stop repair_design with EST-0104 (inconsistent parasitics state, run R5).
 foreach corner {slow fast} {
     read_spef -corner $corner $flow_build/7_route_$corner.spef
 }
