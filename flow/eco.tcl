@@ -37,6 +37,10 @@ global_route -start_incremental
 # Clock-tree nets within the kit's fanout limit of 8
 split_clock_fanout 8
 
+# Clock gates behind the branches that launch into them
+source $flow_root/gate_skew.tcl
+step_done "clock-gate skew"
+
 # Slew, capacitance and fanout; then setup; then hold at both corners with a margin of 0.05 ns
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -skip_buffering -max_passes $::env(FLOW_REPAIR_PASSES) -max_iterations 500 -verbose
