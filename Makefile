@@ -52,9 +52,11 @@ scan-flush: $(FLOW_BUILD)/$(FLUSH_STAGE).odb
 # Sign-off: the flow to GDS with the ECO, the hand-off views, the whole sign-off run, then the project's own
 # checks on the final layout: scan flush of the final netlist, TopMetal2 spacing, four-state reset, clock-tree
 # insertion, skew and slew against the specification's targets, and the clone report
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff: final views
-	signoff run signoff/stc.toml --out $(OUT)/signoff/stc
+	signoff run signoff/stc.toml $(SIGNOFF_ARGS) --out $(OUT)/signoff/stc
 	$(MAKE) scan-flush FLUSH_STAGE=final
 	$(MAKE) check-topmetal2
 	$(MAKE) fourstate
