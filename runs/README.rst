@@ -90,10 +90,49 @@ same report. Excerpts of the reports are in ``excerpts/``, pictures in ``images/
      - 0
      - 0 (590 rules)
      - 2.528 mm2 cells, 66.5%
+   * - R4
+     - f6138e0, flow ba6f0a3 to 664620a
+     - global route (stopped in rebuffer-chain removal)
+     - -0.623
+     - -20.3
+     - n/a
+     - 0
+     - n/a
+     - 140,599 cells at placement
+   * - R5
+     - f6138e0, flow f22448f to 1100114
+     - routed, ECO, final (no sign-off run)
+     - -0.14
+     - -1.94
+     - +0.05
+     - 0
+     - 0 router
+     - 134,963 cells at placement
+   * - T1
+     - as R5, placement density 0.70
+     - global route (stopped before detailed routing)
+     - -0.83
+     - -39.7
+     - +0.01
+     - 0
+     - n/a
+     - 133,762 cells at placement
+   * - R6
+     - 4ced901, ECO ba1c5fe
+     - clean-clone ``make signoff``, GDS, whole sign-off (``--record``)
+     - -0.63
+     - -8.26
+     - -0.08
+     - 0
+     - see signoff.csv
+     - 157,501 cells after global route, 67.7%
+
+Timing of R4, R5 and T1 is the flow's own (global-route estimates for R4 and T1, the final stage's
+extraction for R5); R6's is the final stage's extraction, and sign-off's figures are in ``signoff.csv``.
 
 Timing of R1 and R2 is sign-off's on extracted parasitics (worst over modes and corners; setup at
 slow_1p08V_125C, hold at fast_1p32V_m40C); R1's sign-off ran out of memory before drc and lvs.
 
 Records of the runs that decided something are ``P1.rst``, ``P2.rst``, ``P3.rst``, ``R1.rst``,
-``R2.rst`` and ``R3.rst`` (a failed second ECO round). The main figures of R2's whole sign-off run are in ``signoff.csv`` (written by
+``R2.rst``, ``R3.rst`` (a failed second ECO round), ``R4.rst``, ``R5.rst`` (with trial T1) and ``R6.rst``. The main figures of R2's whole sign-off run are in ``signoff.csv`` (written by
 ``signoff run ... --record``).
