@@ -6,7 +6,8 @@ three instances, one per sector. This sheet gives what you need to place, supply
 instance. Port behaviour is in the stc interface document.
 
 Every figure below names the run that made it and the make target that regenerates it. The figures are those
-of run R2, whose database is the best routed one so far. Tables marked as generated are rewritten from the
+of run R6, the record run, whose database is the best signed-off one so far. Pin and outline tables are
+unchanged from run R2, whose abstract equals R6's. Tables marked as generated are rewritten from the
 committed views by ``make view-tables``, which ``make views-commit`` runs after it copies the views.
 
 Views
@@ -117,8 +118,8 @@ out as the table gives.
 =============================================  ===========================  ==================================
 Share                                          Limit                        Measured
 =============================================  ===========================  ==================================
-Macro, from its TopMetal1 pins to every cell   0.5% (6.0 mV at 1.20 V)      VSS 0.120% (1.44 mV), VDD 0.117%
-                                                                            (1.40 mV); run R2, sign-off
+Macro, from its TopMetal1 pins to every cell   0.5% (6.0 mV at 1.20 V)      VSS 0.100% (1.20 mV), VDD 0.098%
+                                                                            (1.17 mV); run R6, sign-off
                                                                             ``ir``, ``make signoff``
 Chip, from its supply to the macro's pins      1.5% (18.0 mV at 1.20 V)     Your level's analysis
 Sum                                            2% (24.0 mV at 1.20 V)
@@ -127,8 +128,8 @@ Sum                                            2% (24.0 mV at 1.20 V)
 - The macro's figure is the typical corner at the workload's power, and it holds each of the 171 TopMetal1
   pin shapes of a rail at the supply along its full length. The drop along the straps between your
   TopMetal2 crossings therefore falls in your share.
-- Sign-off holds the macro to the full 2%. Run R2 meets the 0.5% share by 0.38 points.
-- At 165.4 mW and 1.20 V one instance draws about 138 mA (run R2, typical corner, workload).
+- Sign-off holds the macro to the full 2%. Run R6 meets the 0.5% share by 0.40 points.
+- At 155.9 mW and 1.20 V one instance draws about 130 mA (run R6, typical corner, workload).
 
 Clocks and port timing
 ----------------------
@@ -170,7 +171,7 @@ the setup figure, counted from the clock edge at the macro's clock pin. It meets
 earlier than the hold figure. A budget of *B* corresponds to an arrival of the mean insertion delay plus *B*.
 An output is valid at the clock-to-output figure after the edge at the macro's clock pin.
 
-Port arcs, run R2 (generated from ``views/stc_slow_1p08V_125C.lib`` and ``views/stc_fast_1p32V_m40C.lib``):
+Port arcs, run R6 (generated from ``views/stc_slow_1p08V_125C.lib`` and ``views/stc_fast_1p32V_m40C.lib``):
 
 .. include:: views_timing.inc
 
@@ -191,12 +192,12 @@ Sign-off measures the mean arrival with the constraints' ``sg13g2_buf_4`` drivin
 figures lie above the models' undriven ones.
 
 ======================================  ===============  ===============  ===============
-Run R2, sign-off ``clocks``             slow_1p08V_125C  typ_1p20V_25C    fast_1p32V_m40C
+Run R6, sign-off ``clocks``             slow_1p08V_125C  typ_1p20V_25C    fast_1p32V_m40C
 ======================================  ===============  ===============  ===============
-``clk_core`` mean arrival               4.028 ns         2.610 ns         1.830 ns
-``clk_cfg`` mean arrival                1.336 ns         0.832 ns         0.553 ns
-``clk_core`` port registers from mean   0.178 ns         0.099 ns         0.063 ns
-``clk_cfg`` port registers from mean    0.037 ns         0.038 ns         0.031 ns
+``clk_core`` mean port-register arrival 3.463 ns         2.234 ns         1.554 ns
+``clk_cfg`` mean port-register arrival  1.480 ns         0.946 ns         0.643 ns
+``clk_core`` port registers from mean   0.172 ns         0.100 ns         0.068 ns
+``clk_cfg`` port registers from mean    0.076 ns         0.041 ns         0.029 ns
 ======================================  ===============  ===============  ===============
 
 ``make signoff`` regenerates these figures (``build/signoff/stc/report.json``).
@@ -207,8 +208,8 @@ Power
 ======  ==========  ===============  =========================================================  ======
 Mode    Power       Corner           Parts                                                      Run
 ======  ==========  ===============  =========================================================  ======
-func    165.4 mW    typ_1p20V_25C    clock network 62.1 mW, sequential 57.8 mW, combinational   R2
-                                     39.7 mW, SRAMs 5.8 mW, leakage 0.04 mW
+func    155.9 mW    typ_1p20V_25C    clock network 48.3 mW, sequential 57.2 mW, combinational   R6
+                                     44.7 mW, SRAMs 5.7 mW, leakage 0.04 mW
 shift   not run
 ======  ==========  ===============  =========================================================  ======
 
@@ -257,9 +258,10 @@ Chains  Length                    Domains                                       
 Status
 ------
 
-The macro is not signed off. In run R2, setup at the slow corner misses by 0.706 ns on paths inside the
-macro. Nine data inputs of the chip-buffer SRAM exceed their slew limit, and four of its data outputs carry
-more than their 64 fF. The timing models hold only the port paths, so none of these misses shows in them.
+The macro is not signed off. In run R6, setup at the slow corner misses by 0.629 ns on 49 paths inside the
+macro, and hold misses by 0.084 ns (slow), 0.060 ns (typical) and 0.034 ns (fast) on 40 scan-data paths
+into the despreader. Every SRAM pin meets its slew and capacitance limits. The timing models hold only the
+port paths, so none of these misses shows in them.
 
 Pin list
 --------
