@@ -114,3 +114,20 @@ Diagnosis
   -0.63 ns). R5's ECO, without the clock-gate step, read -0.079 against -0.14 ns.
 
 Figures of the whole sign-off run are in ``signoff.csv`` and ``excerpts/R6_signoff_summary.txt``.
+
+Own checks on R6's build
+------------------------
+
+Run as make targets after the sign-off run (``make signoff`` stops at sign-off's FAIL):
+
+- ``make scan-flush FLUSH_STAGE=final``: 8 of 8 chains flush on the final netlist (lengths 1,987 to 1,991,
+  122 placement copies beside the chains).
+- ``make check-topmetal2``: 0 TopMetal2 shapes, 0 TM2.bR violations.
+- ``make fourstate``: FOURSTATE PASS.
+- ``make clock-report``: fails at slow on ``clk_core`` skew (1.155 ns against 1.0) and pin slew (0.791 ns
+  against 0.3, at ``clkbuf_0_u_despread.accumulate_clock_split3/A``); insertion 2.763 to 3.917 ns meets
+  4.2 ns; ``clk_cfg`` meets all three (``excerpts/R6_clock_summary.txt``). The ECO's clock-net split
+  (``split_clock_fanout``) hung three copies of the despreader's first gated buffer on the clock gate's own
+  output, and its clock-gate step delayed that gate by 0.40 ns.
+- ``make clone-report``: 43 registers, 122 copies; no rotation or MAC register over 40 loads at placement
+  or on the final layout (``excerpts/R6_clone_report.txt``).

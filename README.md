@@ -42,12 +42,14 @@ checks ran on R6's build.
 | Outline | 4:1, fixed at RTL freeze, die at most 4,642,560 um2 | die 4309.44 x 1077.30 um (4,642,560 um2); 54.95% at the floorplan, 67.7% after global route | R6 |
 | Macros | 5 SRAMs | 1 RM_IHPSG13_1P_256x64, 4 RM_IHPSG13_2P_256x32; 478,247 um2 | R6 |
 | SRAM pins | every pin on a short net from a buffer at the pin edge | 739 of 739 pins within 50 um at placement and after global route; R2's placement had 535 over 30 um | R6, own check |
-| Scan | full scan, 8 chains | 8 chains of 1,988 to 1,989 flops, lock-up latches at domain changes; flush of the final netlist: see Open items | R6, own check |
+| Scan | full scan, 8 chains | 8 chains of 1,987 to 1,991 flops, lock-up latches at domain changes; flush of the final netlist 8 of 8 | R6, own check |
 | Routing layers | signals Metal2 to Metal5, grid Metal5 and TopMetal1 | 0 nets above Metal5, 0 supply above TopMetal1; 0 router violations, 0 opens, 0 shorts | R6 |
 | Static IR drop | at most 2% per rail | VSS 0.100% (1.20 mV), VDD 0.098% (1.17 mV) | R6 |
 | Power | reported | 155.9 mW at typ_1p20V_25C on the workload run (internal 107.1, switching 48.7, leakage 0.04 mW) | R6 |
 | DRC, LVS | clean | DRC 0 markers over 590 rules (main rules; extra rules and density not run), LVS clean | R6 |
-| Four-state reset | no control output unknown after reset | see Open items | own check |
+| TopMetal2 | free for the top level; TM2.bR spacing | 0 shapes, 0 violations | R6, own check |
+| Clock tree, slow | insertion at most 4.2 ns, skew at most 1.0 ns, slew at most 0.3 ns (specification) | `clk_core` 3.917 ns, skew 1.155 ns, slew 0.791 ns: skew and slew missed | R6, own check |
+| Four-state reset | no control output unknown after reset | pass (Icarus, RTL) | own check, R6 build |
 
 ## RTL freeze and the change after it
 
@@ -78,7 +80,10 @@ on the upper tree (the specification, Clock tree, with its targets: insertion at
 `clk_core` at most 1.0 ns, clock slew at most 0.3 ns at slow). `make clock-report` measures insertion,
 skew and slew of each clock at each corner and mode on the final layout (`flow/clock_report.tcl`; it fails
 on R2's layout, insertion 4.264 ns and slew 0.354 ns, and its fail demos on a missing SPEF, a tight limit
-and a cut table). R6's tables: `runs/excerpts/R6_clock_summary.txt`.
+and a cut table). On R6's final layout at slow, `clk_core` arrives at 2.763 to 3.917 ns (insertion met),
+with 1.155 ns of skew and a worst pin slew of 0.791 ns at `clkbuf_0_u_despread.accumulate_clock_split3/A`
+(both missed; at the sinks 0.126 ns); `clk_cfg` 1.455 to 1.868 ns, skew 0.413 ns, slew 0.280 ns (met):
+`runs/excerpts/R6_clock_summary.txt`.
 
 ## Fan-out risks
 
@@ -98,7 +103,8 @@ Before and after at placement, slow corner, func (`flow/risk_report.tcl`; R2 aga
 Every register of the lanes and the scheduler that drives more than 40 loads is copied at placement from
 the placed timing (`flow/clone.tcl`). `make clone-report` (`flow/clone_report.tcl`) lists each rotation and
 MAC register over 40 loads and each copy, with loads and slack before cloning, at placement and on the
-final layout: `runs/excerpts/R6_clone_report.txt`.
+final layout: `runs/excerpts/R6_clone_report.txt`. R6: 43 registers, 122 copies; no rotation or MAC register
+is over 40 loads at placement or on the final layout.
 
 ## Hand-off views
 
@@ -159,8 +165,10 @@ Integration notes for the top-level owner: `doc/integration.rst`.
 - Mutant survivors 22 (lane 1's idle without the MAC and rotation terms: HALTED can rise up to 25 clocks
   early, which the specification leaves free), 25 and 100 (argued equivalent, abc pdr proofs not finished
   in 15 minutes): no test or proof closes them.
-- Clock-tree targets of the specification: R6's measurement is in `runs/excerpts/R6_clock_summary.txt`;
-  where it misses, the miss is listed there.
+- Clock tree at slow (own check, `make clock-report` fails): `clk_core` skew 1.155 ns against 1.0 and a pin
+  slew of 0.791 ns against 0.3. Both come from the ECO: its clock-net split hung three copies of the
+  despreader's first gated buffer on the weak clock gate itself, and its clock-gate step delayed that gate
+  by 0.40 ns.
 - R6's ECO stage stamp in its build does not list `flow/gate_skew.tcl` (added to the makefile after that
   run's make started); a fresh `make signoff` at a later commit reruns the ECO stage.
 - No shift-mode Liberty model.
