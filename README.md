@@ -18,6 +18,9 @@ checks passed and 2 failed: `slack` (setup at slow -0.629 ns, 49 endpoints; hold
 and `electrical`, whose only failing item is the pending row of R2's SRAM pin misses, which R6 no longer
 has. Both slack misses are in `signoff/pending`, and the electrical row is removed. DRC, LVS, routing,
 antennas, IR drop, clocks, crossings, equivalence, gate-level simulation, size and the outline goal pass.
+Of the own checks, the scan flush, TopMetal2, four-state and clone report pass; the clock-tree report fails
+on `clk_core` skew and slew at slow (Open items). No release was made: `signoff run --release` on R6's
+build is recorded in `runs/R6.rst`.
 
 ## Targets and results
 
