@@ -146,7 +146,8 @@ Integration notes for the top-level owner: `doc/integration.rst`.
   (`flow/correlation.tcl`, `runs/excerpts/R2_correlation.txt`); repair on the global routes before detailed
   routing; wires cut every 400 um; the register port's clk_core registers in a region over the register file.
 - Flow stages, each saving a database under `build/flow/`, from synthesis to GDS with the ECO; hand-off views.
-- CI from a fresh clone with an empty HOME passed in 19 minutes (3088705).
+- CI from a fresh clone with an empty HOME passed in 19 minutes (3088705) and in 27 minutes beside a
+  sign-off run (d98eecd).
 
 ## Open items
 - Setup at slow_1p08V_125C: -0.629 ns, 49 endpoints, TNS -8.26 ns (R6,
@@ -225,4 +226,4 @@ Figures above name these runs; the table and the records are in `runs/`.
 | R5 | RTL f6138e0, flow f22448f to 1100114 | wire cuts, register-port region; routed, ECO, final | -0.14 ns, TNS -1.94 ns, hold +0.05 ns on the final extraction (no sign-off run) |
 | T1 | as R5, placement density 0.70 | density trial | -0.83 ns after the global-route stage; stopped |
 | R6 | 4ced901 (ECO from ba1c5fe), clean clone | both-direction CORDIC iteration, clock-gate delay in the ECO; `make signoff SIGNOFF_ARGS=--record` | FAIL: slack (setup -0.629 ns, hold -0.084 ns), electrical (stale pending row only); 28 checks pass |
-| CI | 4392a46, 73f02ef, 3088705 | `.ci/run` from a fresh clone, empty HOME | passed in 18, 19 and 19 min |
+| CI | 4392a46, 73f02ef, 3088705, d98eecd | `.ci/run` from a fresh clone, empty HOME | passed in 18, 19, 19 and 27 min (the last beside a sign-off run) |
