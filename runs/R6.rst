@@ -131,3 +131,11 @@ Run as make targets after the sign-off run (``make signoff`` stops at sign-off's
   output, and its clock-gate step delayed that gate by 0.40 ns.
 - ``make clone-report``: 43 registers, 122 copies; no rotation or MAC register over 40 loads at placement
   or on the final layout (``excerpts/R6_clone_report.txt``).
+
+Release run
+-----------
+
+``signoff run signoff/stc.toml --release --out build/signoff/release`` on the same build, with the pending
+rows of commit 4589fcc: SIGNOFF FAIL, 30 checks passed, ``slack`` failed (the release bars let no open item
+stand: setup -0.629 ns at slow, hold -0.084, -0.060 and -0.034 ns at slow, typical and fast in both modes).
+``electrical`` passes with its pending row removed. No release was tagged.

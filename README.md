@@ -20,7 +20,7 @@ has. Both slack misses are in `signoff/pending`, and the electrical row is remov
 antennas, IR drop, clocks, crossings, equivalence, gate-level simulation, size and the outline goal pass.
 Of the own checks, the scan flush, TopMetal2, four-state and clone report pass; the clock-tree report fails
 on `clk_core` skew and slew at slow (Open items). No release was made: `signoff run --release` on R6's
-build is recorded in `runs/R6.rst`.
+build ends SIGNOFF FAIL on `slack` alone (30 checks pass), as recorded in `runs/R6.rst`.
 
 ## Targets and results
 
