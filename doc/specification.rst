@@ -88,7 +88,10 @@ the 289 clock gates, counted on the placed database of run R2) and the nine SRAM
      - The gate's output net pulls it to its registers' centroid in global placement.
    * - Leaves
      - Clusters of at most 8 sinks within 100 um
-     - Liberty's fanout limit of 8 binds the tree's nets too.
+     - Liberty's fanout limit of 8 binds the tree's nets too. Where the builder leaves one buffer over more
+       than 8 sinks under a gate (run R6: 16 and 32 sinks under the despreader's and chip buffer's gates),
+       the tree stage splits the sinks by location: two groups take a copy of the buffer beside it; more
+       groups take one copy each, all driven by the original buffer, so that the gate drives one input.
 
 Targets at the slow corner (1.08 V, 125 C), on the final layout with extracted parasitics:
 

@@ -255,8 +255,11 @@ proc location_groups {nodes size} {
         [location_groups [lrange $sorted $first end] $size]]
 }
 
-# Split every clock-tree net whose buffer drives more than limit sinks: the sinks are grouped by location
-# and each group past the first gets a copy of the buffer, fed from the buffer's own input
+# Split every clock-tree net whose buffer drives more than limit sinks. The sinks are grouped by location.
+# Two groups: the second gets a copy of the buffer, fed from the buffer's own input. More groups: every group
+# gets a copy, fed from the original buffer, which then drives the copies alone. R6 fed four copies from the
+# despreader's clock gate (sg13g2_slgcp_1) and read 0.791 ns of slew at their inputs; one more buffer level
+# keeps the gate's load to one buffer. Run at the tree stage, ahead of repair, so that timing sees the level.
 proc split_clock_fanout {limit} {
     set block [ord::get_db_block]
     set split 0
@@ -275,15 +278,20 @@ proc split_clock_fanout {limit} {
         }
         if {[llength $nodes] <= $limit} continue
         set groups [location_groups $nodes $limit]
+        if {[llength $groups] <= 2} {
+            set copied [lrange $groups 1 end]
+            set feed [[$buffer findITerm A] getNet]
+        } else {
+            set copied $groups
+            set feed $net
+        }
         set index 0
-        foreach group [lrange $groups 1 end] {
+        foreach group $copied {
             incr index
             set name "[$buffer getName]_split$index"
             set copy [odb::dbInst_create $block [$buffer getMaster] $name]
             set copy_net [odb::dbNet_create $block "[$net getName]_split$index"]
             $copy_net setSigType CLOCK
-            [$copy findITerm A] connect [[$buffer findITerm A] getNet]
-            [$copy findITerm X] connect $copy_net
             set sum_x 0
             set sum_y 0
             foreach node $group {
@@ -293,10 +301,13 @@ proc split_clock_fanout {limit} {
                 incr sum_x $x
                 incr sum_y $y
             }
+            [$copy findITerm A] connect $feed
+            [$copy findITerm X] connect $copy_net
             $copy setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
             $copy setPlacementStatus PLACED
         }
-        puts "split_clock_fanout: [$net getName] of [llength $nodes] sinks into [llength $groups] nets"
+        puts "split_clock_fanout: [$net getName] of [llength $nodes] sinks into [llength $groups] nets,\
+            [expr {[llength $groups] <= 2 ? "copy beside the buffer" : "one level below the buffer"}]"
         incr split
     }
     return $split

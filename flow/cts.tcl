@@ -25,6 +25,11 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clust
     -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -repair_clock_nets -apply_ndr none
 step_done "clock_tree_synthesis"
 
+# Gated branches that the builder left at one buffer over 8 sinks (R6: 16 and 32 sinks under the despreader's
+# and the chip buffer's gates), split within the kit's fanout limit of 8
+split_clock_fanout 8
+step_done "clock fanout split"
+
 estimate_parasitics -placement
 detailed_placement
 write_db $flow_build/5_1_tree.odb

@@ -34,12 +34,8 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# Clock-tree nets within the kit's fanout limit of 8
-split_clock_fanout 8
-
-# Clock gates behind the branches that launch into them
-source $flow_root/gate_skew.tcl
-step_done "clock-gate skew"
+# The clock tree is left as the tree stage built it: R6's clock-gate delay step here (0.40 ns on the
+# despreader's gate) broke hold into that gate's registers and the specification's skew target.
 
 # Slew, capacitance and fanout; then setup; then hold at both corners with a margin of 0.05 ns
 repair_design -slew_margin 10 -cap_margin 10

@@ -82,16 +82,55 @@ module despread (
             // r conj(c), with c = (1 - 2 bI) + j (1 - 2 bQ), is one of +-(I + Q) and +-(I - Q)
             wire [15:0] sample_i = {{8{chip_word[16*antenna+15]}}, chip_word[16*antenna+15:16*antenna+8]};
             wire [15:0] sample_q = {{8{chip_word[16*antenna+7]}}, chip_word[16*antenna+7:16*antenna]};
-            wire [15:0] sum = sample_i + sample_q;
-            wire [15:0] difference = sample_i - sample_q;
+            wire [15:0] sum;
+            wire [15:0] difference;
             wire [15:0] magnitude_re = same_sign ? sum : difference;
             wire [15:0] magnitude_im = same_sign ? difference : sum;
 
             // Negation folded into the accumulator's carry
             wire [15:0] start_re = first_chip ? 16'd0 : total_re;
             wire [15:0] start_im = first_chip ? 16'd0 : total_im;
-            wire [15:0] next_re = start_re + (magnitude_re ^ {16{negate_re}}) + {15'd0, negate_re};
-            wire [15:0] next_im = start_im + (magnitude_im ^ {16{negate_im}}) + {15'd0, negate_im};
+            wire [15:0] next_re;
+            wire [15:0] next_im;
+
+            // Parallel-prefix adders: the chip-buffer read registers reach the accumulators through two sums
+            // in one clock, which the mapper had folded into ripple chains (run R6: -0.629 ns at slow, the
+            // first sum 3.0 ns of its 6.8 ns of logic)
+            prefix_adder #(
+                .WIDTH(16)
+            ) sum_adder (
+                .a(sample_i),
+                .b(sample_q),
+                .carry_in(1'b0),
+                .sum(sum)
+            );
+
+            prefix_adder #(
+                .WIDTH(16)
+            ) difference_adder (
+                .a(sample_i),
+                .b(~sample_q),
+                .carry_in(1'b1),
+                .sum(difference)
+            );
+
+            prefix_adder #(
+                .WIDTH(16)
+            ) accumulate_re (
+                .a(start_re),
+                .b(magnitude_re ^ {16{negate_re}}),
+                .carry_in(negate_re),
+                .sum(next_re)
+            );
+
+            prefix_adder #(
+                .WIDTH(16)
+            ) accumulate_im (
+                .a(start_im),
+                .b(magnitude_im ^ {16{negate_im}}),
+                .carry_in(negate_im),
+                .sum(next_im)
+            );
 
             // Sixteen chips, exact in 16 bits
             always @(posedge accumulate_clock or negedge rst_n) begin

@@ -463,11 +463,25 @@ module regs #(
         .gated_clk(sym_count_clock)
     );
 
+    // Parallel-prefix increments: the mapper had folded the 32-bit carry into a ripple chain of 6.4 ns at
+    // the slow corner (run R6: sym_count -0.239 ns; erase_count -0.137 ns in the ECO stage's timing)
+    wire [31:0] sym_count_next;
+    wire [31:0] erase_count_next;
+
+    prefix_adder #(
+        .WIDTH(32)
+    ) sym_count_increment (
+        .a(sym_count),
+        .b(32'd0),
+        .carry_in(1'b1),
+        .sum(sym_count_next)
+    );
+
     always @(posedge sym_count_clock or negedge rst_n) begin
         if (!rst_n) begin
             sym_count <= 32'd0;
         end else begin
-            sym_count <= sym_count + 32'd1;
+            sym_count <= sym_count_next;
         end
     end
 
@@ -478,11 +492,20 @@ module regs #(
         .gated_clk(erase_count_clock)
     );
 
+    prefix_adder #(
+        .WIDTH(32)
+    ) erase_count_increment (
+        .a(erase_count),
+        .b(32'd0),
+        .carry_in(1'b1),
+        .sum(erase_count_next)
+    );
+
     always @(posedge erase_count_clock or negedge rst_n) begin
         if (!rst_n) begin
             erase_count <= 32'd0;
         end else begin
-            erase_count <= erase_count + 32'd1;
+            erase_count <= erase_count_next;
         end
     end
 

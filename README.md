@@ -68,6 +68,14 @@ tests/cordic_select` proves the new iteration equal to the old one at every shif
 demo pairs differing shifts). The change adds 12,442 cells and 92,700 um2 (+4.8%): 54.95% of the frozen
 core. In R6 no CORDIC register fails.
 
+A second change followed, asked for by run R6's report (`runs/R6.rst`, `runs/excerpts/R6_worst_setup_path.txt`):
+the despreader's accumulators (-0.629 ns, 11 endpoints) and the symbol counter (-0.239 ns) were reached
+through ripple-carry chains that the mapper had folded from the adders (3.0 ns of the worst path's 6.8 ns of
+logic). The despreader's two sums and two accumulations and the two 32-bit symbol-counter increments now
+use the project's parallel-prefix adder (`rtl/prefix_adder.v`, kept cells that the mapper cannot fold), as
+the CORDIC adders do. The function is unchanged: sign-off's bench, coverage and mutants pass with the same
+six survivors, and `make -C tests/frontend` passes. 55.56% of the frozen core at the floorplan.
+
 ## Size
 
 The design is about 2.3 times the requirements' estimate of 32,000 cells, because two lanes are needed for
