@@ -22,6 +22,7 @@ cases: model
 unit-test:
 	$(MAKE) -C tests/proofs
 	$(MAKE) -C tests/cordic_select
+	$(MAKE) -C tests/prefix_equiv
 	$(MAKE) -C tests/rot
 	$(MAKE) -C tests/lane
 	$(MAKE) -C tests/frontend

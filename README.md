@@ -73,8 +73,10 @@ the despreader's accumulators (-0.629 ns, 11 endpoints) and the symbol counter (
 through ripple-carry chains that the mapper had folded from the adders (3.0 ns of the worst path's 6.8 ns of
 logic). The despreader's two sums and two accumulations and the two 32-bit symbol-counter increments now
 use the project's parallel-prefix adder (`rtl/prefix_adder.v`, kept cells that the mapper cannot fold), as
-the CORDIC adders do. The function is unchanged: sign-off's bench, coverage and mutants pass with the same
-six survivors, and `make -C tests/frontend` passes. 55.56% of the frozen core at the floorplan.
+the CORDIC adders do, in place of the expressions `x + y + c` one for one. `make -C tests/prefix_equiv`
+proves the adder equal to `a + b + carry_in` at 16, 20 and 32 bits (ABC `iprove`; its fail demo drops the
+reference's carry). Sign-off's bench, coverage and mutants pass on the new RTL with the same six survivors,
+and `make -C tests/frontend` passes. 55.56% of the frozen core at the floorplan.
 
 ## Size
 
