@@ -146,8 +146,10 @@ proc check_register_clones {{repaired 0}} {
                     lappend faults "[$copy getName]/$pin comes from $copy_source, its original's from $original_source"
                 }
             }
+            # A copy may feed another copy's SCD (a later pass clones a cloned register's predecessor):
+            # copies join no chain
             foreach load [register_loads [[$copy findITerm Q] getNet]] {
-                if {[[$load getMTerm] getName] eq "SCD"} {
+                if {[[$load getMTerm] getName] eq "SCD" && ![string match *_clone* [[$load getInst] getName]]} {
                     lappend faults "[$copy getName] feeds the scan input [term_name $load]"
                 }
             }
@@ -207,131 +209,139 @@ set block [ord::get_db_block]
 estimate_parasitics -placement
 set ::clone_wns_placed [worst_slack -max]
 set ::clone_tns_placed [total_negative_slack -max]
-set clone_candidates {}
-foreach inst [$block getInsts] {
-    if {![unit_register $inst]} continue
-    set loads [register_loads [[$inst findITerm Q] getNet]]
-    if {[llength $loads] <= $::clone_max_loads} continue
-    lappend clone_candidates $inst
-    set load_slack($inst) [lmap term $loads {list $term [pin_slack $term]}]
-    set q_slack($inst) [pin_slack [$inst findITerm Q]]
-    set d_slack($inst) [pin_slack [$inst findITerm D]]
-}
-puts "clone: [llength $clone_candidates] registers beyond $::clone_max_loads loads"
-
 set top_module [$block getTopModule]
 set core [$block getCoreArea]
 set ::register_clones {}
-foreach inst $clone_candidates {
-    set name [$inst getName]
-    set q_net [[$inst findITerm Q] getNet]
 
-    # Require the register and its loads in the top module: nets into kept modules are not split here
-    set terms [concat [lmap pin [concat Q $::clone_pins] {$inst findITerm $pin}] \
-        [lmap entry $load_slack($inst) {lindex $entry 0}]]
-    foreach term $terms {
-        if {[$term getModNet] ne "NULL" || [[$term getInst] getModule] ne $top_module} {
-            error "clone: [term_name $term] of $name lies inside a kept module"
-        }
+# A copy takes its original's D and SCD, so a register that feeds a cloned one gains a load for each copy
+# (R7: lanes[1].u_lane.u_cmac.s3_z[21] went from 40 to 41 loads as the scan predecessor of a cloned
+# register). Passes repeat until no unit register is beyond the limit.
+for {set pass 1} {$pass <= 3} {incr pass} {
+    estimate_parasitics -placement
+    set clone_candidates {}
+    foreach inst [$block getInsts] {
+        if {![unit_register $inst]} continue
+        set loads [register_loads [[$inst findITerm Q] getNet]]
+        if {[llength $loads] <= $::clone_max_loads} continue
+        lappend clone_candidates $inst
+        set load_slack($inst) [lmap term $loads {list $term [pin_slack $term]}]
+        set q_slack($inst) [pin_slack [$inst findITerm Q]]
+        set d_slack($inst) [pin_slack [$inst findITerm D]]
     }
+    puts "clone: pass $pass, [llength $clone_candidates] registers beyond $::clone_max_loads loads"
+    if {![llength $clone_candidates]} break
 
-    # Remove the repeaters; repair_design buffers each instance's own net again.
-    # The resizer must remove them: after the timing-driven placement it keeps its list of net drivers until
-    # it changes the netlist itself, and repair_design then skipped 106 of the 107 copies that odb had made.
-    set repeaters [net_repeaters $q_net]
-    set repeater_names [lmap repeater $repeaters {$repeater getName}]
-    if {[llength $repeater_names]} {
-        if {[llength [get_cells -quiet $repeater_names]] != [llength $repeater_names]} {
-            error "clone: the timer does not find every repeater of $name"
-        }
-        remove_buffers {*}$repeater_names
-    }
-    foreach repeater_name $repeater_names {
-        if {[$block findInst $repeater_name] ne "NULL"} {
-            error "clone: repeater $repeater_name of $name was not removed"
-        }
-    }
-    set q_net [[$inst findITerm Q] getNet]
-    foreach entry $load_slack($inst) {
-        if {[[lindex $entry 0] getNet] ne $q_net} {
-            error "clone: [term_name [lindex $entry 0]] is not on $name's net after the repeaters' removal"
-        }
-    }
+    foreach inst $clone_candidates {
+        set name [$inst getName]
+        set q_net [[$inst findITerm Q] getNet]
 
-    # Split the loads by location into equal groups of at most the limit (location_groups of common.tcl)
-    set nodes {}
-    set successor ""
-    foreach entry $load_slack($inst) {
-        lassign $entry term slack
-        lappend nodes [concat $term [term_location $term] $slack]
-        if {[[$term getMTerm] getName] eq "SCD"} {
-            set successor $term
+        # Require the register and its loads in the top module: nets into kept modules are not split here
+        set terms [concat [lmap pin [concat Q $::clone_pins] {$inst findITerm $pin}] \
+            [lmap entry $load_slack($inst) {lindex $entry 0}]]
+        foreach term $terms {
+            if {[$term getModNet] ne "NULL" || [[$term getInst] getModule] ne $top_module} {
+                error "clone: [term_name $term] of $name lies inside a kept module"
+            }
         }
-    }
-    set group_count [expr {([llength $nodes] + $::clone_max_loads - 1) / $::clone_max_loads}]
-    set groups [location_groups $nodes [expr {([llength $nodes] + $group_count - 1) / $group_count}]]
-    set centres {}
-    foreach group $groups {
-        set x [tcl::mathop::+ {*}[lmap node $group {lindex $node 1}]]
-        set y [tcl::mathop::+ {*}[lmap node $group {lindex $node 2}]]
-        lappend centres [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
-    }
 
-    # Keep the group with the scan successor on the original, else the group nearest to it
-    set kept -1
-    if {$successor ne ""} {
-        set kept [lsearch -not -exact [lmap group $groups {lsearch -exact -index 0 $group $successor}] -1]
-    }
-    if {$kept < 0} {
-        lassign [$inst getLocation] inst_x inst_y
-        set distances [lmap centre $centres {expr {abs([lindex $centre 0] - $inst_x) + abs([lindex $centre 1] - $inst_y)}}]
-        set kept [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]]
-    }
-    set groups [linsert [lreplace $groups $kept $kept] 0 [lindex $groups $kept]]
-    set centres [linsert [lreplace $centres $kept $kept] 0 [lindex $centres $kept]]
+        # Remove the repeaters; repair_design buffers each instance's own net again.
+        # The resizer must remove them: after the timing-driven placement it keeps its list of net drivers until
+        # it changes the netlist itself, and repair_design then skipped 106 of the 107 copies that odb had made.
+        set repeaters [net_repeaters $q_net]
+        set repeater_names [lmap repeater $repeaters {$repeater getName}]
+        if {[llength $repeater_names]} {
+            if {[llength [get_cells -quiet $repeater_names]] != [llength $repeater_names]} {
+                error "clone: the timer does not find every repeater of $name"
+            }
+            remove_buffers {*}$repeater_names
+        }
+        foreach repeater_name $repeater_names {
+            if {[$block findInst $repeater_name] ne "NULL"} {
+                error "clone: repeater $repeater_name of $name was not removed"
+            }
+        }
+        set q_net [[$inst findITerm Q] getNet]
+        foreach entry $load_slack($inst) {
+            if {[[lindex $entry 0] getNet] ne $q_net} {
+                error "clone: [term_name [lindex $entry 0]] is not on $name's net after the repeaters' removal"
+            }
+        }
 
-    # Copy the register for every other group, at the group's centre.
-    # A copy takes the original's D, clock, reset, scan data and scan enable: it shifts in parallel with the
-    # original and holds its value in both modes, joins no chain and feeds no SCD pin. The chains and what
-    # they capture are unchanged, and only the original keeps the register's name.
-    set master [$inst getMaster]
-    set instances {}
-    set index 0
-    foreach group $groups centre $centres {
-        set group_terms [lmap node $group {lindex $node 0}]
-        set group_slack [tcl::mathfunc::min {*}[lmap node $group {lindex $node 3}]]
-        if {$index == 0} {
-            lappend instances [dict create name $name role original loads [llength $group] slack $group_slack \
-                terms [lmap node $group {lreplace $node 1 2}] location [$inst getLocation]]
+        # Split the loads by location into equal groups of at most the limit (location_groups of common.tcl)
+        set nodes {}
+        set successor ""
+        foreach entry $load_slack($inst) {
+            lassign $entry term slack
+            lappend nodes [concat $term [term_location $term] $slack]
+            if {[[$term getMTerm] getName] eq "SCD"} {
+                set successor $term
+            }
+        }
+        set group_count [expr {([llength $nodes] + $::clone_max_loads - 1) / $::clone_max_loads}]
+        set groups [location_groups $nodes [expr {([llength $nodes] + $group_count - 1) / $group_count}]]
+        set centres {}
+        foreach group $groups {
+            set x [tcl::mathop::+ {*}[lmap node $group {lindex $node 1}]]
+            set y [tcl::mathop::+ {*}[lmap node $group {lindex $node 2}]]
+            lappend centres [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
+        }
+
+        # Keep the group with the scan successor on the original, else the group nearest to it
+        set kept -1
+        if {$successor ne ""} {
+            set kept [lsearch -not -exact [lmap group $groups {lsearch -exact -index 0 $group $successor}] -1]
+        }
+        if {$kept < 0} {
+            lassign [$inst getLocation] inst_x inst_y
+            set distances [lmap centre $centres {expr {abs([lindex $centre 0] - $inst_x) + abs([lindex $centre 1] - $inst_y)}}]
+            set kept [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]]
+        }
+        set groups [linsert [lreplace $groups $kept $kept] 0 [lindex $groups $kept]]
+        set centres [linsert [lreplace $centres $kept $kept] 0 [lindex $centres $kept]]
+
+        # Copy the register for every other group, at the group's centre.
+        # A copy takes the original's D, clock, reset, scan data and scan enable: it shifts in parallel with the
+        # original and holds its value in both modes, joins no chain and feeds no SCD pin. The chains and what
+        # they capture are unchanged, and only the original keeps the register's name.
+        set master [$inst getMaster]
+        set instances {}
+        set index 0
+        foreach group $groups centre $centres {
+            set group_terms [lmap node $group {lindex $node 0}]
+            set group_slack [tcl::mathfunc::min {*}[lmap node $group {lindex $node 3}]]
+            if {$index == 0} {
+                lappend instances [dict create name $name role original loads [llength $group] slack $group_slack \
+                    terms [lmap node $group {lreplace $node 1 2}] location [$inst getLocation]]
+                incr index
+                continue
+            }
+            set copy_name "${name}_clone$index"
+            set net_name "[$q_net getName]_clone$index"
+            if {[$block findInst $copy_name] ne "NULL" || [$block findNet $net_name] ne "NULL"} {
+                error "clone: $copy_name or its net exists already"
+            }
+            set copy [odb::dbInst_create $block $master $copy_name]
+            foreach pin $::clone_pins {
+                [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+            }
+            set copy_net [odb::dbNet_create $block $net_name]
+            [$copy findITerm Q] connect $copy_net
+            foreach term $group_terms {
+                $term disconnect
+                $term connect $copy_net
+            }
+            lassign $centre x y
+            set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], $x - [$master getWidth] / 2))}]
+            set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], $y - [$master getHeight] / 2))}]
+            $copy setLocation $x $y
+            $copy setPlacementStatus PLACED
+            lappend instances [dict create name $copy_name role "copy" loads [llength $group] slack $group_slack \
+                terms [lmap node $group {lreplace $node 1 2}] location [list $x $y]]
             incr index
-            continue
         }
-        set copy_name "${name}_clone$index"
-        set net_name "[$q_net getName]_clone$index"
-        if {[$block findInst $copy_name] ne "NULL" || [$block findNet $net_name] ne "NULL"} {
-            error "clone: $copy_name or its net exists already"
-        }
-        set copy [odb::dbInst_create $block $master $copy_name]
-        foreach pin $::clone_pins {
-            [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
-        }
-        set copy_net [odb::dbNet_create $block $net_name]
-        [$copy findITerm Q] connect $copy_net
-        foreach term $group_terms {
-            $term disconnect
-            $term connect $copy_net
-        }
-        lassign $centre x y
-        set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], $x - [$master getWidth] / 2))}]
-        set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], $y - [$master getHeight] / 2))}]
-        $copy setLocation $x $y
-        $copy setPlacementStatus PLACED
-        lappend instances [dict create name $copy_name role "copy" loads [llength $group] slack $group_slack \
-            terms [lmap node $group {lreplace $node 1 2}] location [list $x $y]]
-        incr index
+        lappend ::register_clones [dict create name $name loads [llength $nodes] repeaters [llength $repeaters] \
+            q_slack $q_slack($inst) d_slack $d_slack($inst) successor $successor instances $instances]
     }
-    lappend ::register_clones [dict create name $name loads [llength $nodes] repeaters [llength $repeaters] \
-        q_slack $q_slack($inst) d_slack $d_slack($inst) successor $successor instances $instances]
 }
 global_connect
 

@@ -3,10 +3,15 @@
 # R1's sign-off, on extracted parasitics, found what the estimates after the tree hid: hold misses on
 # scan-data paths (-0.28 ns at the slow corner), slew on SRAM data pins, and one clock-tree net of fanout 16.
 # This stage repairs them on the routed wires and reroutes only what changed.
+# Two rounds: 7_route to 7_eco, then 7_eco to 7_eco2 on the first round's extraction, which times the nets
+# that the first round changed and left without wires (R6: the first round read -0.199 ns, its extraction
+# -0.63 ns). FLOW_ECO_FROM and FLOW_ECO_TO name the stages.
 
 source [file join [file dirname [info script]] common.tcl]
 
-read_stage $flow_build/7_route.odb {slow fast} 1
+set eco_from [expr {[info exists ::env(FLOW_ECO_FROM)] ? $::env(FLOW_ECO_FROM) : "7_route"}]
+set eco_to [expr {[info exists ::env(FLOW_ECO_TO)] ? $::env(FLOW_ECO_TO) : "7_eco"}]
+read_stage $flow_build/$eco_from.odb {slow fast} 1
 set block [ord::get_db_block]
 set stage_start [clock seconds]
 proc step_done {name} {
@@ -19,7 +24,7 @@ set_repair_targets liberty
 # no wires until the final stage extracts again (EST-0027), so the stage reads optimistic on them; placement
 # estimates under the SPEF stop repair_design with EST-0104 (inconsistent parasitics state, run R5).
 foreach corner {slow fast} {
-    read_spef -corner $corner $flow_build/7_route_$corner.spef
+    read_spef -corner $corner $flow_build/${eco_from}_$corner.spef
 }
 report_worst_slack -max
 report_worst_slack -min
@@ -68,7 +73,7 @@ dict for {name net} $changed_nets {
     }
 }
 puts "eco: [dict size $changed_nets] nets changed, $destroyed wires removed"
-global_route -end_incremental -congestion_report_file $report_dir/7_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $report_dir/${eco_to}_congestion.rpt
 step_done "incremental global route"
 
 # Detailed route of the changed nets, fill, antenna check
@@ -76,11 +81,14 @@ set_thread_count $::env(FLOW_ROUTE_THREADS)
 source $flow_root/fastroute.tcl
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 global_connect
-set route_args [list -output_drc $report_dir/7_eco_drc.rpt -droute_end_iter 64 -verbose 1]
-detailed_route {*}$route_args
-step_done "detailed route"
+set route_args [list -output_drc $report_dir/${eco_to}_drc.rpt -droute_end_iter 64 -verbose 1]
+# With no net changed (a round with nothing to repair) the routes stand as they are
+if {[dict size $changed_nets]} {
+    detailed_route {*}$route_args
+    step_done "detailed route"
+}
 for {set round 1} {$round <= 2} {incr round} {
-    if {![check_antennas -report_file $report_dir/7_eco_antennas_$round.log]} break
+    if {![check_antennas -report_file $report_dir/${eco_to}_antennas_$round.log]} break
     remove_fillers
     repair_antennas -iterations 1 -ratio_margin 10
     detailed_placement
@@ -89,7 +97,7 @@ for {set round 1} {$round <= 2} {incr round} {
     detailed_route {*}$route_args
     step_done "antenna round $round"
 }
-check_antennas -report_file $report_dir/7_eco_antennas.log
+check_antennas -report_file $report_dir/${eco_to}_antennas.log
 
-write_stage 7_eco
+write_stage $eco_to
 step_done "write"

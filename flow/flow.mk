@@ -30,7 +30,9 @@ FLOW_GRT_INPUTS = $(FLOW_BUILD)/5_cts.odb $(FLOW_COMMON) $(FLOW_DIR)/grt.tcl $(F
 FLOW_ROUTE_INPUTS = $(FLOW_BUILD)/6_grt.odb $(FLOW_COMMON) $(FLOW_DIR)/route.tcl
 FLOW_ECO_INPUTS = $(FLOW_BUILD)/7_route.odb $(FLOW_COMMON) $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/eco.tcl \
     $(FLOW_DIR)/fastroute.tcl
-FLOW_FINAL_INPUTS = $(FLOW_BUILD)/7_eco.odb $(FLOW_COMMON) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/stream.sh
+FLOW_ECO2_INPUTS = $(FLOW_BUILD)/7_eco.odb $(FLOW_COMMON) $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/eco.tcl \
+    $(FLOW_DIR)/fastroute.tcl
+FLOW_FINAL_INPUTS = $(FLOW_BUILD)/7_eco2.odb $(FLOW_COMMON) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/stream.sh
 # The router's thread count, pinned: detailed routing repeats exactly only at a fixed count
 FLOW_ROUTE_THREADS ?= 8
 FLOW_REPORT_INPUTS = $(FLOW_DIR)/common.tcl $(FLOW_DIR)/report.tcl $(FLOW_DIR)/unit_slack.tcl \
@@ -52,6 +54,7 @@ $(eval $(call flow_stamp,cts,$(FLOW_CTS_INPUTS),$(FLOW_REPAIR_PASSES)))
 $(eval $(call flow_stamp,grt,$(FLOW_GRT_INPUTS),$(FLOW_REPAIR_PASSES)))
 $(eval $(call flow_stamp,route,$(FLOW_ROUTE_INPUTS),$(FLOW_ROUTE_THREADS)))
 $(eval $(call flow_stamp,eco,$(FLOW_ECO_INPUTS),$(FLOW_REPAIR_PASSES) $(FLOW_ROUTE_THREADS)))
+$(eval $(call flow_stamp,eco2,$(FLOW_ECO2_INPUTS),$(FLOW_REPAIR_PASSES) $(FLOW_ROUTE_THREADS)))
 $(eval $(call flow_stamp,final,$(FLOW_FINAL_INPUTS),))
 $(eval $(call flow_stamp,report,$(FLOW_REPORT_INPUTS),))
 
@@ -67,7 +70,7 @@ define flow_run
 endef
 
 # Synthesis (ORFS)
-.PHONY: synth floorplan scan place cts grt route eco final ci-flow early-flow clean-flow
+.PHONY: synth floorplan scan place cts grt route eco eco2 final ci-flow early-flow clean-flow
 synth: $(FLOW_BUILD)/1_synth.odb
 
 $(FLOW_BUILD)/1_synth.odb: $(FLOW_STAMPS)/synth.sha256
@@ -133,6 +136,13 @@ eco: $(FLOW_BUILD)/7_eco.odb
 $(FLOW_BUILD)/7_eco.odb: $(FLOW_STAMPS)/eco.sha256
 	$(call flow_run,extract,7_extract)
 	$(call flow_run,eco,7_eco)
+
+# ECO, second round: extraction of the first round's database, repair on it, routing of what changed
+eco2: $(FLOW_BUILD)/7_eco2.odb
+
+$(FLOW_BUILD)/7_eco2.odb: $(FLOW_STAMPS)/eco2.sha256
+	$(call flow_run,extract,7_extract2,FLOW_EXTRACT_FROM=7_eco)
+	$(call flow_run,eco,7_eco2,FLOW_ECO_FROM=7_eco FLOW_ECO_TO=7_eco2)
 
 # Final: database, DEF, netlist, extracted timing, GDS
 final: $(FLOW_BUILD)/final.gds
