@@ -91,6 +91,13 @@ repair_timing -setup -max_passes $::env(FLOW_REPAIR_PASSES) -max_iterations 2000
 route_changes
 step_done "setup repair"
 
+# A second, shorter setup pass on the routes of the nets that the first changed: repair times a changed net
+# on its placement estimate until it is routed again (R6: -0.452 ns after repair, -0.96 ns once rerouted)
+report_worst_slack -max
+repair_timing -setup -max_passes $::env(FLOW_REPAIR_PASSES) -max_iterations 500 -verbose
+route_changes
+step_done "second setup repair"
+
 # No rebuffer-chain removal here: remove_buffers on a globally routed database crashes in the router's
 # net callback (R4: signal 11 in grt::GlobalRouter::removeNet, 24 chained cells)
 
