@@ -140,9 +140,10 @@ proc check_register_clones {{repaired 0}} {
                 lappend faults "[$copy getName] is a [[$copy getMaster] getName], its original a [[$original getMaster] getName]"
             }
             foreach pin $::clone_pins {
+                # A source may be a copy of the original's source: copies hold their originals' values
                 set copy_source [signal_source [$copy findITerm $pin]]
                 set original_source [signal_source [$original findITerm $pin]]
-                if {$copy_source ne $original_source} {
+                if {[regsub {_clone[0-9]+/} $copy_source /] ne [regsub {_clone[0-9]+/} $original_source /]} {
                     lappend faults "[$copy getName]/$pin comes from $copy_source, its original's from $original_source"
                 }
             }
