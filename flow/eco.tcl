@@ -39,6 +39,11 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# Registers reached across a long wire through repeaters, with slack at Q, move beside their D logic
+source $flow_root/pull_registers.tcl
+pull_registers -0.05 3 1.2
+step_done "register pull"
+
 # The clock tree is left as the tree stage built it: R6's clock-gate delay step here (0.40 ns on the
 # despreader's gate) broke hold into that gate's registers and the specification's skew target.
 

@@ -29,9 +29,9 @@ FLOW_CTS_INPUTS = $(FLOW_BUILD)/4_place.odb $(FLOW_COMMON) $(FLOW_DIR)/cts.tcl $
 FLOW_GRT_INPUTS = $(FLOW_BUILD)/5_cts.odb $(FLOW_COMMON) $(FLOW_DIR)/grt.tcl $(FLOW_DIR)/fastroute.tcl
 FLOW_ROUTE_INPUTS = $(FLOW_BUILD)/6_grt.odb $(FLOW_COMMON) $(FLOW_DIR)/route.tcl
 FLOW_ECO_INPUTS = $(FLOW_BUILD)/7_route.odb $(FLOW_COMMON) $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/eco.tcl \
-    $(FLOW_DIR)/fastroute.tcl
+    $(FLOW_DIR)/pull_registers.tcl $(FLOW_DIR)/fastroute.tcl
 FLOW_ECO2_INPUTS = $(FLOW_BUILD)/7_eco.odb $(FLOW_COMMON) $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/eco.tcl \
-    $(FLOW_DIR)/fastroute.tcl
+    $(FLOW_DIR)/pull_registers.tcl $(FLOW_DIR)/fastroute.tcl
 FLOW_FINAL_INPUTS = $(FLOW_BUILD)/7_eco2.odb $(FLOW_COMMON) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/stream.sh
 # The router's thread count, pinned: detailed routing repeats exactly only at a fixed count
 FLOW_ROUTE_THREADS ?= 8

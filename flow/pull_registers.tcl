@@ -1,0 +1,145 @@
+# Register pull: a register whose D is reached through a chain of repeaters across a long wire, and whose
+# Q has slack to spare, moves beside the gate that drives the chain; the chain goes and the long wire moves
+# to the Q side, where repair buffers it again.
+#
+# R7 after global routing: lanes[0].u_lane.u_rot.cordic_b.g_stage[7].y_q[15] and [19] sat west of lane 0's
+# factor bank 0, beside their loads, while their stage-7 logic sat east of it; the D side crossed the
+# 703 um macro through a gate at 0.50 ns of slew and six repeaters (1.1 ns), -0.48 and -0.50 ns.
+
+# Repeater: a buffer that drives one cell input and no port
+proc pull_is_repeater {inst} {
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        return 0
+    }
+    set net [[$inst findITerm X] getNet]
+    return [expr {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 2}]
+}
+
+# Root of a clock net: the first driver upstream that is not a buffer (a clock gate's output or the port)
+proc pull_clock_root {net} {
+    while {$net ne "NULL"} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} {
+            return "port [join [lmap port [$net getBTerms] {$port getName}]]"
+        }
+        set inst [$driver getInst]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            return "[$inst getName]/[[$driver getMTerm] getName]"
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
+
+# Nearest leaf clock net to x y with the same root and room for one more sink within the fanout limit of 8:
+# a net driven by a buffer whose loads are all register clock pins
+proc pull_leaf_net {root x y} {
+    set best "NULL"
+    set best_distance 1e30
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} continue
+        set buffer [$driver getInst]
+        if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} continue
+        set sinks [expr {[llength [$net getITerms]] - 1}]
+        if {$sinks < 1 || $sinks >= 8} continue
+        set leaf 1
+        foreach term [$net getITerms] {
+            if {[$term getIoType] eq "INPUT" && [[$term getMTerm] getName] ne "CLK"} {
+                set leaf 0
+                break
+            }
+        }
+        if {!$leaf || [pull_clock_root $net] ne $root} continue
+        lassign [$buffer getLocation] bx by
+        set distance [expr {abs($bx - $x) + abs($by - $y)}]
+        if {$distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+# Pull every register with setup slack under slack_limit ns at D, at least min_repeaters single-load
+# repeaters ahead of D, and at least q_margin ns of setup slack at Q. Returns the count pulled.
+proc pull_registers {slack_limit min_repeaters q_margin} {
+    set block [ord::get_db_block]
+
+    # Candidates first: the timer's paths must not be read once the netlist changes
+    # (a later timing query frees the path ends, so they are read out before any)
+    set failing {}
+    set ends [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $slack_limit]
+    foreach end $ends {
+        lappend failing [list [get_full_name [$end pin]] [expr {[$end slack] * 1e9}]]
+    }
+    set candidates {}
+    foreach entry $failing {
+        lassign $entry pin_name d_slack
+        if {![regexp {^(.*)/D$} $pin_name -> inst_name]} continue
+        set q_pin [sta::find_pin "$inst_name/Q"]
+        if {$q_pin eq "" || $q_pin eq "NULL"} continue
+        # slack in ns from the pin property
+        lappend candidates [list $inst_name $d_slack [get_property $q_pin slack_max]]
+    }
+
+    set pulled 0
+    foreach candidate $candidates {
+        lassign $candidate inst_name d_slack q_slack
+        # odb keeps the bus brackets of a name escaped
+        set reg [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+        if {$reg eq "NULL" || [$reg findITerm SCD] eq "NULL"} continue
+
+        # Walk back from D through single-load repeaters
+        set chain {}
+        set net [[$reg findITerm D] getNet]
+        while {1} {
+            set driver [net_driver $net]
+            if {$driver eq "NULL"} break
+            set inst [$driver getInst]
+            if {![pull_is_repeater $inst]} break
+            lappend chain $inst
+            set net [[$inst findITerm A] getNet]
+        }
+        set gate_term [net_driver $net]
+        if {[llength $chain] < $min_repeaters || $gate_term eq "NULL" || [llength [$net getITerms]] != 2} {
+            continue
+        }
+        if {$q_slack < $q_margin} {
+            puts [format "pull: %s D %.3f ns, %d repeaters, Q %.3f ns: not moved" $inst_name $d_slack [llength $chain] $q_slack]
+            continue
+        }
+
+        # The clock from the nearest leaf of the same root that has room, so that no long clock wire follows
+        set gate [$gate_term getInst]
+        lassign [$gate getLocation] x y
+        set clock_term [$reg findITerm CLK]
+        set leaf_net [pull_leaf_net [pull_clock_root [$clock_term getNet]] $x $y]
+        if {$leaf_net eq "NULL"} {
+            puts [format "pull: %s D %.3f ns: no leaf clock net with room near the gate, not moved" $inst_name $d_slack]
+            continue
+        }
+
+        # D straight from the gate; the chain and its nets removed; the register beside the gate
+        set d_term [$reg findITerm D]
+        $d_term disconnect
+        foreach repeater $chain {
+            set out [[$repeater findITerm X] getNet]
+            odb::dbInst_destroy $repeater
+            if {[llength [$out getITerms]] == 0 && [llength [$out getBTerms]] == 0} {
+                odb::dbNet_destroy $out
+            }
+        }
+        $d_term connect $net
+        $clock_term disconnect
+        $clock_term connect $leaf_net
+        $reg setLocation $x $y
+        $reg setPlacementStatus PLACED
+        puts [format "pull: %s D %.3f ns, %d repeaters removed, Q %.3f ns: moved to %.1f %.1f um beside %s, clock from %s" \
+            $inst_name $d_slack [llength $chain] $q_slack [expr {$x / 1000.0}] [expr {$y / 1000.0}] [$gate getName] \
+            [$leaf_net getName]]
+        incr pulled
+    }
+    return $pulled
+}
