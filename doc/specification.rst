@@ -677,6 +677,14 @@ Verification
   and checks ``LOOP_LAT`` against those figures. Its SRAM models also check that no word is accessed on
   both ports in one clock, that each debug access while halted reaches its SRAM exactly once, and that
   weight updates yield to triangular terms only once a vector is 12 clocks late.
+- The bench times ``HALTED`` against the same pins. Each ``STATUS`` read is placed at the ``clk_core`` edge
+  that takes its value (the 4th after the ``clk_cfg`` edge that samples ``cfg_req``). The first read of a halt
+  that shows ``HALTED`` must come at least 9 clocks after the lanes' last factor-bank access (a lane is
+  idle from the clock after its last access, and ``HALTED`` sets 8 clocks after that), and no lane accesses
+  its banks from then until a resume or a re-initialisation is written; debug accesses aside. A poll for
+  ``HALTED`` raises its request in the first clock with no factor-bank access after one with an access, so
+  that its read falls 6 to 8 clocks after the last access. The halt run also polls in its one-frame halt,
+  where the last vector before the boundary is a MAC with no update.
 - Case files, in tests/cases/NAME/, written by the model's generator:
 
   - ``chips.hex``: one 64-bit chip word a line, from chip 0 (the lock chip).

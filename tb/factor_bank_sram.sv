@@ -96,4 +96,7 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
 
   always @(posedge B_CLK) sram_pins::b_edges[lane][bank]++;
 
+  // An access set up for the next edge, for the bench's STATUS polls that start as the lanes go quiet
+  always @(negedge A_CLK) sram_pins::set_up[lane][bank] = (A_MEN & (A_WEN | A_REN)) | (B_MEN & (B_WEN | B_REN));
+
 endmodule

@@ -22,6 +22,13 @@ package sram_pins;
   bit debug_window = 1'b0;
   int errors = 0;
 
+  // Lane activity, the bench's debug accesses aside: edge of each lane's last factor-bank access since the
+  // reset (-1: none), and whether an access is set up on a bank's pins for the next edge (seen between edges).
+  // From edge halted_from on (-1: not halted), where the bench saw HALTED, no lane may access its banks.
+  longint last_access [0:LANES-1] = '{-1, -1};
+  bit set_up [0:LANES-1][0:1] = '{'{1'b0, 1'b0}, '{1'b0, 1'b0}};
+  longint halted_from = -1;
+
   // Rotation loop: edge of the last read of each factor word, or -1
   longint read_edge [0:LANES-1][0:1][0:255];
 
@@ -133,7 +140,9 @@ package sram_pins;
     in_reset = 1'b1;
     clear_reads();
     lock_edge = -1;
+    halted_from = -1;
     for (int l = 0; l < LANES; l++) begin
+      last_access[l] = -1;
       vector_chip[l] = -1;
       last_issue[l] = -1;
       update_user[l] = -1;
@@ -197,6 +206,25 @@ package sram_pins;
     void'(debug_address.pop_front());
     void'(debug_data.pop_front());
     debug_seen++;
+  endfunction
+
+  // Latest factor-bank access of any lane (-1: none since the reset), and its lane
+  function automatic longint last_lane_access(output int lane);
+    longint last;
+    last = -1;
+    lane = 0;
+    for (int l = 0; l < LANES; l++)
+      if (last_access[l] > last) begin
+        last = last_access[l];
+        lane = l;
+      end
+    return last;
+  endfunction
+
+  function automatic bit access_set_up();
+    for (int l = 0; l < LANES; l++)
+      if (set_up[l][0] || set_up[l][1]) return 1'b1;
+    return 1'b0;
   endfunction
 
   // The edge that samples chip 0, from the bench
@@ -284,6 +312,15 @@ package sram_pins;
       debug_access(1 + 2 * lane + bank, write, address, data);
       return;
     end
+
+    // A lane is idle once HALTED is set: no update, initialisation or debug access in flight
+    if (halted_from >= 0 && edge_index >= halted_from) begin
+      $display("BENCH FAIL: lane %0d bank %0d: %s of word %0d at clk_core edge %0d, %0d clocks after the STATUS sample at edge %0d that showed HALTED",
+               lane, bank, is_read ? "read" : "write", address, edge_index, edge_index - halted_from, halted_from);
+      fail($sformatf("lane %0d bank %0d: factor-bank access at edge %0d while HALTED, seen at edge %0d", lane, bank,
+                     edge_index, halted_from));
+    end
+    if (edge_index > last_access[lane]) last_access[lane] = edge_index;
     if (is_read) issue_read(lane, edge_index, address);
     if (!factor_word(address)) return;
 

@@ -50,6 +50,19 @@ module stc_tb;
   localparam int STATUS_HALTED = 8;
   localparam int STATUS_LOCKED = 9;
 
+  // HALTED timing. A register read takes its value in the clk_core cycle before the 4th clk_core edge after
+  // the clk_cfg edge that samples cfg_req: two synchroniser flops, the access register, then the read
+  // register. HALTED sets 8 clocks after every lane is idle, and a lane whose access reaches its SRAM at
+  // edge W is idle from edge W + 1 at the earliest, so a sample at edge S shows HALTED only if S >= W + 9.
+  localparam int READ_SAMPLE_EDGES = 4;
+  localparam int HALTED_AFTER_ACCESS = 9;
+  // A HALTED poll starts in the first clock with no factor-bank access after one with an access, or once the
+  // lanes have been quiet for two chip periods (the gap between the two lanes' last vectors is one).
+  localparam int PAUSE_FALLBACK = 2 * CLOCKS_PER_CHIP;
+  localparam real PIN_SETTLE_NS = 0.1;
+  // Latest request after a clk_cfg edge, inside the port's 10 ns input budget
+  localparam real REQUEST_LATEST_NS = 9.0;
+
   // Register-port actions of a frame
   localparam int EV_REG = 1;
   localparam int EV_HALT = 2;
@@ -184,6 +197,14 @@ module stc_tb;
   logic [31:0] readback_mask [0:255];
   int last_force_frame = 0;
   bit force_known = 1'b1;
+
+  // HALTED samples: clk_core edge that takes the value of the current read, the first sample of the current
+  // halt that showed HALTED, and the last one that showed it clear (-1: none). A halt is watched while
+  // CTRL.HALT was last written 1; after a resume is written, the lanes start again at its boundary.
+  bit halt_written = 1'b0;
+  longint read_sample_edge = -1;
+  longint halt_seen_edge = -1;
+  longint halt_clear_edge = -1;
 
   // Reset observation
   bit reset_seen = 1'b0;
@@ -702,6 +723,9 @@ module stc_tb;
   // SRAM pin records restart at each reset
   always @(negedge rst_n) begin : pins_reset_assert
     sram_pins::reset_asserted();
+    halt_written = 1'b0;
+    halt_seen_edge = -1;
+    halt_clear_edge = -1;
   end
 
   always @(posedge rst_n) begin : pins_reset_release
@@ -755,8 +779,9 @@ module stc_tb;
   // Register port
   // ------------------------------------------------------------------
 
+  // With at_pause, the request waits for the lanes to go quiet (a HALTED poll)
   task automatic cfg_access(input int gen, input bit we, input logic [7:0] addr, input logic [31:0] wdata,
-                            output logic [31:0] rdata, output bit ok);
+                            output logic [31:0] rdata, output bit ok, input bit at_pause = 1'b0);
     int n;
     ok = 1'b0;
     rdata = '0;
@@ -780,7 +805,16 @@ module stc_tb;
     if (we && addr == REG_DBG_ADDR) debug_select = wdata[10:0];
     if (sram_pins::debug_window && addr == REG_DBG_DATA && debug_select[10:8] <= 3'd4)
       sram_pins::expect_debug(int'(debug_select[10:8]), we, debug_select[7:0], wdata);
+    if (at_pause) begin
+      wait_lane_pause(gen);
+      if (gen != case_gen) return;
+    end
+
+    // A resume or a re-initialisation ends the halt that the watch holds
+    if (we && addr == REG_CTRL) halt_written = wdata[0];
+    if (we && ((addr == REG_CTRL && !wdata[0]) || addr == REG_REINIT)) halt_watch_clear();
     cfg_req = 1'b1;
+    read_sample_edge = read_sample_after($realtime);
 
     // Wait for the acknowledge
     n = 0;
@@ -808,12 +842,106 @@ module stc_tb;
     cfg_done_time = $realtime;
     cfg_busy = 1'b0;
     ok = 1'b1;
+    if (!we && addr == REG_STATUS) halt_sample(rdata[STATUS_HALTED], read_sample_edge);
     if (sram_pins::debug_window && addr == REG_DBG_DATA && sram_pins::debug_memory.size() != 0)
       error($sformatf("debug %s of memory %0d word %0d acknowledged before it reached the SRAM",
                       we ? "write" : "read", debug_select[10:8], debug_select[7:0]));
     if (verbose)
       $display("cfg %s %02h %08h at %0.3f ns, chip %0d", we ? "write" : "read ", addr, we ? wdata : rdata,
                $realtime, chip_now());
+  endtask
+
+  // clk_core edge that takes the value of a read whose cfg_req rises at time t; -1 while either domain is
+  // still leaving reset, whose registers hold until their second edge
+  function automatic longint read_sample_after(input real t);
+    real sampling_cfg_edge;
+    longint first_core_edge;
+    if (!rst_n || cfg_edges_out < 2 || core_edges_out < 2) return -1;
+    sampling_cfg_edge = CFG_OFFSET_NS + CFG_PERIOD_NS * ($floor((t - CFG_OFFSET_NS) / CFG_PERIOD_NS) + 1.0);
+    first_core_edge = longint'($floor((sampling_cfg_edge - core_low_ns) / period_ns)) + 1;
+    return first_core_edge + READ_SAMPLE_EDGES - 1;
+  endfunction
+
+  function automatic real since_cfg_edge();
+    real x;
+    x = $realtime - CFG_OFFSET_NS;
+    return x - CFG_PERIOD_NS * $floor(x / CFG_PERIOD_NS);
+  endfunction
+
+  // Until the first clock with no factor-bank access set up after an edge with one, or two chip periods
+  // of quiet; then within the request window of a clk_cfg edge
+  task automatic wait_lane_pause(input int gen);
+    longint last;
+    int lane;
+    last = sram_pins::last_lane_access(lane);
+    while (last >= 0 && edge_now() - last < PAUSE_FALLBACK) begin
+      @(negedge clk_core);
+      #(PIN_SETTLE_NS);
+      if (gen != case_gen) return;
+      last = sram_pins::last_lane_access(lane);
+      if (!sram_pins::access_set_up() && last == edge_now()) break;
+    end
+    if (since_cfg_edge() > REQUEST_LATEST_NS) begin
+      @(posedge clk_cfg);
+      #(DRIVE_NS);
+    end
+  endtask
+
+  function automatic void halt_watch_clear();
+    halt_seen_edge = -1;
+    sram_pins::halted_from = -1;
+  endfunction
+
+  // A STATUS sample at clk_core edge s (-1: not known, not judged): HALTED no earlier than 9 clocks after the
+  // lanes' last factor-bank access, and no access from the first sample that shows it (checked at the pins)
+  // until the halt ends
+  function automatic void halt_sample(input bit halted, input longint s);
+    longint last;
+    int lane;
+    string clear_note;
+    if (s < 0) return;
+    if (!halted) begin
+      halt_clear_edge = s;
+      halt_watch_clear();
+      return;
+    end
+    if (halt_seen_edge >= 0) return;
+    if (halt_written) begin
+      halt_seen_edge = s;
+      sram_pins::halted_from = s;
+    end
+    last = sram_pins::last_lane_access(lane);
+    if (last < 0) begin
+      $display("halt: HALTED seen at clk_core edge %0d, no factor-bank access since the reset", s);
+    end else if (s - last < HALTED_AFTER_ACCESS) begin
+      $display("BENCH FAIL: HALTED seen at clk_core edge %0d, %0d clocks after lane %0d's factor-bank access at edge %0d; specified at least %0d",
+               s, s - last, lane, last, HALTED_AFTER_ACCESS);
+      error($sformatf("HALTED set %0d clocks after lane %0d's last factor-bank access, at least %0d specified",
+                      s - last, lane, HALTED_AFTER_ACCESS));
+    end else begin
+      clear_note = halt_clear_edge > last ?
+                   $sformatf("; clear at edge %0d, %0d clocks after it", halt_clear_edge, halt_clear_edge - last) : "";
+      $display("halt: HALTED seen at clk_core edge %0d, %0d clocks after the lanes' last factor-bank access (lane %0d, edge %0d; at least %0d)%s",
+               s, s - last, lane, last, HALTED_AFTER_ACCESS, clear_note);
+    end
+  endfunction
+
+  // STATUS read until HALTED, each request as the lanes go quiet
+  task automatic poll_halted(input int gen, input int max_polls, input string what, output real access_ns,
+                             output bit ok);
+    logic [31:0] status;
+    int polls;
+    real t0;
+    polls = 0;
+    access_ns = 0.0;
+    do begin
+      t0 = $realtime;
+      cfg_access(gen, 1'b0, REG_STATUS, '0, status, ok, 1'b1);
+      if (!ok) return;
+      if ($realtime - t0 > access_ns) access_ns = $realtime - t0;
+      polls++;
+      if (polls > max_polls) fatal($sformatf("STATUS.HALTED not set %s", what));
+    end while (!status[STATUS_HALTED]);
   endtask
 
   task automatic cfg_write(input int gen, input logic [7:0] addr, input logic [31:0] value, output bit ok);
@@ -998,22 +1126,10 @@ module stc_tb;
 
   // The full march when the case leaves it time, else the shorter test
   task automatic debug_test(input int gen, input int f, input int next_frame, output bit ok);
-    logic [31:0] status;
-    int polls;
     int available;
-    real t0;
     real access_ns;
-    ok = 1'b1;
-    polls = 0;
-    access_ns = 0.0;
-    do begin
-      t0 = $realtime;
-      cfg_read(gen, REG_STATUS, status, ok);
-      if (!ok) return;
-      if ($realtime - t0 > access_ns) access_ns = $realtime - t0;
-      polls++;
-      if (polls > 200) fatal($sformatf("frame %0d: STATUS.HALTED not set for the debug test", f));
-    end while (!status[STATUS_HALTED]);
+    poll_halted(gen, 200, $sformatf("in frame %0d for the debug test", f), access_ns, ok);
+    if (!ok) return;
     available = next_frame - int'(chip_now() / CHIPS_PER_FRAME) - 1;
     $display("frame %0d: halted at chip %0d; %0d frames to frame %0d, %0.1f ns a register access",
              f, chip_now(), available, next_frame, access_ns);
@@ -1227,7 +1343,7 @@ module stc_tb;
     logic [31:0] erasures;
     logic [31:0] value;
     longint frame_before;
-    int polls;
+    real access_ns;
     bit ok;
 
     // Drain the symbols of the last frames
@@ -1235,13 +1351,8 @@ module stc_tb;
       @(posedge clk_core);
       if (gen != case_gen) return;
     end
-    polls = 0;
-    do begin
-      cfg_read(gen, REG_STATUS, status, ok);
-      if (!ok) return;
-      polls++;
-      if (polls > 100) fatal("STATUS.HALTED not set after the last frame");
-    end while (!status[STATUS_HALTED]);
+    poll_halted(gen, 100, "after the last frame", access_ns, ok);
+    if (!ok) return;
     repeat (CLOCKS_PER_FRAME) @(posedge clk_core);
     dropped = dropped + (n_expected - exp_ptr);
     for (int p = exp_ptr; p < n_expected; p++) if (exp_data[p] == 0) dropped_zero++;
@@ -1360,6 +1471,7 @@ module stc_tb;
     int r;
     int s;
     int r2;
+    real access_ns;
     bit ok;
     monitor_on = 1'b0;
     a = int'(chip_now() / CHIPS_PER_FRAME) + 1;
@@ -1389,6 +1501,12 @@ module stc_tb;
     // Running from r + 15: halt for the one frame s + 1, resume at s + 2
     s = r + 16;
     write_halt_pair(gen, s, 1'b0, 1'b1, ok);
+    if (!ok) return;
+
+    // HALTED in the halted frame, polled from its boundary as the lanes finish the vectors started before it
+    wait_chip(gen, (s + 1) * CHIPS_PER_FRAME, ok);
+    if (!ok) return;
+    poll_halted(gen, 8, $sformatf("in the one-frame halt, frame %0d", s + 1), access_ns, ok);
     if (!ok) return;
     write_halt_pair(gen, s + 1, 1'b1, 1'b0, ok);
     if (!ok) return;
