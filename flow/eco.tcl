@@ -44,6 +44,13 @@ source $flow_root/pull_registers.tcl
 pull_registers -0.05 3 1.2
 step_done "register pull"
 
+# Second round: useful skew at registers within 0.03 ns of a setup miss, with 1.0 ns to spare at Q and
+# 0.15 ns of hold at D; hold repair follows
+if {$eco_to eq "7_eco2"} {
+    skew_registers 0.03 1.0 0.15
+    step_done "useful skew"
+}
+
 # The clock tree is left as the tree stage built it: R6's clock-gate delay step here (0.40 ns on the
 # despreader's gate) broke hold into that gate's registers and the specification's skew target.
 

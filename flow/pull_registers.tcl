@@ -1,3 +1,5 @@
+# ECO moves at single registers: register pull (first) and useful skew (at the end of the file)
+#
 # Register pull: a register whose D is reached through a chain of repeaters across a long wire, and whose
 # Q has slack to spare, moves beside the gate that drives the chain; the chain goes and the long wire moves
 # to the Q side, where repair buffers it again.
@@ -142,4 +144,60 @@ proc pull_registers {slack_limit min_repeaters q_margin} {
         incr pulled
     }
     return $pulled
+}
+
+# Useful skew at single registers: a register that misses setup at D, with slack to spare at Q and at its
+# D's hold check, takes its clock through one more buffer placed beside it, which delays its capture edge.
+#
+# R7 after the second ECO round: the last misses were captured early against their launch, by 0.61 ns at
+# u_despread.antenna_sum[2].total_re[15] (the despreader's gate branch against the chip buffer's read
+# gate) and 0.39 ns at u_chip_buf.memory_address[7].
+
+# Delay each register with setup slack under slack_limit ns at D, at least q_margin ns of setup slack at Q
+# and hold_margin ns of hold slack at D, by one sg13g2_buf_2 on its clock pin. Returns the count.
+proc skew_registers {slack_limit q_margin hold_margin} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster sg13g2_buf_2]
+
+    # Read the timer's path ends out before any other query frees them
+    set failing {}
+    foreach end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max $slack_limit] {
+        lappend failing [list [get_full_name [$end pin]] [expr {[$end slack] * 1e9}]]
+    }
+    set candidates {}
+    foreach entry $failing {
+        lassign $entry pin_name d_slack
+        if {![regexp {^(.*)/D$} $pin_name -> inst_name]} continue
+        set q_pin [sta::find_pin "$inst_name/Q"]
+        set d_pin [sta::find_pin $pin_name]
+        if {$q_pin eq "" || $q_pin eq "NULL"} continue
+        lappend candidates [list $inst_name $d_slack [get_property $q_pin slack_max] [get_property $d_pin slack_min]]
+    }
+
+    set count 0
+    foreach candidate $candidates {
+        lassign $candidate inst_name d_slack q_slack hold_slack
+        if {$q_slack < $q_margin || $hold_slack < $hold_margin} {
+            puts [format "skew: %s D %.3f ns, Q %.3f ns, hold %.3f ns: not delayed" $inst_name $d_slack $q_slack $hold_slack]
+            continue
+        }
+        set reg [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+        if {$reg eq "NULL"} continue
+        set clock_term [$reg findITerm CLK]
+        set leaf_net [$clock_term getNet]
+        set name "skew_[incr count]"
+        set buffer [odb::dbInst_create $block $master ${name}_buf]
+        set net [odb::dbNet_create $block ${name}_net]
+        $net setSigType CLOCK
+        $clock_term disconnect
+        [$buffer findITerm A] connect $leaf_net
+        [$buffer findITerm X] connect $net
+        $clock_term connect $net
+        lassign [$reg getLocation] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        puts [format "skew: %s D %.3f ns, Q %.3f ns, hold %.3f ns: clock through %s_buf" \
+            $inst_name $d_slack $q_slack $hold_slack $name]
+    }
+    return $count
 }
