@@ -149,7 +149,7 @@ proc pull_registers {slack_limit min_repeaters q_margin} {
 # Useful skew at single registers: a register that misses setup at D, with slack to spare at Q and at its
 # D's hold check, takes its clock through one more buffer placed beside it, which delays its capture edge.
 #
-# R7 after the second ECO round: the last misses were captured early against their launch, by 0.61 ns at
+# R7 after the first ECO round: the last misses were captured early against their launch, by 0.61 ns at
 # u_despread.antenna_sum[2].total_re[15] (the despreader's gate branch against the chip buffer's read
 # gate) and 0.39 ns at u_chip_buf.memory_address[7].
 
