@@ -154,7 +154,8 @@ proc pull_registers {slack_limit min_repeaters q_margin} {
 # gate) and 0.39 ns at u_chip_buf.memory_address[7].
 
 # Delay each register with setup slack under slack_limit ns at D, at least q_margin ns of setup slack at Q
-# and hold_margin ns of hold slack at D, by one sg13g2_buf_2 on its clock pin. Returns the count.
+# and hold_margin ns of hold slack at D, by one sg13g2_buf_2 on its clock pin; then buffer the clock leaves
+# of clk_cfg that span over 500 um (buffer_long_clock_leaves). Returns the count of delayed registers.
 proc skew_registers {slack_limit q_margin hold_margin} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster sg13g2_buf_2]
@@ -198,6 +199,74 @@ proc skew_registers {slack_limit q_margin hold_margin} {
         $buffer setPlacementStatus PLACED
         puts [format "skew: %s D %.3f ns, Q %.3f ns, hold %.3f ns: clock through %s_buf" \
             $inst_name $d_slack $q_slack $hold_slack $name]
+    }
+
+    # The second round's clock edits end with the long leaves (buffer_long_clock_leaves below)
+    buffer_long_clock_leaves 500 "port clk_cfg"
+    return $count
+}
+
+# Long clock leaves: a leaf clock net of the given root (a buffer driving only register and latch clock
+# pins) whose driver and sinks span more than max_span um (half-perimeter) gets one sg13g2_buf_4 for each group of at
+# most two sinks, at the group's centre and fed from the leaf; the leaf buffer then drives only those
+# buffers. R7's sign-off rehearsal read 309 ps of clock slew at typ_1p20V_25C (limit 150 ps) on 12 clk_cfg
+# pins: the register port's input registers and two lock-up latches, on leaves of up to 2.2 mm. clk_core's
+# leaves of 500 to 960 um stayed within the limit and are left as built.
+proc buffer_long_clock_leaves {max_span root} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster sg13g2_buf_4]
+    set long_nets {}
+    # Repair's wire buffers leave some leaves as signal nets: a leaf is found by its loads, not its type.
+    # The tree builder's dummy loads (clkload*) go with their group.
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+        set sinks {}
+        set leaf 1
+        foreach term [$net getITerms] {
+            if {[$term getIoType] ne "INPUT"} continue
+            if {[[$term getMTerm] getName] ni {CLK GATE_N} && ![string match clkload* [[$term getInst] getName]]} {
+                set leaf 0
+                break
+            }
+            lassign [$term getAvgXY] ok x y
+            lappend sinks [list $term $x $y]
+        }
+        if {!$leaf || [llength $sinks] < 2 || [pull_clock_root $net] ne $root} continue
+        # Span of the driver and the sinks
+        set box [$net getTermBBox]
+        set span [expr {([$box xMax] - [$box xMin] + [$box yMax] - [$box yMin]) / 1000.0}]
+        if {$span > $max_span} {
+            lappend long_nets [list $net $sinks $span]
+        }
+    }
+    set count 0
+    foreach entry $long_nets {
+        lassign $entry net sinks span
+        set index 0
+        foreach group [location_groups $sinks 2] {
+            incr index
+            set name "[$net getName]_leaf$index"
+            set buffer [odb::dbInst_create $block $master ${name}_buf]
+            set group_net [odb::dbNet_create $block $name]
+            $group_net setSigType CLOCK
+            set sum_x 0
+            set sum_y 0
+            foreach node $group {
+                lassign $node term x y
+                $term disconnect
+                $term connect $group_net
+                incr sum_x $x
+                incr sum_y $y
+            }
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $group_net
+            $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+            $buffer setPlacementStatus PLACED
+            incr count
+        }
+        puts [format "clock leaf: %s, %d sinks over %.0f um, %d buffers" [$net getName] [llength $sinks] $span $index]
     }
     return $count
 }
