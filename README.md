@@ -6,53 +6,51 @@ at spreading factor 16 and adapts each user's eight combining weights on every s
 with CORDIC Givens rotations in two lanes. It holds five SRAMs: a 256x64 chip buffer and four 256x32
 two-port factor banks.
 
-![Routed stc](runs/images/R6_8_final_small.png)
+![Routed stc](runs/images/R7_8_final_small.png)
 
-Routed layout of run R6: chip buffer at the south-west corner, lane 0 banks at the west end of their band,
-lane 1 banks mirrored at the east end, pins on their edges. Full size: `runs/images/R6_8_final.png`;
-placement by unit: `runs/images/R6_4_place_units.png` (legend `runs/excerpts/R6_4_place_units.txt`).
+Routed layout of run R7: chip buffer at the south-west corner, lane 0 banks at the west end of their band,
+lane 1 banks mirrored at the east end, pins on their edges. Full size: `runs/images/R7_8_final.png`;
+placement by unit (R6): `runs/images/R6_4_place_units.png` (legend `runs/excerpts/R6_4_place_units.txt`).
 
-**Status: not signed off.** Run R6 (`make signoff SIGNOFF_ARGS=--record` in a clean clone of 4ced901, ECO
-stage from ba1c5fe; modes `func` and `shift`, corners slow, typical and fast) ends SIGNOFF FAIL with 28
-checks passed and 2 failed: `slack` (setup at slow -0.629 ns, 49 endpoints; hold -0.084 ns, 40 endpoints)
-and `electrical`, whose only failing item is the pending row of R2's SRAM pin misses, which R6 no longer
-has. Both slack misses are in `signoff/pending`, and the electrical row is removed. DRC, LVS, routing,
-antennas, IR drop, clocks, crossings, equivalence, gate-level simulation, size and the outline goal pass.
-Of the own checks, the scan flush, TopMetal2, four-state and clone report pass; the clock-tree report fails
-on `clk_core` skew and slew at slow (Open items). No release was made: `signoff run --release` on R6's
-build ends SIGNOFF FAIL on `slack` alone (30 checks pass), as recorded in `runs/R6.rst`.
+**Status: not signed off.** Run R7 (clean clone, `make final views` from 4c9869e with the ECO commits up to
+b584d30 pulled before its ECO stages, then `signoff run signoff/stc.toml --record` at ea6eb63; modes `func`
+and `shift`, corners slow, typical and fast) ends SIGNOFF FAIL with 29 checks passed and 1 failed:
+`clocks`, clock slew at typ_1p20V_25C of 206 ps against 150 ps on 2 of 16,030 clock pins, both register-port
+input registers of clk_cfg behind the second ECO round's leaf buffers (`signoff/pending`). Setup (+0.026 ns
+at slow) and hold (+0.050 ns) are met in both modes at all three corners; DRC, LVS, routing, antennas, IR
+drop, electrical, crossings, equivalence, gate-level simulation, size and the outline goal pass
+(`runs/excerpts/R7_signoff_summary.txt`, `runs/R7.rst`). Own checks on R7's build: TopMetal2 and four-state
+pass; the clock report fails on clk_cfg slew at slow (0.345 ns against 0.3), clk_core meets its three
+targets; the scan flush fails on chain 4 (a register copy feeds another copy's scan input, which its tracer
+refuses). No release was made.
 
 ## Targets and results
 
-Sign-off figures are from run R6 (`runs/excerpts/R6_signoff_summary.txt`, `runs/signoff.csv`); own
-checks ran on R6's build.
+Sign-off figures are from run R7 (`runs/excerpts/R7_signoff_summary.txt`, `runs/signoff.csv`); own
+checks ran on R7's build. Rows marked R6 were not re-read in R7's records.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, func, slow_1p08V_125C | setup and hold slack at least 0 | setup -0.629 ns, 49 of 32,772 endpoints, TNS -8.26 ns: missed; hold -0.084 ns, 40 endpoints: missed | R6 |
-| Core clock, func, typ_1p20V_25C | slack at least 0 | setup met; hold -0.060 ns, 40 endpoints: missed | R6 |
-| Core clock, func, fast_1p32V_m40C | slack at least 0 | setup met; hold -0.034 ns, 15 endpoints: missed | R6 |
-| Scan shift, 40 ns, all three corners | slack at least 0 | setup met; hold as func (same scan-data paths): missed | R6 |
-| Port registers | within 0.5 ns of the mean arrival (with macros) | clk_core 0.172 ns at slow, clk_cfg 0.076 ns; 0 of 171 and 75 over | R6 |
-| Clock-pin slew, typical | at most 150 ps | 126.3 ps | R6 |
-| Slew, capacitance, fan-out | Liberty's, SRAM pins included | met on every item (the electrical check fails only on the stale pending row) | R6 |
-| Throughput | at most 36.0 core clocks per soft symbol | 36.000 | R6 bench |
-| Function | bit-exact to the C model | 15 of 15 bench runs pass; gate-level on the synthesis and final netlists, 4 starts each: 22 of 22 | R6 |
-| Rotation loop | at most 22 core clocks, 15 specified | 15 in every update of both lanes at the factor-bank SRAM pins: 9,216 and 8,928 write-backs in the workload on the final netlist (`runs/excerpts/R6_loop_latency_final.txt`) | R6 gatesim |
-| Coverage | 90% lines and branches | lines 99.45%, branches 98.75% | R6 |
-| Mutants | 85% of 30, 70% of 20 control | 27 of 30, 17 of 20 | R6 |
-| Cells | at most 150,000 (twice the corrected 75,000) | 113,099 logic cells, buffers and ties aside (237,014 in all after routing), 15,909 registers | R6 |
-| Outline | 4:1, fixed at RTL freeze, die at most 4,642,560 um2 | die 4309.44 x 1077.30 um (4,642,560 um2); 54.95% at the floorplan, 67.7% after global route | R6 |
-| Macros | 5 SRAMs | 1 RM_IHPSG13_1P_256x64, 4 RM_IHPSG13_2P_256x32; 478,247 um2 | R6 |
-| SRAM pins | every pin on a short net from a buffer at the pin edge | 739 of 739 pins within 50 um at placement and after global route; R2's placement had 535 over 30 um | R6, own check |
-| Scan | full scan, 8 chains | 8 chains of 1,987 to 1,991 flops, lock-up latches at domain changes; flush of the final netlist 8 of 8 | R6, own check |
-| Routing layers | signals Metal2 to Metal5, grid Metal5 and TopMetal1 | 0 nets above Metal5, 0 supply above TopMetal1; 0 router violations, 0 opens, 0 shorts | R6 |
-| Static IR drop | at most 2% per rail | VSS 0.100% (1.20 mV), VDD 0.098% (1.17 mV) | R6 |
-| Power | reported | 155.9 mW at typ_1p20V_25C on the workload run (internal 107.1, switching 48.7, leakage 0.04 mW) | R6 |
-| DRC, LVS | clean | DRC 0 markers over 590 rules (main rules; extra rules and density not run), LVS clean | R6 |
-| TopMetal2 | free for the top level; TM2.bR spacing | 0 shapes, 0 violations | R6, own check |
-| Clock tree, slow | insertion at most 4.2 ns, skew at most 1.0 ns, slew at most 0.3 ns (specification) | `clk_core` 3.917 ns, skew 1.155 ns, slew 0.791 ns: skew and slew missed | R6, own check |
-| Four-state reset | no control output unknown after reset | pass (Icarus, RTL) | own check, R6 build |
+| Core clock, func and shift, slow_1p08V_125C | setup and hold slack at least 0 | setup +0.026 ns (worst: `u_chip_buf.memory.macro` to `u_chip_buf.read_data[16]`, `runs/excerpts/R7_worst_setup_path.txt`); hold +0.050 ns worst over corners: met | R7 |
+| Core clock, typ and fast corners | slack at least 0 | met (sign-off `slack`: 39 of 39 items) | R7 |
+| Clock-pin slew, typical | at most 150 ps | 206 ps on 2 of 16,030 pins (clk_cfg, `u_cfg_if.address_in[3]`): missed; clk_core 77 ps | R7 |
+| Slew, capacitance, fan-out | Liberty's, SRAM pins included | met (sign-off `electrical`: 19 of 19 items) | R7 |
+| Throughput | at most 36.0 core clocks per soft symbol | 36.000 | R7 bench |
+| Function | bit-exact to the C model | 15 of 15 bench runs pass; gate-level on the synthesis and final netlists: 22 of 22 | R7 |
+| Rotation loop | at most 22 core clocks, 15 specified | 15 in every update of both lanes at the factor-bank SRAM pins on RTL and on the final netlist (R6 record: `runs/excerpts/R6_loop_latency_final.txt`; R7's gatesim passes the same check) | R6, R7 gatesim |
+| Coverage | 90% lines and branches | pass (sign-off `coverage`: 3 of 3 items) | R7 |
+| Mutants | 85% of 30, 70% of 20 control | pass with survivors 14, 25, 100, 101, 108 (22 now caught by `test=halt`) | R7 |
+| Cells | at most 150,000 (twice the corrected 75,000) | sign-off `size` passes; 241,006 cells in all after routing (buffers and ties included) | R7 |
+| Outline | 4:1, fixed at RTL freeze, die at most 4,642,560 um2 | die 4309.44 x 1077.30 um (4,642,560 um2); 55.56% at the floorplan, 68.51% after global route | R7 |
+| Macros | 5 SRAMs | 1 RM_IHPSG13_1P_256x64, 4 RM_IHPSG13_2P_256x32; 478,247 um2 | R7 |
+| Routing layers | signals Metal2 to Metal5, grid Metal5 and TopMetal1 | sign-off `routing` passes (6 of 6) | R7 |
+| Static IR drop | at most 2% per rail | sign-off `ir` passes (2 of 2); R6 read VSS 0.100%, VDD 0.098% | R7, R6 |
+| Power | reported | 158.2 mW at typ_1p20V_25C on the workload run | R7 |
+| DRC, LVS | clean | pass (main rules; extra rules and density not run) | R7 |
+| TopMetal2 | free for the top level; TM2.bR spacing | 0 shapes, 0 violations | R7, own check |
+| Clock tree, slow | insertion at most 4.2 ns, skew at most 1.0 ns, slew at most 0.3 ns (specification) | `clk_core` 3.752 ns, skew 0.967 ns, slew 0.277 ns: met; `clk_cfg` slew 0.345 ns: missed (`runs/excerpts/R7_clock_summary.txt`) | R7, own check |
+| Scan | full scan, 8 chains | 8 chains of 1,985 to 1,991 flops; flush of the final netlist: 7 of 8 chains traced, chain 4 refused (copy feeds a copy's SCD) | R7, own check |
+| Four-state reset | no control output unknown after reset | pass (Icarus, RTL) | own check, R7 build |
 
 ## RTL freeze and the change after it
 
@@ -93,10 +91,11 @@ on the upper tree (the specification, Clock tree, with its targets: insertion at
 `clk_core` at most 1.0 ns, clock slew at most 0.3 ns at slow). `make clock-report` measures insertion,
 skew and slew of each clock at each corner and mode on the final layout (`flow/clock_report.tcl`; it fails
 on R2's layout, insertion 4.264 ns and slew 0.354 ns, and its fail demos on a missing SPEF, a tight limit
-and a cut table). On R6's final layout at slow, `clk_core` arrives at 2.763 to 3.917 ns (insertion met),
-with 1.155 ns of skew and a worst pin slew of 0.791 ns at `clkbuf_0_u_despread.accumulate_clock_split3/A`
-(both missed; at the sinks 0.126 ns); `clk_cfg` 1.455 to 1.868 ns, skew 0.413 ns, slew 0.280 ns (met):
-`runs/excerpts/R6_clock_summary.txt`.
+and a cut table). On R7's final layout at slow, `clk_core` arrives at 2.785 to 3.752 ns, skew 0.967 ns,
+worst tree slew 0.277 ns, sinks 0.112 ns (all met); `clk_cfg` 1.465 to 2.138 ns, skew 0.672 ns, slew 0.345
+ns (missed, Open items): `runs/excerpts/R7_clock_summary.txt`. The tree stage splits gated branches over 8
+sinks; the second ECO round adds one `sg13g2_buf_2` on the clock pin of 5 registers (useful skew, the last
+setup misses were captured 0.39 and 0.61 ns early) and buffers six long clk_cfg leaves.
 
 ## Fan-out risks
 
@@ -148,44 +147,42 @@ Integration notes for the top-level owner: `doc/integration.rst`.
 - Top-level bench: 15 runs, every soft symbol and tag compared with the model; the rotation loop timed at
   the factor-bank SRAM pins on RTL and netlists; a listed fault (one more loop stage,
   `tests/faults/loop_extra_stage.patch`) turns it from pass to fail (sign-off `faults`, R6: pass).
-- Mutant survivors: 17 and 106 are killed by the SRAM pin checks; 14, 101 and 108 are proved equivalent by
-  `make -C tests/proofs` (SBY, abc pdr, each with a broken copy that fails).
+- Mutant survivors: 17 and 106 are killed by the SRAM pin checks; 22 by the bench's HALTED check (HALTED at
+  least 9 clocks after the lanes' last factor-bank access and none after it until resume, timed at the SRAM
+  pins; caught by `test=halt`); 14, 101 and 108 are proved equivalent by `make -C tests/proofs` (SBY, abc
+  pdr, each with a broken copy that fails).
 - SRAM pins: buffers at every pin edge (`flow/sram_pins.tcl`) and a check at placement that fails the stage
   (`write_sram_pin_report`); R6's electrical items all pass.
 - Placement estimates corrected to the extraction per corner from a measurement on R2's routed database
   (`flow/correlation.tcl`, `runs/excerpts/R2_correlation.txt`); repair on the global routes before detailed
   routing; wires cut every 400 um; the register port's clk_core registers in a region over the register file.
 - Flow stages, each saving a database under `build/flow/`, from synthesis to GDS with the ECO; hand-off views.
-- CI from a fresh clone with an empty HOME passed in 19 minutes (3088705) and in 27 minutes beside a
+- CI from a fresh clone with an empty HOME passed in 24 minutes at 1e23245 (beside flow runs), 19 minutes
+  at 3088705, and in 27 minutes beside a
   sign-off run (d98eecd).
 
 ## Open items
-- Setup at slow_1p08V_125C: -0.629 ns, 49 endpoints, TNS -8.26 ns (R6,
-  `runs/excerpts/R6_worst_setup_path.txt`). 11 endpoints are the despreader's accumulators, fed from the
-  chip-buffer read registers through two ripple-carry sums in one clock, with their clock gate about 0.5 ns
-  ahead of the read registers' gate; 29 are rotation-engine context selects. Attempts: R4 (SRAM pin buffers,
-  slew target, corrected estimates, repair on the global routes), R5 (wire cuts, register-port region:
-  -0.14 ns after its ECO on the frozen RTL), R6 (both-direction CORDIC iteration, clock-gate delay in the
-  ECO). The next step is a second ECO round on the final extraction, or a placement that keeps the
-  despreader beside the chip buffer.
-- Hold: -0.084 ns at slow, -0.060 typ, -0.034 fast, 40 endpoints, in func and shift (R6,
-  `runs/excerpts/R6_worst_hold_path.txt`): scan-data paths from lane 0's MAC taps into the despreader's
-  accumulators, after the ECO delayed their clock gate by 0.40 ns. The ECO's hold repair timed the two new
-  clock nets without wires (its view: +0.05 ns).
-- The ECO's own view is optimistic on the nets it changes (EST-0027): -0.199 ns against -0.63 ns after the
-  final extraction in R6. Placement estimates under the SPEF stop its repair with EST-0104.
+- Clock slew at typ_1p20V_25C: 206 ps against 150 ps on 2 clk_cfg pins (`u_cfg_if.address_in[3]` and one
+  more register-port input register), in func and shift (R7, `signoff/pending`); at slow the own clock
+  report reads 0.345 ns against 0.3. Cause: `buffer_long_clock_leaves` (`flow/pull_registers.tcl`) groups a
+  long leaf's sinks two by two by count, so one `sg13g2_buf_4` sits between two registers up to 1 mm apart.
+  Next step: group by distance (each sink within 100 um of its buffer) in the second ECO round.
+- Scan flush of the final netlist (own check): chain 4 refused, because the cloning pass that copies a
+  cloned register's predecessor (`lanes[1].u_lane.u_cmac.s3_z[21]`) makes one copy feed another copy's SCD,
+  and the tracer accepts no copy feeding a flop. The copies hold their originals' values in both modes; the
+  check stays as written and fails until the clone step or the tracer's rule is settled.
+- R7's clean-clone build ran its ECO stages on later commits than its earlier stages, and
+  `flow/pull_registers.tcl` changed after its first ECO round (the second round's clock steps were added):
+  a `make signoff` in that folder would rerun the ECO rounds. The record ran the sign-off target's commands
+  one by one. A fresh clone at the current commit rebuilds everything from committed files.
+- The ECO's own view is optimistic on the nets it changes (EST-0027); the second round on the first round's
+  extraction takes that up (R7: first round +0.003 ns in its view, -0.07 ns extracted; final +0.026 ns).
 - The kit's extra DRC rules and the density rules were not run (`decks.extra_rules = false`, allowed over
   10,000 cells as at a release): R1's whole run with them ran out of memory.
-- Mutant survivors 22 (lane 1's idle without the MAC and rotation terms: HALTED can rise up to 25 clocks
-  early, which the specification leaves free), 25 and 100 (argued equivalent, abc pdr proofs not finished
-  in 15 minutes): no test or proof closes them.
-- Clock tree at slow (own check, `make clock-report` fails): `clk_core` skew 1.155 ns against 1.0 and a pin
-  slew of 0.791 ns against 0.3. Both come from the ECO: its clock-net split hung three copies of the
-  despreader's first gated buffer on the weak clock gate itself, and its clock-gate step delayed that gate
-  by 0.40 ns.
-- R6's ECO stage stamp in its build does not list `flow/gate_skew.tcl` (added to the makefile after that
-  run's make started); a fresh `make signoff` at a later commit reruns the ECO stage.
+- Mutant survivors 25 and 100 (argued equivalent, abc pdr proofs not finished in 15 minutes): no test or
+  proof closes them.
 - No shift-mode Liberty model.
+- The bench's runs take 49 s together (sign-off notes over 40 s).
 
 ## Build and test
 
@@ -205,8 +202,10 @@ with numpy, and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
 - `make views`, `make views-commit`: the hand-off views, and the committed copies in `views/`.
 - `make clock-report`, `make clone-report`, `make unit-picture`, `make congestion-map`: reports on the
   databases (`FLOW_REPORTS_FROM` names another build folder to read).
-- `make synth floorplan scan place cts grt route eco final`: the flow stages, each saving a database
-  under `build/flow/` (`FLOW_BUILD`). A stage reruns when the content of one of its inputs changes.
+- `make synth floorplan scan place cts grt route eco eco2 final`: the flow stages, each saving a database
+  under `build/flow/` (`FLOW_BUILD`). A stage reruns when the content of one of its inputs changes. `eco`
+  and `eco2` are the two ECO rounds, the second on the first one's extraction. Never edit a stage's script
+  while it runs: OpenROAD reads the script as it goes.
 - `make cases`: regenerates the bench cases in `tests/cases/` from `model/gen_cases.py`.
 - `tb/run.sh [RUN...]`: the bench outside sign-off.
 
@@ -236,4 +235,5 @@ Figures above name these runs; the table and the records are in `runs/`.
 | R5 | RTL f6138e0, flow f22448f to 1100114 | wire cuts, register-port region; routed, ECO, final | -0.14 ns, TNS -1.94 ns, hold +0.05 ns on the final extraction (no sign-off run) |
 | T1 | as R5, placement density 0.70 | density trial | -0.83 ns after the global-route stage; stopped |
 | R6 | 4ced901 (ECO from ba1c5fe), clean clone | both-direction CORDIC iteration, clock-gate delay in the ECO; `make signoff SIGNOFF_ARGS=--record` | FAIL: slack (setup -0.629 ns, hold -0.084 ns), electrical (stale pending row only); 28 checks pass |
-| CI | 4392a46, 73f02ef, 3088705, d98eecd | `.ci/run` from a fresh clone, empty HOME | passed in 18, 19, 19 and 27 min (the last beside a sign-off run) |
+| R7 | RTL a50913f, flow to b584d30, clean clone; sign-off at ea6eb63 | prefix adders, two ECO rounds with register pull, useful skew and clk_cfg leaf buffers; `signoff run --record` | FAIL: clocks only (typ slew 206 ps on 2 clk_cfg pins); setup +0.026 ns, hold +0.050 ns; 29 checks pass |
+| CI | 4392a46, 73f02ef, 3088705, d98eecd, 1e23245 | `.ci/run` from a fresh clone, empty HOME | passed in 18, 19, 19, 27 and 24 min (the last two beside flow runs) |
