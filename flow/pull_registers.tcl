@@ -206,9 +206,41 @@ proc skew_registers {slack_limit q_margin hold_margin} {
     return $count
 }
 
+# Sinks {term x y} in groups of at most two within max_distance um of each other (Manhattan), each sink
+# paired with its nearest free neighbour. R7 grouped by count (location_groups), which paired two
+# register-port input registers 1 mm apart behind one buffer: 206 ps of clock slew at typ.
+proc pull_sink_pairs {sinks max_distance} {
+    set limit [expr {$max_distance * 1000}]
+    set free [lsort -integer -index 1 $sinks]
+    set groups {}
+    while {[llength $free]} {
+        set seed [lindex $free 0]
+        set free [lrange $free 1 end]
+        set best -1
+        set best_distance $limit
+        set index 0
+        foreach node $free {
+            set distance [expr {abs([lindex $node 1] - [lindex $seed 1]) + abs([lindex $node 2] - [lindex $seed 2])}]
+            if {$distance <= $best_distance} {
+                set best $index
+                set best_distance $distance
+            }
+            incr index
+        }
+        if {$best < 0} {
+            lappend groups [list $seed]
+        } else {
+            lappend groups [list $seed [lindex $free $best]]
+            set free [lreplace $free $best $best]
+        }
+    }
+    return $groups
+}
+
 # Long clock leaves: a leaf clock net of the given root (a buffer driving only register and latch clock
-# pins) whose driver and sinks span more than max_span um (half-perimeter) gets one sg13g2_buf_4 for each group of at
-# most two sinks, at the group's centre and fed from the leaf; the leaf buffer then drives only those
+# pins) whose driver and sinks span more than max_span um (half-perimeter) gets one sg13g2_buf_4 for each
+# group of at most two sinks within 150 um (pull_sink_pairs), at the group's centre and fed from the leaf;
+# the leaf buffer then drives only those
 # buffers. R7's sign-off rehearsal read 309 ps of clock slew at typ_1p20V_25C (limit 150 ps) on 12 clk_cfg
 # pins: the register port's input registers and two lock-up latches, on leaves of up to 2.2 mm. clk_core's
 # leaves of 500 to 960 um stayed within the limit and are left as built.
@@ -245,7 +277,7 @@ proc buffer_long_clock_leaves {max_span root} {
     foreach entry $long_nets {
         lassign $entry net sinks span
         set index 0
-        foreach group [location_groups $sinks 2] {
+        foreach group [pull_sink_pairs $sinks 150.0] {
             incr index
             set name "[$net getName]_leaf$index"
             set buffer [odb::dbInst_create $block $master ${name}_buf]
