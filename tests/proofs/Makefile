@@ -3,12 +3,14 @@
 #   make                  every proof, each with its deliberately broken copy, which must fail
 #   make training_phase   one proof
 #
-# Runs land in build/proofs/; abc pdr, one thread each.
+# Runs land in build/proofs/; one thread each. abc pdr; the rot proofs, whose state is too large for pdr, are
+# inductive invariants: a base case from a start of zeros and one induction step, each abc bmc3.
 
 ROOT := $(abspath ../..)
 BUILD ?= $(ROOT)/build/proofs
-PROOFS := training_phase symbol_valid_reset access_data_reset
-COPIES := symbol_valid_reset_probe symbol_valid_reset_bad training_phase_bad access_data_reset_bad
+PROOFS := training_phase symbol_valid_reset access_data_reset entry_pending vector_valid
+COPIES := symbol_valid_reset_probe symbol_valid_reset_bad training_phase_bad access_data_reset_bad \
+          cordic_probe recip_probe rot_pending_probe entry_pending_bad rot_vector_probe vector_valid_bad
 
 .PHONY: all clean $(PROOFS)
 
@@ -24,8 +26,8 @@ $(BUILD)/%.v: copies.py $(wildcard $(ROOT)/rtl/*.v) | $(BUILD)
 # A proof passes and its broken copy fails, or sby exits non-zero
 $(PROOFS): %: %.sby %.sv $(COPIES:%=$(BUILD)/%.v)
 	sed -e 's|@ROOT@|$(ROOT)|g' -e 's|@BUILD@|$(BUILD)|g' $< > $(BUILD)/$*.sby
-	sby -f $(BUILD)/$*.sby > $(BUILD)/$*.log 2>&1 || { tail -20 $(BUILD)/$*.log; echo "proof $*: FAIL"; exit 1; }
-	@grep -h 'DONE' $(BUILD)/$*_proof/logfile.txt $(BUILD)/$*_bad/logfile.txt
+	sby -j 1 -f $(BUILD)/$*.sby > $(BUILD)/$*.log 2>&1 || { tail -20 $(BUILD)/$*.log; echo "proof $*: FAIL"; exit 1; }
+	@grep -h 'DONE' $(BUILD)/$*_*/logfile.txt
 	@echo "proof $*: PASS, and its broken copy fails"
 
 clean:

@@ -134,7 +134,7 @@ is over 40 loads at placement or on the final layout.
 | C model | `make model` builds `build/model/stc_model`; run it as `build/model/stc_model CASE_DIR -o expected.txt` |
 
 `make views-commit` copies the LEF and both Liberty models into `views/` and regenerates the integration
-tables; sign-off's `rebuilt` check holds the committed copies to the rebuilt views (R6: 3 of 3 pass).
+tables; sign-off's `rebuilt` check holds the committed copies to the rebuilt views (R7: 3 of 3 pass).
 Integration notes for the top-level owner: `doc/integration.rst`.
 
 ## Closed
@@ -150,7 +150,12 @@ Integration notes for the top-level owner: `doc/integration.rst`.
 - Mutant survivors: 17 and 106 are killed by the SRAM pin checks; 22 by the bench's HALTED check (HALTED at
   least 9 clocks after the lanes' last factor-bank access and none after it until resume, timed at the SRAM
   pins; caught by `test=halt`); 14, 101 and 108 are proved equivalent by `make -C tests/proofs` (SBY, abc
-  pdr, each with a broken copy that fails).
+  pdr, each with a broken copy that fails); 25 and 100 by the same target's inductive proofs
+  `entry_pending` and `vector_valid` (about 40 helper properties each, base and step by abc bmc3, CORDIC
+  datapath black-boxed; each with a broken copy that fails). 25's extra pending clears change no readiness
+  vector; 100's extra write to context 4 can follow only a reset mid-operation, and its data reaches rot's
+  `wr_data` only while `wr_valid` is 0, which `bank_ports` does not pass to the SRAM (that last step read
+  from the RTL, not proved). Sign-off still lists them: its own proof does not use the project's.
 - SRAM pins: buffers at every pin edge (`flow/sram_pins.tcl`) and a check at placement that fails the stage
   (`write_sram_pin_report`); R6's electrical items all pass.
 - Placement estimates corrected to the extraction per corner from a measurement on R2's routed database
@@ -179,8 +184,6 @@ Integration notes for the top-level owner: `doc/integration.rst`.
   extraction takes that up (R7: first round +0.003 ns in its view, -0.07 ns extracted; final +0.026 ns).
 - The kit's extra DRC rules and the density rules were not run (`decks.extra_rules = false`, allowed over
   10,000 cells as at a release): R1's whole run with them ran out of memory.
-- Mutant survivors 25 and 100 (argued equivalent, abc pdr proofs not finished in 15 minutes): no test or
-  proof closes them.
 - No shift-mode Liberty model.
 - The bench's runs take 49 s together (sign-off notes over 40 s).
 
@@ -190,7 +193,7 @@ Tools the project needs, all on the machine: the `signoff` command (the project'
 OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with read_slang, Verilator, Icarus, KLayout, gcc, Python 3
 with numpy, and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
 
-- `make test`: the test command that CI runs (about 20 minutes): model tests, unit tests and proofs,
+- `make test`: the test command that CI runs (about 35 minutes; the proofs take 13): model tests, unit tests and proofs,
   sign-off's function checks (bench, coverage, mutants), the four-state check, the flow through the scan
   stage with the floorplan and scan check, the scan flush of the scan-stage netlist, and sign-off's early
   checks.
