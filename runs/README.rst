@@ -135,13 +135,22 @@ same report. Excerpts of the reports are in ``excerpts/``, pictures in ``images/
      - 0
      - see signoff.csv
      - 160,062 cells after global route, 68.51%
+   * - R8
+     - R7's clone at c6e1429
+     - second ECO round again, final, whole sign-off (``--record``), then ``--release``
+     - +0.026
+     - 0
+     - +0.050
+     - 0
+     - see signoff.csv
+     - R7's layout to the first ECO round
 
 Timing of R4, R5 and T1 is the flow's own (global-route estimates for R4 and T1, the final stage's
-extraction for R5); R6's and R7's are sign-off's (``signoff.csv``).
+extraction for R5); R6's to R8's are sign-off's (``signoff.csv``).
 
 Timing of R1 and R2 is sign-off's on extracted parasitics (worst over modes and corners; setup at
 slow_1p08V_125C, hold at fast_1p32V_m40C); R1's sign-off ran out of memory before drc and lvs.
 
 Records of the runs that decided something are ``P1.rst``, ``P2.rst``, ``P3.rst``, ``R1.rst``,
-``R2.rst``, ``R3.rst`` (a failed second ECO round), ``R4.rst``, ``R5.rst`` (with trial T1), ``R6.rst`` and ``R7.rst``. The main figures of R2's whole sign-off run are in ``signoff.csv`` (written by
+``R2.rst``, ``R3.rst`` (a failed second ECO round), ``R4.rst``, ``R5.rst`` (with trial T1), ``R6.rst``, ``R7.rst`` and ``R8.rst``. The main figures of R2's whole sign-off run are in ``signoff.csv`` (written by
 ``signoff run ... --record``).

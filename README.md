@@ -6,34 +6,33 @@ at spreading factor 16 and adapts each user's eight combining weights on every s
 with CORDIC Givens rotations in two lanes. It holds five SRAMs: a 256x64 chip buffer and four 256x32
 two-port factor banks.
 
-![Routed stc](runs/images/R7_8_final_small.png)
+![Routed stc](runs/images/R8_8_final_small.png)
 
-Routed layout of run R7: chip buffer at the south-west corner, lane 0 banks at the west end of their band,
-lane 1 banks mirrored at the east end, pins on their edges. Full size: `runs/images/R7_8_final.png`;
+Routed layout of run R8: chip buffer at the south-west corner, lane 0 banks at the west end of their band,
+lane 1 banks mirrored at the east end, pins on their edges. Full size: `runs/images/R8_8_final.png`;
 placement by unit (R6): `runs/images/R6_4_place_units.png` (legend `runs/excerpts/R6_4_place_units.txt`).
 
-**Status: not signed off.** Run R7 (clean clone, `make final views` from 4c9869e with the ECO commits up to
-b584d30 pulled before its ECO stages, then `signoff run signoff/stc.toml --record` at ea6eb63; modes `func`
-and `shift`, corners slow, typical and fast) ends SIGNOFF FAIL with 29 checks passed and 1 failed:
-`clocks`, clock slew at typ_1p20V_25C of 206 ps against 150 ps on 2 of 16,030 clock pins, both register-port
-input registers of clk_cfg behind the second ECO round's leaf buffers (`signoff/pending`). Setup (+0.026 ns
-at slow) and hold (+0.050 ns) are met in both modes at all three corners; DRC, LVS, routing, antennas, IR
-drop, electrical, crossings, equivalence, gate-level simulation, size and the outline goal pass
-(`runs/excerpts/R7_signoff_summary.txt`, `runs/R7.rst`). Own checks on R7's build: TopMetal2 and four-state
-pass; the clock report fails on clk_cfg slew at slow (0.345 ns against 0.3), clk_core meets its three
-targets; the scan flush fails on chain 4 (a register copy feeds another copy's scan input, which its tracer
-refuses). No release was made.
+**Status: not signed off; the release run on R8's build is not recorded yet.** Run R8 (R7's clean clone at c6e1429: R7's second ECO round again with the
+clk_cfg leaf buffers paired by distance, then final, views and `signoff run signoff/stc.toml --record`;
+modes `func` and `shift`, corners slow, typical and fast) ends SIGNOFF FAIL with 29 checks passed, failed
+`clocks` only on two stale pending rows of R7's miss: all 16 of its measured items pass. The rows were then
+removed (1418281). Setup +0.026 ns at slow and hold +0.050 ns are met in both modes at all three corners;
+DRC, LVS, routing, antennas, IR drop, electrical, clocks, crossings, equivalence, gate-level simulation,
+size and the outline goal pass (`runs/excerpts/R8_signoff_summary.txt`, `runs/R8.rst`, `runs/R7.rst`).
+Own checks: TopMetal2 and four-state pass (R7's build); the clock report fails on clk_cfg's worst tree pin
+at slow (0.312 ns against 0.3; its sinks 0.064 ns), clk_core meets its three targets; the scan flush fails
+on chain 4 (R7's build; a register copy feeds another copy's scan input, which its tracer refuses).
 
 ## Targets and results
 
-Sign-off figures are from run R7 (`runs/excerpts/R7_signoff_summary.txt`, `runs/signoff.csv`); own
-checks ran on R7's build. Rows marked R6 were not re-read in R7's records.
+Sign-off figures are from run R8 (`runs/excerpts/R8_signoff_summary.txt`, `runs/signoff.csv`) unless a row
+names R7 or R6; R8 repeats R7's layout up to the second ECO round.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, func and shift, slow_1p08V_125C | setup and hold slack at least 0 | setup +0.026 ns (worst: `u_chip_buf.memory.macro` to `u_chip_buf.read_data[16]`, `runs/excerpts/R7_worst_setup_path.txt`); hold +0.050 ns worst over corners: met | R7 |
-| Core clock, typ and fast corners | slack at least 0 | met (sign-off `slack`: 39 of 39 items) | R7 |
-| Clock-pin slew, typical | at most 150 ps | 206 ps on 2 of 16,030 pins (clk_cfg, `u_cfg_if.address_in[3]`): missed; clk_core 77 ps | R7 |
+| Core clock, func and shift, slow_1p08V_125C | setup and hold slack at least 0 | setup +0.026 ns (worst: `u_chip_buf.memory.macro` to `u_chip_buf.read_data[16]`, `runs/excerpts/R8_worst_setup_path.txt`); hold +0.050 ns worst over corners: met | R8 |
+| Core clock, typ and fast corners | slack at least 0 | met (sign-off `slack`: 39 of 39 items) | R8 |
+| Clock-pin slew, typical | at most 150 ps | clk_cfg 42 ps, clk_core 77 ps: met (R7: 206 ps on 2 clk_cfg pins) | R8 |
 | Slew, capacitance, fan-out | Liberty's, SRAM pins included | met (sign-off `electrical`: 19 of 19 items) | R7 |
 | Throughput | at most 36.0 core clocks per soft symbol | 36.000 | R7 bench |
 | Function | bit-exact to the C model | 15 of 15 bench runs pass; gate-level on the synthesis and final netlists: 22 of 22 | R7 |
@@ -45,10 +44,10 @@ checks ran on R7's build. Rows marked R6 were not re-read in R7's records.
 | Macros | 5 SRAMs | 1 RM_IHPSG13_1P_256x64, 4 RM_IHPSG13_2P_256x32; 478,247 um2 | R7 |
 | Routing layers | signals Metal2 to Metal5, grid Metal5 and TopMetal1 | sign-off `routing` passes (6 of 6) | R7 |
 | Static IR drop | at most 2% per rail | sign-off `ir` passes (2 of 2); R6 read VSS 0.100%, VDD 0.098% | R7, R6 |
-| Power | reported | 158.2 mW at typ_1p20V_25C on the workload run | R7 |
+| Power | reported | 158.2 mW at typ_1p20V_25C on the workload run | R8 |
 | DRC, LVS | clean | pass (main rules; extra rules and density not run) | R7 |
 | TopMetal2 | free for the top level; TM2.bR spacing | 0 shapes, 0 violations | R7, own check |
-| Clock tree, slow | insertion at most 4.2 ns, skew at most 1.0 ns, slew at most 0.3 ns (specification) | `clk_core` 3.752 ns, skew 0.967 ns, slew 0.277 ns: met; `clk_cfg` slew 0.345 ns: missed (`runs/excerpts/R7_clock_summary.txt`) | R7, own check |
+| Clock tree, slow | insertion at most 4.2 ns, skew at most 1.0 ns, slew at most 0.3 ns (specification) | `clk_core` 3.752 ns, skew 0.967 ns, slew 0.277 ns: met; `clk_cfg` tree slew 0.312 ns at a leaf buffer's input (sinks 0.064 ns): missed (`runs/excerpts/R8_clock_summary.txt`) | R8, own check |
 | Scan | full scan, 8 chains | 8 chains of 1,985 to 1,991 flops; flush of the final netlist: 7 of 8 chains traced, chain 4 refused (copy feeds a copy's SCD) | R7, own check |
 | Four-state reset | no control output unknown after reset | pass (Icarus, RTL) | own check, R7 build |
 
@@ -167,11 +166,10 @@ Integration notes for the top-level owner: `doc/integration.rst`.
   sign-off run (d98eecd).
 
 ## Open items
-- Clock slew at typ_1p20V_25C: 206 ps against 150 ps on 2 clk_cfg pins (`u_cfg_if.address_in[3]` and one
-  more register-port input register), in func and shift (R7, `signoff/pending`); at slow the own clock
-  report reads 0.345 ns against 0.3. Cause: `buffer_long_clock_leaves` (`flow/pull_registers.tcl`) groups a
-  long leaf's sinks two by two by count, so one `sg13g2_buf_4` sits between two registers up to 1 mm apart.
-  Next step: group by distance (each sink within 100 um of its buffer) in the second ECO round.
+- Clock tree, own check at slow: clk_cfg's worst tree pin 0.312 ns against the specification's 0.3 ns,
+  at the input of a leaf buffer that the second ECO round adds at the far end of a long clk_cfg leaf (R8,
+  `signoff/pending` row `clock-report`); its sinks 0.064 ns. Next step: a repeater on the long leaf ahead
+  of the far buffers, or the register port's input registers placed nearer each other.
 - Scan flush of the final netlist (own check): chain 4 refused, because the cloning pass that copies a
   cloned register's predecessor (`lanes[1].u_lane.u_cmac.s3_z[21]`) makes one copy feed another copy's SCD,
   and the tracer accepts no copy feeding a flop. The copies hold their originals' values in both modes; the
@@ -239,4 +237,5 @@ Figures above name these runs; the table and the records are in `runs/`.
 | T1 | as R5, placement density 0.70 | density trial | -0.83 ns after the global-route stage; stopped |
 | R6 | 4ced901 (ECO from ba1c5fe), clean clone | both-direction CORDIC iteration, clock-gate delay in the ECO; `make signoff SIGNOFF_ARGS=--record` | FAIL: slack (setup -0.629 ns, hold -0.084 ns), electrical (stale pending row only); 28 checks pass |
 | R7 | RTL a50913f, flow to b584d30, clean clone; sign-off at ea6eb63 | prefix adders, two ECO rounds with register pull, useful skew and clk_cfg leaf buffers; `signoff run --record` | FAIL: clocks only (typ slew 206 ps on 2 clk_cfg pins); setup +0.026 ns, hold +0.050 ns; 29 checks pass |
-| CI | 4392a46, 73f02ef, 3088705, d98eecd, 1e23245 | `.ci/run` from a fresh clone, empty HOME | passed in 18, 19, 19, 27 and 24 min (the last two beside flow runs) |
+| R8 | R7's clone at c6e1429, release at 1418281 | R7's second ECO round again, clk_cfg leaf buffers by distance; `signoff run --record`, then `--release` | record: FAIL on two stale pending rows only (clocks' items all pass); setup +0.026 ns, hold +0.050 ns; release: not recorded yet |
+| CI | 4392a46, 73f02ef, 3088705, d98eecd, 1e23245, c1fc27d | `.ci/run` from a fresh clone, empty HOME | passed in 18, 19, 19, 27, 24 and 37 min (the last three beside flow runs; c1fc27d adds the 13-minute proofs) |
