@@ -90,9 +90,9 @@ on the upper tree (the specification, Clock tree, with its targets: insertion at
 `clk_core` at most 1.0 ns, clock slew at most 0.3 ns at slow). `make clock-report` measures insertion,
 skew and slew of each clock at each corner and mode on the final layout (`flow/clock_report.tcl`; it fails
 on R2's layout, insertion 4.264 ns and slew 0.354 ns, and its fail demos on a missing SPEF, a tight limit
-and a cut table). On R7's final layout at slow, `clk_core` arrives at 2.785 to 3.752 ns, skew 0.967 ns,
-worst tree slew 0.277 ns, sinks 0.112 ns (all met); `clk_cfg` 1.465 to 2.138 ns, skew 0.672 ns, slew 0.345
-ns (missed, Open items): `runs/excerpts/R7_clock_summary.txt`. The tree stage splits gated branches over 8
+and a cut table). On R8's final layout at slow, `clk_core` arrives at 2.785 to 3.752 ns, skew 0.967 ns,
+worst tree slew 0.277 ns, sinks 0.112 ns (all met); `clk_cfg` 1.465 to 1.983 ns, skew 0.518 ns, sinks
+0.064 ns, worst tree pin 0.312 ns (missed, Open items): `runs/excerpts/R8_clock_summary.txt`. The tree stage splits gated branches over 8
 sinks; the second ECO round adds one `sg13g2_buf_2` on the clock pin of 5 registers (useful skew, the last
 setup misses were captured 0.39 and 0.61 ns early) and buffers six long clk_cfg leaves.
 
