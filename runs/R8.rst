@@ -39,5 +39,6 @@ of the long leaf, 0.312 ns against the specification's 0.3 ns: fails (``excerpts
 Release run
 -----------
 
-``signoff run signoff/stc.toml --release -D flow_build=build/flow8`` on the same build at 1418281: not
-recorded yet.
+``signoff run signoff/stc.toml --release -D flow_build=build/flow8`` on the same build at 1418281 (pending
+holds only the own clock report's row), 1,591 s: SIGNOFF PASS, 31 passed; lock, frozen and levels not
+applicable (``excerpts/R8_release_summary.txt``). Tagged v1.0.

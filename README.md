@@ -12,7 +12,9 @@ Routed layout of run R8: chip buffer at the south-west corner, lane 0 banks at t
 lane 1 banks mirrored at the east end, pins on their edges. Full size: `runs/images/R8_8_final.png`;
 placement by unit (R6): `runs/images/R6_4_place_units.png` (legend `runs/excerpts/R6_4_place_units.txt`).
 
-**Status: not signed off; the release run on R8's build is not recorded yet.** Run R8 (R7's clean clone at c6e1429: R7's second ECO round again with the
+**Status: SIGNOFF PASS, release 1.0.** `signoff run signoff/stc.toml --release` on R8's build at commit
+1418281 (tag v1.0) ends SIGNOFF PASS, 31 checks passed, lock, frozen and levels not applicable
+(`runs/excerpts/R8_release_summary.txt`). Run R8 (R7's clean clone at c6e1429: R7's second ECO round again with the
 clk_cfg leaf buffers paired by distance, then final, views and `signoff run signoff/stc.toml --record`;
 modes `func` and `shift`, corners slow, typical and fast) ends SIGNOFF FAIL with 29 checks passed, failed
 `clocks` only on two stale pending rows of R7's miss: all 16 of its measured items pass. The rows were then
@@ -237,5 +239,5 @@ Figures above name these runs; the table and the records are in `runs/`.
 | T1 | as R5, placement density 0.70 | density trial | -0.83 ns after the global-route stage; stopped |
 | R6 | 4ced901 (ECO from ba1c5fe), clean clone | both-direction CORDIC iteration, clock-gate delay in the ECO; `make signoff SIGNOFF_ARGS=--record` | FAIL: slack (setup -0.629 ns, hold -0.084 ns), electrical (stale pending row only); 28 checks pass |
 | R7 | RTL a50913f, flow to b584d30, clean clone; sign-off at ea6eb63 | prefix adders, two ECO rounds with register pull, useful skew and clk_cfg leaf buffers; `signoff run --record` | FAIL: clocks only (typ slew 206 ps on 2 clk_cfg pins); setup +0.026 ns, hold +0.050 ns; 29 checks pass |
-| R8 | R7's clone at c6e1429, release at 1418281 | R7's second ECO round again, clk_cfg leaf buffers by distance; `signoff run --record`, then `--release` | record: FAIL on two stale pending rows only (clocks' items all pass); setup +0.026 ns, hold +0.050 ns; release: not recorded yet |
+| R8 | R7's clone at c6e1429, release at 1418281 | R7's second ECO round again, clk_cfg leaf buffers by distance; `signoff run --record`, then `--release` | record: FAIL on two stale pending rows only (clocks' items all pass); setup +0.026 ns, hold +0.050 ns; release at 1418281: SIGNOFF PASS, 31 checks |
 | CI | 4392a46, 73f02ef, 3088705, d98eecd, 1e23245, c1fc27d | `.ci/run` from a fresh clone, empty HOME | passed in 18, 19, 19, 27, 24 and 37 min (the last three beside flow runs; c1fc27d adds the 13-minute proofs) |
