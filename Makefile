@@ -56,13 +56,19 @@ scan-flush: $(FLOW_BUILD)/$(FLUSH_STAGE).odb
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 .PHONY: signoff
+# Every own check runs even when one before it fails, so that one miss hides no other; the target fails at the
+# end and names each check that failed.
+OWN_CHECKS = scan-flush@FLUSH_STAGE=final check-topmetal2 fourstate clock-report clone-report
 signoff: final views
-	signoff run signoff/stc.toml $(SIGNOFF_ARGS) --out $(OUT)/signoff/stc
-	$(MAKE) scan-flush FLUSH_STAGE=final
-	$(MAKE) check-topmetal2
-	$(MAKE) fourstate
-	$(MAKE) clock-report
-	$(MAKE) clone-report
+	@status=0; signoff run signoff/stc.toml $(SIGNOFF_ARGS) --out $(OUT)/signoff/stc || status=1; \
+	failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $${check%%@*} $$(if [ "$${check#*@}" != "$$check" ]; then echo "$${check#*@}"; fi) \
+	    || failed="$$failed $${check%%@*}"; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "make signoff: the sign-off run failed"; fi; \
+	if [ -n "$$failed" ]; then echo "make signoff: own checks failed:$$failed"; status=1; fi; \
+	exit $$status
 
 # The README's test command
 test: model-test unit-test function fourstate ci-flow scan-flush early-flow
