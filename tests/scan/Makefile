@@ -11,7 +11,8 @@ CHAIN_REPORT ?= $(dir $(ODB))reports/3_scan_chains.txt
 # A netlist given on the command line is taken as it is
 NETLIST ?= $(BUILD)/netlist.v
 # Fault of the broken copy: SCE (the flop loads its functional input) or SCD (the chain is cut) tied low,
-# or clone (a placement copy's SCE moved to its D net, which the flush cannot see and the trace must refuse)
+# clone (a placement copy's SCE moved to its D net, which the flush cannot see and the trace must refuse), or
+# feed (the SCD of the flop two stages on from a copy's original hung on the copy's Q: a stage skipped)
 BREAK ?= sce
 BREAK_CHAIN ?= 3
 BREAK_POSITION ?= 1000

@@ -34,6 +34,7 @@ class Netlist:
         self.ports = {}       # port bit: direction; after resolve(), net: [(port bit, direction)]
         self.alias = {}       # net: net, from assign statements
         self.drivers = {}     # net: (input net, inverts) of the buffer or inverter that drives it
+        self.flop_outputs = {}  # net: (scan flop, output pin) that drives it
         self.module = None
         self.parse(path)
 
@@ -138,6 +139,10 @@ class Netlist:
                 if pins[cell[2]] in self.drivers:
                     raise TraceError(f"net {pins[cell[2]]} has more than one buffer driving it")
                 self.drivers[pins[cell[2]]] = (pins[cell[1]], cell[3])
+            if is_scan_flop(master):
+                for pin in ("Q", "Q_N"):
+                    if pin in pins:
+                        self.flop_outputs[pins[pin]] = (name, pin)
         ports = {}
         for port, direction in self.ports.items():
             ports.setdefault(root(port), []).append((port, direction))
@@ -166,16 +171,25 @@ def master_family(master):
 
 
 def signal_source(netlist, net):
-    """Net and polarity of a signal ahead of its buffers and inverters."""
+    """Net and polarity of a signal ahead of its buffers and inverters, with a placement copy's output taken as
+    its original's. That holds because every copy is checked against its original where its chain is traced,
+    and the trace fails on a copy that is on no chain."""
     invert = False
     seen = set()
-    while net in netlist.drivers:
+    while True:
         if net in seen:
             raise TraceError(f"buffer loop through net {net}")
         seen.add(net)
-        net, inverts = netlist.drivers[net]
-        invert ^= inverts
-    return net, invert
+        if net in netlist.drivers:
+            net, inverts = netlist.drivers[net]
+            invert ^= inverts
+            continue
+        flop, pin = netlist.flop_outputs.get(net, (None, None))
+        original = copy_original(flop) if flop else None
+        if original in netlist.instances and pin in netlist.instances[original][1]:
+            net = netlist.instances[original][1][pin]
+            continue
+        return net, invert
 
 
 def chain_elements(netlist, net, invert):
@@ -207,7 +221,8 @@ def chain_elements(netlist, net, invert):
 
 
 def check_copy(netlist, original, copy):
-    """A copy shifts beside its original: same cell, same signals on SCD, SCE, D, clock and reset, Q off the chain."""
+    """A copy shifts beside its original: same cell, same signals on SCE, D, clock and reset, and SCD from the
+    same stage with the same polarity (next_stage finds it there). What its Q feeds, next_stage checks."""
     master, pins = netlist.instances[original[1]]
     copy_master, copy_pins = netlist.instances[copy[1]]
     if master_family(copy_master) != master_family(master):
@@ -222,23 +237,29 @@ def check_copy(netlist, original, copy):
         if copy_source != source:
             raise TraceError(f"copy {copy[1]} has {pin} from net {copy_source[0]}{' inverted' * copy_source[1]}, "
                              f"its original from net {source[0]}{' inverted' * source[1]}")
-    for pin in ("Q", "Q_N"):
-        if pin in copy_pins:
-            found = chain_elements(netlist, copy_pins[pin], False)
-            if found:
-                raise TraceError(f"copy {copy[1]} feeds {found[0][0]} {found[0][1]} from its {pin}")
 
 
-def next_stage(netlist, net, invert):
-    """Find the one chain element that a net feeds, and the placement copies of that register beside it."""
-    found = chain_elements(netlist, net, invert)
+def stage_outputs(netlist, name, invert):
+    """Output nets of a register, each with the polarity of the chain's data on it."""
+    pins = netlist.instances[name][1]
+    return [(pins[pin], invert ^ (pin == "Q_N")) for pin in ("Q", "Q_N") if pin in pins]
+
+
+def next_stage(netlist, outputs):
+    """Find the one chain element that a stage's outputs feed, and the placement copies of that register
+    beside it. The outputs are those of the stage's register and of its copies, which hold the register's
+    value in both modes: the next register's SCD, or a copy's, may hang on either. Anything else they feed
+    is a second chain element, and fails."""
+    found = []
+    for net, invert in outputs:
+        found += chain_elements(netlist, net, invert)
     names = {name for kind, name, _, _ in found if kind == "flop"}
     copies = [entry for entry in found if entry[0] == "flop" and copy_original(entry[1]) in names]
     stages = [entry for entry in found if entry not in copies]
     if len(stages) != 1 or (copies and stages[0][0] != "flop") \
             or any(copy_original(copy[1]) != stages[0][1] for copy in copies):
         what = ", ".join(f"{kind} {name}" for kind, name, _, _ in found) or "nothing"
-        raise TraceError(f"net {net} feeds {len(found)} chain elements ({what})")
+        raise TraceError(f"net {outputs[0][0]} and its stage's copies feed {len(found)} chain elements ({what})")
     for copy in copies:
         check_copy(netlist, stages[0], copy)
     return stages[0], [copy[1] for copy in copies]
@@ -251,12 +272,12 @@ def trace(netlist, chain):
     nets = [net for net, ports in netlist.ports.items() if (start, "input") in ports]
     if len(nets) != 1:
         raise TraceError(f"no net on port {start}")
-    net, invert = nets[0], False
+    outputs = [(nets[0], False)]
     flops, latches, copies = [], [], []
     buffers = 0
     seen = set()
     while True:
-        (kind, name, invert, passed), stage_copies = next_stage(netlist, net, invert)
+        (kind, name, invert, passed), stage_copies = next_stage(netlist, outputs)
         buffers += passed
         copies += [(len(flops), copy) for copy in stage_copies]
         if kind == "port":
@@ -269,17 +290,16 @@ def trace(netlist, chain):
         master, pins = netlist.instances[name]
         if kind == "flop":
             flops.append(name)
-            if "Q" in pins:
-                net = pins["Q"]
-            elif "Q_N" in pins:
-                net, invert = pins["Q_N"], not invert
-            else:
+            outputs = stage_outputs(netlist, name, invert)
+            if not outputs:
                 raise TraceError(f"flop {name} has no output connected")
+            for copy in stage_copies:
+                outputs += stage_outputs(netlist, copy, invert)
         else:
             latches.append(name)
             if "Q" not in pins:
                 raise TraceError(f"latch {name} has no output connected")
-            net = pins["Q"]
+            outputs = [(pins["Q"], invert)]
 
 
 def read_report(path):
@@ -381,7 +401,8 @@ def pin_text(text, instance, pin):
 
 
 def command_break(arguments):
-    """Copy the netlist with one scan flop's SCE or SCD pin tied low, or one placement copy's SCE moved to its D net."""
+    """Copy the netlist with one scan flop's SCE or SCD pin tied low, one placement copy's SCE moved to its D net,
+    or a stage skipped through a placement copy's Q."""
     netlist = Netlist(arguments.netlist)
     netlist.resolve()
     try:
@@ -400,6 +421,17 @@ def command_break(arguments):
         print(f"scan_chains: moving SCE of {victim}, copy of chain {arguments.chain} flop {position} "
               f"({flops[position]}), to its D net {net}")
         text = connect_pin(text, victim, "SCE", pin_text(text, victim, "D"))
+    elif arguments.mode == "feed":
+        # A copy's output may feed only the next stage: hang the SCD of the flop two stages on from the
+        # copy's original on the copy's Q, which skips a stage
+        later = [entry for entry in copies if arguments.position <= entry[0] < len(flops) - 2]
+        position, victim = (later or [entry for entry in copies if entry[0] < len(flops) - 2] or [(None, None)])[0]
+        if victim is None:
+            raise TraceError(f"chain {arguments.chain} has no placement copy two stages before its end")
+        target = flops[position + 2]
+        print(f"scan_chains: moving SCD of chain {arguments.chain} flop {position + 2} ({target}) to the Q of "
+              f"{victim}, copy of flop {position} ({flops[position]})")
+        text = connect_pin(text, target, "SCD", pin_text(text, victim, "Q"))
     else:
         victim = flops[arguments.position]
         pin = arguments.mode.upper()
@@ -421,8 +453,9 @@ def main():
     breaker = commands.add_parser("break", help="write a copy with one chain broken")
     breaker.add_argument("netlist")
     breaker.add_argument("output")
-    breaker.add_argument("--mode", choices=["sce", "scd", "clone"], default="sce",
-                         help="tie a flop's SCE or SCD low, or move a placement copy's SCE to its D net")
+    breaker.add_argument("--mode", choices=["sce", "scd", "clone", "feed"], default="sce",
+                         help="tie a flop's SCE or SCD low, move a placement copy's SCE to its D net, or hang "
+                              "the SCD of the flop two stages on from a copy's original on the copy's Q")
     breaker.add_argument("--chain", type=int, default=3)
     breaker.add_argument("--position", type=int, default=1000)
     arguments = parser.parse_args()
