@@ -8,9 +8,15 @@
 
 ROOT := $(abspath ../..)
 BUILD ?= $(ROOT)/build/proofs
-PROOFS := training_phase symbol_valid_reset access_data_reset entry_pending vector_valid
+# The kit's SRAM model gives copies.py the macro's pins
+ifndef PDK_ROOT
+$(error PDK_ROOT is not set: copies.py reads the SRAM macro's pins from the kit's model)
+endif
+export PDK_ROOT
+PROOFS := training_phase symbol_valid_reset access_data_reset entry_pending vector_valid bank_write_data
 COPIES := symbol_valid_reset_probe symbol_valid_reset_bad training_phase_bad access_data_reset_bad \
-          cordic_probe recip_probe rot_pending_probe entry_pending_bad rot_vector_probe vector_valid_bad
+          cordic_probe recip_probe rot_pending_probe entry_pending_bad rot_vector_probe vector_valid_bad \
+          sram_macro_pins bank_ports_probe bank_write_data_bad
 
 .PHONY: all clean $(PROOFS)
 

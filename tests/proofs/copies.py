@@ -3,6 +3,7 @@
 # Usage: copies.py NAME OUT_DIR writes OUT_DIR/NAME.v, a copy of one RTL file with the edits below: probes
 # bring internal signals out as ports, and a deliberately broken copy ("_bad") shows that its proof can fail.
 # Every edit must match exactly once. An edit can also be a function of the text, for a block derived from it.
+import os
 import re
 import sys
 
@@ -633,6 +634,82 @@ ROT_VECTOR_LEMMAS = """
 """
 
 
+# sram_2p_256x32 and bank_ports: the macro pins, for the bank_write_data proof (sign-off mutant 100). The macro
+# is cut out at its pins, named and sized as in the kit's model RM_IHPSG13_2P_256x32_c2_bm_bist.v. The model
+# writes DIN only under MEN and WEN, so MEN, WEN and DIN of each port are probes of their own; every other input
+# pin is a field of probe_pins, in the model's order; DOUT comes in from outside. The wrapper must connect every
+# pin of the model once.
+MACRO = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+MACRO_WRITE_PINS = ["A_MEN", "A_WEN", "A_DIN", "B_MEN", "B_WEN", "B_DIN"]
+
+
+def replace_once(text, old, new):
+    if text.count(old) != 1:
+        sys.exit("copies.py: edit not matched exactly once: %r" % old)
+    return text.replace(old, new)
+
+
+def macro_pins():
+    """(direction, width, name) of every pin of the kit's model, in its order"""
+    path = "%s/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/%s.v" % (os.environ["PDK_ROOT"], MACRO)
+    declarations = re.findall(r"^\s*(input|output)\s+(?:\[(\d+):0\]\s+)?(\w+);", open(path).read(), re.M)
+    if not declarations:
+        sys.exit("copies.py: no pins read from %s" % path)
+    return [(direction, int(msb or 0) + 1, name) for direction, msb, name in declarations]
+
+
+def probe_list(banks):
+    """(direction, width, name) of each pin probe of `banks` macros: outputs out, DOUT in"""
+    pins = macro_pins()
+    own = [("input" if direction == "output" else "output", banks * width, "probe_" + name.lower())
+           for direction, width, name in pins if direction == "output" or name in MACRO_WRITE_PINS]
+    other = sum(width for direction, width, name in pins
+                if direction == "input" and name not in MACRO_WRITE_PINS)
+    return own + [("output", banks * other, "probe_pins")]
+
+
+def probe_ports(banks):
+    lines = ["    %-6s wire %-9s %s" % (direction, "[%d:0]" % (width - 1) if width > 1 else "", name)
+             for direction, width, name in probe_list(banks)]
+    return ",\n".join(lines) + "\n);\n"
+
+
+def sram_macro_cut(text):
+    """The macro replaced by its pins: every input pin out on a probe, DOUT in from a probe"""
+    start = text.index("    %s macro (\n" % MACRO)
+    end = text.index("    );\n", start) + len("    );\n")
+    connected = re.findall(r"^\s*\.(\w+)\((.*?)\),?$", text[start:end], re.M)
+    connections = dict(connected)
+    pins = macro_pins()
+    if len(connected) != len(connections) or sorted(connections) != sorted(name for _, _, name in pins):
+        sys.exit("copies.py: the wrapper does not connect each pin of %s once" % MACRO)
+    cut = "    // Proof probe: the macro cut out at its pins; DOUT comes in from outside\n"
+    other = []
+    for direction, width, name in pins:
+        if direction == "output":
+            cut += "    assign %s = probe_%s;\n" % (connections[name], name.lower())
+        elif name in MACRO_WRITE_PINS:
+            cut += "    assign probe_%s = %s;\n" % (name.lower(), connections[name])
+        else:
+            other.append(connections[name])
+    cut += "    assign probe_pins = {%s};\n" % ", ".join(other)
+    text = text[:start] + cut + text[end:]
+    return replace_once(text, "    output wire [31:0] b_read_data\n);\n",
+                        "    output wire [31:0] b_read_data,\n\n"
+                        "    // Proof probes: the macro's pins\n" + probe_ports(1))
+
+
+def bank_ports_pins(text):
+    """Both banks' macro pins brought out, bank 1 above bank 0"""
+    text = replace_once(text, "    output reg  [7:0]  loop_lat_max\n);\n",
+                        "    output reg  [7:0]  loop_lat_max,\n\n"
+                        "    // Proof probes: both banks' macro pins, bank 1 above bank 0\n" + probe_ports(2))
+    connections = "".join(",\n                .%s(%s[%d*bank +: %d])" % (name, name, width // 2, width // 2)
+                          for direction, width, name in probe_list(2))
+    last = "                .b_read_data(b_dout[32*bank +: 32])"
+    return replace_once(text, last + "\n            );\n", last + connections + "\n            );\n")
+
+
 COPIES = {
     # Probe: cmac's symbol_event, the D input of sym_valid
     "symbol_valid_reset_probe": ("rtl/cmac.v", [
@@ -699,6 +776,19 @@ COPIES = {
          "    wire select_a_reads_x0_bits = (select_a_op == OP_VECTOR) | is_pair(select_a_op);\n"),
         # The same mutant on context 0, the first allocated, for a short counterexample
         ("    localparam [C-1:0] MUTANT_CONTEXTS = 6'b010000;\n", "    localparam [C-1:0] MUTANT_CONTEXTS = 6'b000001;\n"),
+    ]),
+
+    # Probe: the factor-bank macro cut out at its pins, DOUT from outside
+    "sram_macro_pins": ("rtl/sram_2p_256x32.v", [sram_macro_cut]),
+
+    # Probe: both banks' macro pins
+    "bank_ports_probe": ("rtl/bank_ports.v", [bank_ports_pins]),
+
+    # Deliberate test bug: bank 0's port B takes rot's write without wr_valid
+    "bank_write_data_bad": ("rtl/bank_ports.v", [
+        ("    wire [1:0] rot_write = {wr_valid & wr_bank, wr_valid & ~wr_bank};\n",
+         "    wire [1:0] rot_write = {wr_valid & wr_bank, ~wr_bank};\n"),
+        bank_ports_pins,
     ]),
 }
 

@@ -8,7 +8,8 @@
 // - no marked result is valid, so the entries, x0, bits, phi, delta, H and s, which load only valid results,
 //   are the original's, and so are every valid operation's operands;
 // - the reciprocal unit never starts on a marked rho;
-// - wr_data is marked only while wr_valid is 0; bank_ports passes wr_data to the SRAM only under wr_valid;
+// - wr_data is marked only while wr_valid is 0; bank_ports passes no such wr_data to an output or an SRAM
+//   write (proof bank_write_data);
 // - the marks ride the CORDICs' latency: issue2 valid, 13 clocks later, is the result valid.
 // The control logic reads no data word, so every control output is the original's, and so is every data
 // output but wr_data while wr_valid is 0.

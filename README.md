@@ -155,8 +155,9 @@ Integration notes for the top-level owner: `doc/integration.rst`.
   `entry_pending` and `vector_valid` (about 40 helper properties each, base and step by abc bmc3, CORDIC
   datapath black-boxed; each with a broken copy that fails). 25's extra pending clears change no readiness
   vector; 100's extra write to context 4 can follow only a reset mid-operation, and its data reaches rot's
-  `wr_data` only while `wr_valid` is 0, which `bank_ports` does not pass to the SRAM (that last step read
-  from the RTL, not proved). Sign-off still lists them: its own proof does not use the project's.
+  `wr_data` only while `wr_valid` is 0; proof `bank_write_data` (abc pdr, two copies of `bank_ports` with
+  `wr_data` free while `wr_valid` is 0; broken copy fails) shows that such data reaches no output of
+  `bank_ports` and no SRAM write. Sign-off still lists them: its own proof does not use the project's.
 - SRAM pins: buffers at every pin edge (`flow/sram_pins.tcl`) and a check at placement that fails the stage
   (`write_sram_pin_report`); R6's electrical items all pass.
 - Placement estimates corrected to the extraction per corner from a measurement on R2's routed database
