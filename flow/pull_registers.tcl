@@ -244,9 +244,17 @@ proc pull_sink_pairs {sinks max_distance} {
 # buffers. R7's sign-off rehearsal read 309 ps of clock slew at typ_1p20V_25C (limit 150 ps) on 12 clk_cfg
 # pins: the register port's input registers and two lock-up latches, on leaves of up to 2.2 mm. clk_core's
 # leaves of 500 to 960 um stayed within the limit and are left as built.
-proc buffer_long_clock_leaves {max_span root} {
+# A group buffer more than max_hop um (Manhattan) from the leaf's driver is fed through sg13g2_buf_8
+# repeaters on the straight line between them, evenly spaced, so that no hop exceeds max_hop. R8 fed each
+# group buffer straight from the leaf driver: one sg13g2_buf_16 drove buffers 991 and 1152 um away
+# (clknet_3_0_0_clk_cfg_regs), and their inputs read 0.296 and 0.312 ns of slew at slow against the
+# specification's 0.3 ns; the pins 100 um from the driver read 0.21 ns, so the driver's whole 2.2 mm load
+# sets the slew, and repeaters shorten it.
+proc buffer_long_clock_leaves {max_span root {max_hop 400.0}} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster sg13g2_buf_4]
+    set repeater_master [[ord::get_db] findMaster sg13g2_buf_8]
+    set repeaters 0
     set long_nets {}
     # Repair's wire buffers leave some leaves as signal nets: a leaf is found by its loads, not its type.
     # The tree builder's dummy loads (clkload*) go with their group.
@@ -276,6 +284,7 @@ proc buffer_long_clock_leaves {max_span root} {
     set count 0
     foreach entry $long_nets {
         lassign $entry net sinks span
+        lassign [[net_driver $net] getAvgXY] ok driver_x driver_y
         set index 0
         foreach group [pull_sink_pairs $sinks 150.0] {
             incr index
@@ -292,13 +301,33 @@ proc buffer_long_clock_leaves {max_span root} {
                 incr sum_x $x
                 incr sum_y $y
             }
-            [$buffer findITerm A] connect $net
+            set buffer_x [expr {$sum_x / [llength $group]}]
+            set buffer_y [expr {$sum_y / [llength $group]}]
+            # Repeaters from the driver towards a far group buffer, the last one feeding it
+            set distance [expr {(abs($buffer_x - $driver_x) + abs($buffer_y - $driver_y)) / 1000.0}]
+            set hops [expr {int(ceil($distance / $max_hop))}]
+            set feed_net $net
+            for {set hop 1} {$hop < $hops} {incr hop} {
+                set repeater [odb::dbInst_create $block $repeater_master ${name}_rep${hop}_buf]
+                set repeater_net [odb::dbNet_create $block ${name}_rep${hop}]
+                $repeater_net setSigType CLOCK
+                [$repeater findITerm A] connect $feed_net
+                [$repeater findITerm X] connect $repeater_net
+                set fraction [expr {double($hop) / $hops}]
+                $repeater setLocation [expr {int($driver_x + ($buffer_x - $driver_x) * $fraction)}] \
+                    [expr {int($driver_y + ($buffer_y - $driver_y) * $fraction)}]
+                $repeater setPlacementStatus PLACED
+                set feed_net $repeater_net
+                incr repeaters
+            }
+            [$buffer findITerm A] connect $feed_net
             [$buffer findITerm X] connect $group_net
-            $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+            $buffer setLocation $buffer_x $buffer_y
             $buffer setPlacementStatus PLACED
             incr count
         }
         puts [format "clock leaf: %s, %d sinks over %.0f um, %d buffers" [$net getName] [llength $sinks] $span $index]
     }
+    puts "clock leaf: $count group buffers, $repeaters repeaters at most $max_hop um apart"
     return $count
 }
