@@ -158,6 +158,12 @@ Integration notes for the top-level owner: `doc/integration.rst`.
   `wr_data` only while `wr_valid` is 0; proof `bank_write_data` (abc pdr, two copies of `bank_ports` with
   `wr_data` free while `wr_valid` is 0; broken copy fails) shows that such data reaches no output of
   `bank_ports` and no SRAM write. Sign-off still lists them: its own proof does not use the project's.
+- Scan flush of the final netlist (`make scan-flush FLUSH_STAGE=final`, `tests/scan`): the tracer follows
+  each chain from `scan_in` to `scan_out` with the placement copies beside their originals. A copy counts as
+  its original once checked (same cell family; SCE, D, clock and reset from the same nets; SCD from the same
+  stage at the same polarity), so the next stage or its copy may hang on either's output. R8's final
+  netlist: 8 of 8 chains flush, 117 copies beside them. Fail demos: `make -C tests/scan broken
+  BREAK=sce|scd|clone|feed` (`feed`: a stage skipped through a copy's Q; chain 4 fails on R8's netlist).
 - SRAM pins: buffers at every pin edge (`flow/sram_pins.tcl`) and a check at placement that fails the stage
   (`write_sram_pin_report`); R6's electrical items all pass.
 - Placement estimates corrected to the extraction per corner from a measurement on R2's routed database
@@ -173,10 +179,6 @@ Integration notes for the top-level owner: `doc/integration.rst`.
   at the input of a leaf buffer that the second ECO round adds at the far end of a long clk_cfg leaf (R8,
   `signoff/pending` row `clock-report`); its sinks 0.064 ns. Next step: a repeater on the long leaf ahead
   of the far buffers, or the register port's input registers placed nearer each other.
-- Scan flush of the final netlist (own check): chain 4 refused, because the cloning pass that copies a
-  cloned register's predecessor (`lanes[1].u_lane.u_cmac.s3_z[21]`) makes one copy feed another copy's SCD,
-  and the tracer accepts no copy feeding a flop. The copies hold their originals' values in both modes; the
-  check stays as written and fails until the clone step or the tracer's rule is settled.
 - R7's clean-clone build ran its ECO stages on later commits than its earlier stages, and
   `flow/pull_registers.tcl` changed after its first ECO round (the second round's clock steps were added):
   a `make signoff` in that folder would rerun the ECO rounds. The record ran the sign-off target's commands
@@ -202,7 +204,8 @@ with numpy, and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
   the final netlist, the TopMetal2 check, the four-state check, the clock-tree report and the clone report.
   `SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv`. About 2.5 hours at 4 threads and
   the router at 8 (R6: synthesis to final 1 h 50 min, sign-off 29 min); sign-off alone peaks near 20 GB.
-  The own checks run only after a sign-off run that exits 0; after a FAIL, run them as make targets.
+  Every own check runs after the sign-off run, whatever its verdict; the target fails at the end and names
+  the sign-off run and each own check that failed.
 - `make views`, `make views-commit`: the hand-off views, and the committed copies in `views/`.
 - `make clock-report`, `make clone-report`, `make unit-picture`, `make congestion-map`: reports on the
   databases (`FLOW_REPORTS_FROM` names another build folder to read).
