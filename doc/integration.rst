@@ -6,8 +6,8 @@ three instances, one per sector. This sheet gives what you need to place, supply
 instance. Port behaviour is in the stc interface document.
 
 Every figure below names the run that made it and the make target that regenerates it. The figures are those
-of run R6, the record run, whose database is the best signed-off one so far. Pin and outline tables are
-unchanged from run R2, whose abstract equals R6's. Tables marked as generated are rewritten from the
+of run R10, ``make signoff`` from a clean clone, signed off (SIGNOFF PASS). Pin and outline tables are
+unchanged from run R2, whose abstract equals R10's byte for byte. Tables marked as generated are rewritten from the
 committed views by ``make view-tables``, which ``make views-commit`` runs after it copies the views.
 
 Views
@@ -118,8 +118,8 @@ out as the table gives.
 =============================================  ===========================  ==================================
 Share                                          Limit                        Measured
 =============================================  ===========================  ==================================
-Macro, from its TopMetal1 pins to every cell   0.5% (6.0 mV at 1.20 V)      VSS 0.100% (1.20 mV), VDD 0.098%
-                                                                            (1.17 mV); run R6, sign-off
+Macro, from its TopMetal1 pins to every cell   0.5% (6.0 mV at 1.20 V)      VSS 0.122% (1.46 mV), VDD 0.105%
+                                                                            (1.26 mV); run R10, sign-off
                                                                             ``ir``, ``make signoff``
 Chip, from its supply to the macro's pins      1.5% (18.0 mV at 1.20 V)     Your level's analysis
 Sum                                            2% (24.0 mV at 1.20 V)
@@ -128,8 +128,8 @@ Sum                                            2% (24.0 mV at 1.20 V)
 - The macro's figure is the typical corner at the workload's power, and it holds each of the 171 TopMetal1
   pin shapes of a rail at the supply along its full length. The drop along the straps between your
   TopMetal2 crossings therefore falls in your share.
-- Sign-off holds the macro to the full 2%. Run R6 meets the 0.5% share by 0.40 points.
-- At 155.9 mW and 1.20 V one instance draws about 130 mA (run R6, typical corner, workload).
+- Sign-off holds the macro to the full 2%. Run R10 meets the 0.5% share by 0.38 points.
+- At 158.3 mW and 1.20 V one instance draws about 132 mA (run R10, typical corner, workload).
 
 Clocks and port timing
 ----------------------
@@ -171,7 +171,7 @@ the setup figure, counted from the clock edge at the macro's clock pin. It meets
 earlier than the hold figure. A budget of *B* corresponds to an arrival of the mean insertion delay plus *B*.
 An output is valid at the clock-to-output figure after the edge at the macro's clock pin.
 
-Port arcs, run R6 (generated from ``views/stc_slow_1p08V_125C.lib`` and ``views/stc_fast_1p32V_m40C.lib``):
+Port arcs, run R10 (generated from ``views/stc_slow_1p08V_125C.lib`` and ``views/stc_fast_1p32V_m40C.lib``):
 
 .. include:: views_timing.inc
 
@@ -192,13 +192,17 @@ Sign-off measures the mean arrival with the constraints' ``sg13g2_buf_4`` drivin
 figures lie above the models' undriven ones.
 
 ======================================  ===============  ===============  ===============
-Run R6, sign-off ``clocks``             slow_1p08V_125C  typ_1p20V_25C    fast_1p32V_m40C
+Run R10, sign-off ``clocks``            slow_1p08V_125C  typ_1p20V_25C    fast_1p32V_m40C
 ======================================  ===============  ===============  ===============
-``clk_core`` mean port-register arrival 3.463 ns         2.234 ns         1.554 ns
-``clk_cfg`` mean port-register arrival  1.480 ns         0.946 ns         0.643 ns
-``clk_core`` port registers from mean   0.172 ns         0.100 ns         0.068 ns
-``clk_cfg`` port registers from mean    0.076 ns         0.041 ns         0.029 ns
+``clk_core`` mean register arrival      3.453 ns         2.236 ns         1.560 ns
+``clk_cfg`` mean register arrival       1.668 ns         1.080 ns         0.743 ns
+``clk_core`` port registers from mean   0.138 ns         0.090 ns         0.064 ns
+``clk_cfg`` port registers from mean    0.510 ns         0.321 ns         0.222 ns
 ======================================  ===============  ===============  ===============
+
+- The ``clk_cfg`` port registers spread by up to 0.510 ns at slow (sign-off's limit 0.6 ns): the register
+  port's input registers lie up to 2.3 mm apart, and the far ones sit behind leaf repeaters. Keep the
+  ``cfg_*`` budgets as the table of budgets gives them; they already allow for it.
 
 ``make signoff`` regenerates these figures (``build/signoff/stc/report.json``).
 
@@ -208,8 +212,8 @@ Power
 ======  ==========  ===============  =========================================================  ======
 Mode    Power       Corner           Parts                                                      Run
 ======  ==========  ===============  =========================================================  ======
-func    155.9 mW    typ_1p20V_25C    clock network 48.3 mW, sequential 57.2 mW, combinational   R6
-                                     44.7 mW, SRAMs 5.7 mW, leakage 0.04 mW
+func    158.3 mW    typ_1p20V_25C    clock network 49.0 mW, sequential 57.1 mW, combinational   R10
+                                     46.4 mW, SRAMs 5.7 mW, leakage 0.04 mW
 shift   not run
 ======  ==========  ===============  =========================================================  ======
 
@@ -218,7 +222,7 @@ shift   not run
   ``make signoff`` regenerates it.
 - The workload's activity comes from a simulation without cell delays, so glitch power is left out.
 - Sign-off measures power in the workload's mode only, so scan shift has no figure.
-- Three instances take 496 mW at the typical corner in functional operation.
+- Three instances take 475 mW at the typical corner in functional operation.
 
 What the macro needs from your level
 ------------------------------------
@@ -245,7 +249,7 @@ Scan
 ======  ========================  ===============================================  ==================
 Chains  Length                    Domains                                          Run
 ======  ========================  ===============================================  ==================
-8       1,988 to 1,989 registers  Chains 1 to 4 pass both clocks, through 4        R2, ``make scan``
+8       1,985 to 1,991 registers  Chains 1 to 4 pass both clocks, through 4        R10, ``make signoff``
                                   lock-up latches. Chains 0, 5, 6 and 7 hold only
                                   ``clk_core`` registers.
 ======  ========================  ===============================================  ==================
@@ -258,10 +262,11 @@ Chains  Length                    Domains                                       
 Status
 ------
 
-The macro is not signed off. In run R6, setup at the slow corner misses by 0.629 ns on 49 paths inside the
-macro, and hold misses by 0.084 ns (slow), 0.060 ns (typical) and 0.034 ns (fast) on 40 scan-data paths
-into the despreader. Every SRAM pin meets its slew and capacitance limits. The timing models hold only the
-port paths, so none of these misses shows in them.
+Run R10 is signed off: SIGNOFF PASS, 30 checks, in ``func`` and ``shift`` at the slow, typical and fast
+corners. Worst setup slack +0.026 ns at slow, worst hold slack +0.050 ns at fast, inside the macro. Every
+SRAM pin meets its slew and capacitance limits. Both clock trees meet the specification's insertion (at most
+4.2 ns), skew (at most 1.0 ns) and slew (at most 0.3 ns) targets at slow. The scan flush passes on all 8
+chains of the final netlist.
 
 Pin list
 --------

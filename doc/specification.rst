@@ -106,8 +106,13 @@ Only the uncommon part of two sinks' clock paths costs setup slack, at 10% of it
 launch and capture). Sinks under one leaf cluster or one clock gate share all but the last one or two
 levels.
 
-``clk_cfg`` enters beside ``clk_core`` and clocks only ``cfg_if`` and its synchronisers near the east
-edge, so it needs no trunk. Its tree is about 1.2 ns deep at the slow corner.
+``clk_cfg`` enters beside ``clk_core`` and clocks only ``cfg_if`` and its synchronisers: 83 sinks, whose
+register-port input registers lie over the register file, up to 2.3 mm apart (run R8). The same three
+targets hold for it. The tree builder's leaves there span up to 2.3 mm, so the second ECO round gives each
+leaf over 500 um one ``sg13g2_buf_4`` per pair of sinks within 150 um, and feeds a buffer more than 400 um
+from the leaf's driver through ``sg13g2_buf_8`` repeaters at most 400 um apart (run R8's 0.312 ns at the
+far buffers' inputs came from one driver over 2.2 mm of leaf). Run R10: insertion 1.466 to 2.178 ns, skew
+0.713 ns, slew 0.170 ns at slow.
 
 Units
 -----

@@ -144,13 +144,41 @@ same report. Excerpts of the reports are in ``excerpts/``, pictures in ``images/
      - 0
      - see signoff.csv
      - R7's layout to the first ECO round
+   * - R9
+     - d041252, clean clone
+     - ``make signoff SIGNOFF_ARGS=--record``; sign-off killed by the out-of-memory killer after 729 s
+     - +0.03 (flow)
+     - 0
+     - +0.04 (flow)
+     - 0
+     - not run
+     - R8's layout, stage for stage
+   * - T2
+     - R8's first ECO round, flow 23b75d5
+     - second ECO round with clk_cfg leaf repeaters, final, views; sign-off timing groups (11 of 11)
+     - +0.026
+     - 0
+     - +0.050
+     - 0
+     - not run
+     - 25 repeaters more than R8
+   * - R10
+     - 23b75d5, clean clone (views b7bf87e)
+     - ``make signoff SIGNOFF_ARGS=--record``: SIGNOFF PASS, 30 checks; every own check passes
+     - +0.026
+     - 0
+     - +0.050
+     - 0
+     - see signoff.csv
+     - 68.62% of the core
 
 Timing of R4, R5 and T1 is the flow's own (global-route estimates for R4 and T1, the final stage's
-extraction for R5); R6's to R8's are sign-off's (``signoff.csv``).
+extraction for R5); R6's to R8's, T2's and R10's are sign-off's (``signoff.csv`` holds R10's); R9's is the
+final stage's own.
 
 Timing of R1 and R2 is sign-off's on extracted parasitics (worst over modes and corners; setup at
 slow_1p08V_125C, hold at fast_1p32V_m40C); R1's sign-off ran out of memory before drc and lvs.
 
 Records of the runs that decided something are ``P1.rst``, ``P2.rst``, ``P3.rst``, ``R1.rst``,
-``R2.rst``, ``R3.rst`` (a failed second ECO round), ``R4.rst``, ``R5.rst`` (with trial T1), ``R6.rst``, ``R7.rst`` and ``R8.rst``. The main figures of R2's whole sign-off run are in ``signoff.csv`` (written by
+``R2.rst``, ``R3.rst`` (a failed second ECO round), ``R4.rst``, ``R5.rst`` (with trial T1), ``R6.rst``, ``R7.rst``, ``R8.rst``, ``R9.rst`` and ``R10.rst`` (with trial T2). The main figures of R10's whole sign-off run are in ``signoff.csv`` (written by
 ``signoff run ... --record``).

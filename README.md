@@ -6,52 +6,50 @@ at spreading factor 16 and adapts each user's eight combining weights on every s
 with CORDIC Givens rotations in two lanes. It holds five SRAMs: a 256x64 chip buffer and four 256x32
 two-port factor banks.
 
-![Routed stc](runs/images/R8_8_final_small.png)
+![Routed stc](runs/images/R10_8_final_small.png)
 
-Routed layout of run R8: chip buffer at the south-west corner, lane 0 banks at the west end of their band,
-lane 1 banks mirrored at the east end, pins on their edges. Full size: `runs/images/R8_8_final.png`;
+Routed layout of run R10: chip buffer at the south-west corner, lane 0 banks at the west end of their band,
+lane 1 banks mirrored at the east end, pins on their edges. Full size: `runs/images/R10_8_final.png`;
 placement by unit (R6): `runs/images/R6_4_place_units.png` (legend `runs/excerpts/R6_4_place_units.txt`).
 
-**Status: SIGNOFF PASS, release 1.0.** `signoff run signoff/stc.toml --release` on R8's build at commit
-1418281 (tag v1.0) ends SIGNOFF PASS, 31 checks passed, lock, frozen and levels not applicable
-(`runs/excerpts/R8_release_summary.txt`). Run R8 (R7's clean clone at c6e1429: R7's second ECO round again with the
-clk_cfg leaf buffers paired by distance, then final, views and `signoff run signoff/stc.toml --record`;
-modes `func` and `shift`, corners slow, typical and fast) ends SIGNOFF FAIL with 29 checks passed, failed
-`clocks` only on two stale pending rows of R7's miss: all 16 of its measured items pass. The rows were then
-removed (1418281). Setup +0.026 ns at slow and hold +0.050 ns are met in both modes at all three corners;
-DRC, LVS, routing, antennas, IR drop, electrical, clocks, crossings, equivalence, gate-level simulation,
-size and the outline goal pass (`runs/excerpts/R8_signoff_summary.txt`, `runs/R8.rst`, `runs/R7.rst`).
-Own checks: TopMetal2 and four-state pass (R7's build); the clock report fails on clk_cfg's worst tree pin
-at slow (0.312 ns against 0.3; its sinks 0.064 ns), clk_core meets its three targets; the scan flush fails
-on chain 4 (R7's build; a register copy feeds another copy's scan input, which its tracer refuses).
+**Status: SIGNOFF PASS, every own check passes.** Run R10: `make signoff SIGNOFF_ARGS=--record` in a clean
+clone at 23b75d5 with an empty build folder, the flow from synthesis to GDS, the views, the whole sign-off
+run and the own checks in one command (174 min). Before its sign-off step the clone was fast-forwarded to
+b7bf87e, which adds only the views committed from trial T2 (no stage input changed, no stage reran).
+Sign-off: SIGNOFF PASS, 30 checks passed; lock, frozen, levels and record not applicable
+(`runs/excerpts/R10_signoff_summary.txt`). Modes `func` and `shift`, corners slow, typical and fast: setup
++0.026 ns at slow and hold +0.050 ns at fast are the worst. Own checks: scan flush 8 of 8 chains,
+TopMetal2, four-state, clock report (both clocks meet insertion, skew and slew at slow) and clone report
+pass (`runs/R10.rst`). Release 1.0 (tag v1.0, R8's build at 1418281) stays as recorded in `runs/R8.rst`.
 
 ## Targets and results
 
-Sign-off figures are from run R8 (`runs/excerpts/R8_signoff_summary.txt`, `runs/signoff.csv`) unless a row
-names R7 or R6; R8 repeats R7's layout up to the second ECO round.
+Sign-off figures are from run R10 (`runs/excerpts/R10_signoff_summary.txt`, `runs/signoff.csv`) unless a row
+names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, func and shift, slow_1p08V_125C | setup and hold slack at least 0 | setup +0.026 ns (worst: `u_chip_buf.memory.macro` to `u_chip_buf.read_data[16]`, `runs/excerpts/R8_worst_setup_path.txt`); hold +0.050 ns worst over corners: met | R8 |
-| Core clock, typ and fast corners | slack at least 0 | met (sign-off `slack`: 39 of 39 items) | R8 |
-| Clock-pin slew, typical | at most 150 ps | clk_cfg 42 ps, clk_core 77 ps: met (R7: 206 ps on 2 clk_cfg pins) | R8 |
-| Slew, capacitance, fan-out | Liberty's, SRAM pins included | met (sign-off `electrical`: 19 of 19 items) | R7 |
-| Throughput | at most 36.0 core clocks per soft symbol | 36.000 | R7 bench |
-| Function | bit-exact to the C model | 15 of 15 bench runs pass; gate-level on the synthesis and final netlists: 22 of 22 | R7 |
-| Rotation loop | at most 22 core clocks, 15 specified | 15 in every update of both lanes at the factor-bank SRAM pins on RTL and on the final netlist (R6 record: `runs/excerpts/R6_loop_latency_final.txt`; R7's gatesim passes the same check) | R6, R7 gatesim |
-| Coverage | 90% lines and branches | pass (sign-off `coverage`: 3 of 3 items) | R7 |
-| Mutants | 85% of 30, 70% of 20 control | pass with survivors 14, 25, 100, 101, 108 (22 now caught by `test=halt`) | R7 |
-| Cells | at most 150,000 (twice the corrected 75,000) | sign-off `size` passes; 241,006 cells in all after routing (buffers and ties included) | R7 |
-| Outline | 4:1, fixed at RTL freeze, die at most 4,642,560 um2 | die 4309.44 x 1077.30 um (4,642,560 um2); 55.56% at the floorplan, 68.51% after global route | R7 |
-| Macros | 5 SRAMs | 1 RM_IHPSG13_1P_256x64, 4 RM_IHPSG13_2P_256x32; 478,247 um2 | R7 |
-| Routing layers | signals Metal2 to Metal5, grid Metal5 and TopMetal1 | sign-off `routing` passes (6 of 6) | R7 |
-| Static IR drop | at most 2% per rail | sign-off `ir` passes (2 of 2); R6 read VSS 0.100%, VDD 0.098% | R7, R6 |
-| Power | reported | 158.2 mW at typ_1p20V_25C on the workload run | R8 |
-| DRC, LVS | clean | pass (main rules; extra rules and density not run) | R7 |
-| TopMetal2 | free for the top level; TM2.bR spacing | 0 shapes, 0 violations | R7, own check |
-| Clock tree, slow | insertion at most 4.2 ns, skew at most 1.0 ns, slew at most 0.3 ns (specification) | `clk_core` 3.752 ns, skew 0.967 ns, slew 0.277 ns: met; `clk_cfg` tree slew 0.312 ns at a leaf buffer's input (sinks 0.064 ns): missed (`runs/excerpts/R8_clock_summary.txt`) | R8, own check |
-| Scan | full scan, 8 chains | 8 chains of 1,985 to 1,991 flops; flush of the final netlist: 7 of 8 chains traced, chain 4 refused (copy feeds a copy's SCD) | R7, own check |
-| Four-state reset | no control output unknown after reset | pass (Icarus, RTL) | own check, R7 build |
+| Core clock, func and shift, slow_1p08V_125C | setup and hold slack at least 0 | setup +0.026 ns (worst: `u_chip_buf.memory.macro` to `u_chip_buf.read_data[16]`, `runs/excerpts/R10_worst_setup_path.txt`); hold +0.050 ns worst over corners: met | R10 |
+| Core clock, typ and fast corners | slack at least 0 | met (sign-off `slack`: 39 of 39 items) | R10 |
+| Clock-pin slew, typical | at most 150 ps | 77 ps worst (sign-off `clocks`: 16 of 16 items) | R10 |
+| Port registers from the mean clock arrival | clk_core 0.5 ns, clk_cfg 0.6 ns (sign-off, func) | clk_core 0.138 ns, clk_cfg 0.510 ns at slow: met | R10 |
+| Slew, capacitance, fan-out | Liberty's, SRAM pins included | met (sign-off `electrical`: 19 of 19 items) | R10 |
+| Throughput | at most 36.0 core clocks per soft symbol | 36.000 | R10 bench |
+| Function | bit-exact to the C model | 15 of 15 bench runs pass; gate-level on the synthesis and final netlists: 22 of 22 | R10 |
+| Rotation loop | at most 22 core clocks, 15 specified | 15 in every update of both lanes at the factor-bank SRAM pins, on RTL (bench) and on the final netlist (`runs/excerpts/R10_loop_latency_final.txt`: lane 0 9,216 write-backs, lane 1 8,928, min 15 max 15) | R10 |
+| Coverage | 90% lines and branches | lines 99.5%, branches 98.7% | R10 |
+| Mutants | 85% of 30, 70% of 20 control | 93.3% (28 of 30), 85% (17 of 20); survivors 14, 25, 100, 101, 108, each shown equivalent by a proof in `tests/proofs` | R10 |
+| Cells | at most 150,000 (twice the corrected 75,000) | sign-off `size` passes; 115,050 logic cells; 241,006 cells in all after synthesis (buffers and ties included) | R10 |
+| Outline | 4:1, fixed at RTL freeze, die at most 4,642,560 um2 | die 4309.44 x 1077.30 um (4,642,560 um2); 68.62% of the core after routing | R10 |
+| Macros | 5 SRAMs | 1 RM_IHPSG13_1P_256x64, 4 RM_IHPSG13_2P_256x32; 478,247 um2 | R10 |
+| Routing layers | signals Metal2 to Metal5, grid Metal5 and TopMetal1 | sign-off `routing` passes (6 of 6); 7.62 m of wire, 0 router violations | R10 |
+| Static IR drop | at most 2% per rail | VSS 0.122%, VDD 0.105% | R10 |
+| Power | reported | 158.3 mW at typ_1p20V_25C on the workload run | R10 |
+| DRC, LVS | clean | pass (main rules; extra rules and density not run) | R10 |
+| TopMetal2 | free for the top level; TM2.bR spacing | 0 shapes, 0 violations | R10, own check |
+| Clock tree, slow | insertion at most 4.2 ns, skew at most 1.0 ns, slew at most 0.3 ns (specification) | `clk_core` 3.752 ns, skew 0.967 ns, slew 0.277 ns; `clk_cfg` 2.178 ns, skew 0.713 ns, slew 0.170 ns: met (`runs/excerpts/R10_clock_summary.txt`) | R10, own check |
+| Scan | full scan, 8 chains | 8 chains of 1,985 to 1,991 flops, 117 placement copies beside them; flush of the final netlist: 8 of 8 | R10, own check |
+| Four-state reset | no control output unknown after reset | pass (Icarus, RTL) | R10, own check |
 
 ## RTL freeze and the change after it
 
@@ -92,11 +90,15 @@ on the upper tree (the specification, Clock tree, with its targets: insertion at
 `clk_core` at most 1.0 ns, clock slew at most 0.3 ns at slow). `make clock-report` measures insertion,
 skew and slew of each clock at each corner and mode on the final layout (`flow/clock_report.tcl`; it fails
 on R2's layout, insertion 4.264 ns and slew 0.354 ns, and its fail demos on a missing SPEF, a tight limit
-and a cut table). On R8's final layout at slow, `clk_core` arrives at 2.785 to 3.752 ns, skew 0.967 ns,
-worst tree slew 0.277 ns, sinks 0.112 ns (all met); `clk_cfg` 1.465 to 1.983 ns, skew 0.518 ns, sinks
-0.064 ns, worst tree pin 0.312 ns (missed, Open items): `runs/excerpts/R8_clock_summary.txt`. The tree stage splits gated branches over 8
-sinks; the second ECO round adds one `sg13g2_buf_2` on the clock pin of 5 registers (useful skew, the last
-setup misses were captured 0.39 and 0.61 ns early) and buffers six long clk_cfg leaves.
+and a cut table). On R10's final layout at slow, `clk_core` arrives at 2.785 to 3.752 ns, skew 0.967 ns,
+worst tree slew 0.277 ns, sinks 0.112 ns; `clk_cfg` 1.466 to 2.178 ns, skew 0.713 ns, worst tree slew
+0.170 ns, sinks 0.054 ns: all met (`runs/excerpts/R10_clock_summary.txt`). The tree stage splits gated
+branches over 8 sinks. The second ECO round adds one `sg13g2_buf_2` on the clock pin of 5 registers
+(useful skew, the last setup misses were captured 0.39 and 0.61 ns early), and on six clk_cfg leaves over
+500 um 23 `sg13g2_buf_4` (one per pair of sinks within 150 um) and 25 `sg13g2_buf_8` repeaters, so that no
+hop from a leaf's driver exceeds 400 um. R8 had no repeaters: one `sg13g2_buf_16` drove buffers 991 and
+1,152 um away, whose inputs read 0.312 ns. The repeaters move clk_cfg's port registers to 0.510 ns from
+their mean at slow (sign-off's limit 0.6 ns; R8 0.361 ns).
 
 ## Fan-out risks
 
@@ -116,8 +118,11 @@ Before and after at placement, slow corner, func (`flow/risk_report.tcl`; R2 aga
 Every register of the lanes and the scheduler that drives more than 40 loads is copied at placement from
 the placed timing (`flow/clone.tcl`). `make clone-report` (`flow/clone_report.tcl`) lists each rotation and
 MAC register over 40 loads and each copy, with loads and slack before cloning, at placement and on the
-final layout: `runs/excerpts/R6_clone_report.txt`. R6: 43 registers, 122 copies; no rotation or MAC register
-is over 40 loads at placement or on the final layout.
+final layout, slow corner, func: `runs/excerpts/R10_clone_report.txt` (R10's `make signoff`; R8's final
+database gives the same table, `runs/excerpts/R8_clone_report.txt`). R10: 42 registers, 117 copies; no
+rotation or MAC register is over 40 loads at placement or on the final layout (before cloning up to 602;
+after, at most 40). Worst slack at Q: originals -0.586 ns before cloning, -0.001 ns at placement,
++0.028 ns on the final layout; copies +0.024 ns at placement, +0.044 ns final.
 
 ## Hand-off views
 
@@ -135,7 +140,8 @@ is over 40 loads at placement or on the final layout.
 | C model | `make model` builds `build/model/stc_model`; run it as `build/model/stc_model CASE_DIR -o expected.txt` |
 
 `make views-commit` copies the LEF and both Liberty models into `views/` and regenerates the integration
-tables; sign-off's `rebuilt` check holds the committed copies to the rebuilt views (R7: 3 of 3 pass).
+tables; sign-off's `rebuilt` check holds the committed copies to the rebuilt views (R10: 3 of 3 pass, 0
+Liberty entries differ).
 Integration notes for the top-level owner: `doc/integration.rst`.
 
 ## Closed
@@ -147,7 +153,7 @@ Integration notes for the top-level owner: `doc/integration.rst`.
   (`make unit-test`).
 - Top-level bench: 15 runs, every soft symbol and tag compared with the model; the rotation loop timed at
   the factor-bank SRAM pins on RTL and netlists; a listed fault (one more loop stage,
-  `tests/faults/loop_extra_stage.patch`) turns it from pass to fail (sign-off `faults`, R6: pass).
+  `tests/faults/loop_extra_stage.patch`) turns it from pass to fail (sign-off `faults`, R10: pass).
 - Mutant survivors: 17 and 106 are killed by the SRAM pin checks; 22 by the bench's HALTED check (HALTED at
   least 9 clocks after the lanes' last factor-bank access and none after it until resume, timed at the SRAM
   pins; caught by `test=halt`); 14, 101 and 108 are proved equivalent by `make -C tests/proofs` (SBY, abc
@@ -161,34 +167,38 @@ Integration notes for the top-level owner: `doc/integration.rst`.
 - Scan flush of the final netlist (`make scan-flush FLUSH_STAGE=final`, `tests/scan`): the tracer follows
   each chain from `scan_in` to `scan_out` with the placement copies beside their originals. A copy counts as
   its original once checked (same cell family; SCE, D, clock and reset from the same nets; SCD from the same
-  stage at the same polarity), so the next stage or its copy may hang on either's output. R8's final
-  netlist: 8 of 8 chains flush, 117 copies beside them. Fail demos: `make -C tests/scan broken
+  stage at the same polarity), so the next stage or its copy may hang on either's output. R10's final
+  netlist: 8 of 8 chains flush, 117 copies beside them (R8's: the same). Fail demos: `make -C tests/scan broken
   BREAK=sce|scd|clone|feed` (`feed`: a stage skipped through a copy's Q; chain 4 fails on R8's netlist).
 - SRAM pins: buffers at every pin edge (`flow/sram_pins.tcl`) and a check at placement that fails the stage
-  (`write_sram_pin_report`); R6's electrical items all pass.
+  (`write_sram_pin_report`); R10's electrical items all pass (19 of 19).
 - Placement estimates corrected to the extraction per corner from a measurement on R2's routed database
   (`flow/correlation.tcl`, `runs/excerpts/R2_correlation.txt`); repair on the global routes before detailed
   routing; wires cut every 400 um; the register port's clk_core registers in a region over the register file.
 - Flow stages, each saving a database under `build/flow/`, from synthesis to GDS with the ECO; hand-off views.
-- CI from a fresh clone with an empty HOME passed in 24 minutes at 1e23245 (beside flow runs), 19 minutes
-  at 3088705, and in 27 minutes beside a
-  sign-off run (d98eecd).
+- Clock tree: both clocks meet the specification's insertion, skew and slew targets at slow on the final
+  layout (R10, `make clock-report`).
+- One command rebuilds every result from committed files: `make signoff` in a clean clone (R10, 174 min).
+- CI from a fresh clone with an empty HOME (`.ci/run`) passed in 28 minutes at cc08405, beside two flow
+  runs; earlier at c1fc27d (37 min), 1e23245, 3088705 and d98eecd.
 
 ## Open items
-- Clock tree, own check at slow: clk_cfg's worst tree pin 0.312 ns against the specification's 0.3 ns,
-  at the input of a leaf buffer that the second ECO round adds at the far end of a long clk_cfg leaf (R8,
-  `signoff/pending` row `clock-report`); its sinks 0.064 ns. Next step: a repeater on the long leaf ahead
-  of the far buffers, or the register port's input registers placed nearer each other.
-- R7's clean-clone build ran its ECO stages on later commits than its earlier stages, and
-  `flow/pull_registers.tcl` changed after its first ECO round (the second round's clock steps were added):
-  a `make signoff` in that folder would rerun the ECO rounds. The record ran the sign-off target's commands
-  one by one. A fresh clone at the current commit rebuilds everything from committed files.
+- Release 1.0 (tag v1.0) is R8's layout, without the clk_cfg repeaters: its own clock report misses clk_cfg
+  slew (0.312 ns against 0.3 ns) and its views are not the current ones. R10's layout has had no
+  `--release` run.
+- clk_cfg's port registers stand 0.510 ns from their mean arrival at slow (sign-off's limit 0.6 ns): the
+  repeaters put the far registers 0.2 ns later. The top's budgets for `cfg_*` count from the mean.
+- R10's clone was fast-forwarded from 23b75d5 to b7bf87e before its sign-off step, to take the views of
+  trial T2; the commits between change no stage input. A fresh clone at b7bf87e or later repeats R10
+  without it.
+- R9's sign-off run was stopped by the out-of-memory killer (R10's ECO ran beside it); R9 is no sign-off
+  result.
 - The ECO's own view is optimistic on the nets it changes (EST-0027); the second round on the first round's
   extraction takes that up (R7: first round +0.003 ns in its view, -0.07 ns extracted; final +0.026 ns).
 - The kit's extra DRC rules and the density rules were not run (`decks.extra_rules = false`, allowed over
   10,000 cells as at a release): R1's whole run with them ran out of memory.
 - No shift-mode Liberty model.
-- The bench's runs take 49 s together (sign-off notes over 40 s).
+- The bench's runs took 49 s together in R7 (sign-off notes over 40 s); R10 read 31 s.
 
 ## Build and test
 
@@ -202,8 +212,11 @@ with numpy, and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
   checks.
 - `make signoff`: the flow to GDS with the ECO, the views, the whole sign-off run, then the scan flush of
   the final netlist, the TopMetal2 check, the four-state check, the clock-tree report and the clone report.
-  `SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv`. About 2.5 hours at 4 threads and
-  the router at 8 (R6: synthesis to final 1 h 50 min, sign-off 29 min); sign-off alone peaks near 20 GB.
+  `SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv`. About 3 hours at 4 threads and
+  the router at 8 (R10: 174 min, of which sign-off 22 min and the own checks 6); sign-off alone peaks near
+  20 GB: run nothing heavy beside it on a 48 GiB machine (R9's sign-off was killed so).
+- `python3 runs/make_excerpts.py RUN SIGNOFF_OUT FLOW_BUILD REPORTS "WHAT"`: a run's excerpts and pictures
+  for `runs/`.
   Every own check runs after the sign-off run, whatever its verdict; the target fails at the end and names
   the sign-off run and each own check that failed.
 - `make views`, `make views-commit`: the hand-off views, and the committed copies in `views/`.
@@ -244,4 +257,7 @@ Figures above name these runs; the table and the records are in `runs/`.
 | R6 | 4ced901 (ECO from ba1c5fe), clean clone | both-direction CORDIC iteration, clock-gate delay in the ECO; `make signoff SIGNOFF_ARGS=--record` | FAIL: slack (setup -0.629 ns, hold -0.084 ns), electrical (stale pending row only); 28 checks pass |
 | R7 | RTL a50913f, flow to b584d30, clean clone; sign-off at ea6eb63 | prefix adders, two ECO rounds with register pull, useful skew and clk_cfg leaf buffers; `signoff run --record` | FAIL: clocks only (typ slew 206 ps on 2 clk_cfg pins); setup +0.026 ns, hold +0.050 ns; 29 checks pass |
 | R8 | R7's clone at c6e1429, release at 1418281 | R7's second ECO round again, clk_cfg leaf buffers by distance; `signoff run --record`, then `--release` | record: FAIL on two stale pending rows only (clocks' items all pass); setup +0.026 ns, hold +0.050 ns; release at 1418281: SIGNOFF PASS, 31 checks |
-| CI | 4392a46, 73f02ef, 3088705, d98eecd, 1e23245, c1fc27d | `.ci/run` from a fresh clone, empty HOME | passed in 18, 19, 19, 27, 24 and 37 min (the last three beside flow runs; c1fc27d adds the 13-minute proofs) |
+| R9 | d041252, clean clone | `make signoff SIGNOFF_ARGS=--record` on R8's flow | flow repeats R8 stage for stage (final timing report equal line for line); sign-off killed by the out-of-memory killer after 729 s (20 checks passed); no result |
+| T2 | R8's first ECO round, flow 23b75d5 | second ECO round with clk_cfg leaf repeaters, final, views; `signoff run --only` timing groups | clk_cfg slew 0.170 ns (R8 0.312); setup +0.026 ns, hold +0.050 ns; 11 of 11 groups pass; views committed (b7bf87e) |
+| R10 | 23b75d5, clean clone (views b7bf87e) | `make signoff SIGNOFF_ARGS=--record`: flow, views, whole sign-off, own checks | SIGNOFF PASS, 30 checks; setup +0.026 ns, hold +0.050 ns; 158.3 mW; every own check passes; 174 min |
+| CI | 4392a46, 73f02ef, 3088705, d98eecd, 1e23245, c1fc27d, cc08405 | `.ci/run` from a fresh clone, empty HOME | passed in 18, 19, 19, 27, 24, 37 and 28 min (the last four beside flow runs; c1fc27d on adds the proofs) |
