@@ -79,3 +79,11 @@ Own checks
 - TopMetal2: 0 shapes, 0 violations. Four-state: pass.
 - Clock report: pass, both clocks, all three targets at slow (``excerpts/R10_clock_summary.txt``).
 - Clone report: 42 registers, 117 copies, none over 40 loads (``excerpts/R10_clone_report.txt``).
+
+Release run
+-----------
+
+``signoff run signoff/stc.toml --release`` on R10's build in the same clone, fast-forwarded to 879fa6a
+(R10's records; no stage input changed), 1,490 s: SIGNOFF PASS, 31 passed; lock, frozen and levels not
+applicable (``excerpts/R10_release_summary.txt``). The kit's extra DRC rules and density are not run at a
+release of over 10,000 cells (sign-off's note). Tagged v1.1.

@@ -3,6 +3,7 @@
 clone report, rotation-loop latency of the final netlist, and the layout pictures.
 
     python3 runs/make_excerpts.py RUN SIGNOFF_OUT FLOW_BUILD REPORTS "WHAT"
+    python3 runs/make_excerpts.py --release RUN SIGNOFF_OUT "WHAT"     the release run's summary only
 
 RUN names the files (R10 gives R10_signoff_summary.txt and so on). SIGNOFF_OUT is the sign-off run's --out
 folder, FLOW_BUILD the flow's build folder (pictures), REPORTS the folder of the own reports (clock summary,
@@ -28,10 +29,10 @@ def read(path):
     return path.read_text()
 
 
-def signoff_summary(run, out, what):
+def signoff_summary(run, out, what, kind="Sign-off summary"):
     """One line for each check, as sign-off prints them, with every failed item."""
     report = json.loads(read(out / "report.json"))
-    lines = [f"# Sign-off summary, run {run}: {what} (from report.json by {GENERATOR}; check lines and failed items)"]
+    lines = [f"# {kind}, run {run}: {what} (from report.json by {GENERATOR}; check lines and failed items)"]
     for name, check in report["checks"].items():
         status = check["status"].upper()
         items = check["items"]
@@ -103,6 +104,12 @@ def copied(run, path, what, kind):
 
 
 def main():
+    if len(sys.argv) == 5 and sys.argv[1] == "--release":
+        run, out, what = sys.argv[2], Path(sys.argv[3]), sys.argv[4]
+        path = Path(__file__).resolve().parent / "excerpts" / f"{run}_release_summary.txt"
+        path.write_text(signoff_summary(run, out, what, "Release run"))
+        print(f"make_excerpts: wrote {path}")
+        return
     if len(sys.argv) != 6:
         fail(__doc__)
     run, out, build, reports, what = sys.argv[1], Path(sys.argv[2]), Path(sys.argv[3]), Path(sys.argv[4]), sys.argv[5]

@@ -12,7 +12,9 @@ Routed layout of run R10: chip buffer at the south-west corner, lane 0 banks at 
 lane 1 banks mirrored at the east end, pins on their edges. Full size: `runs/images/R10_8_final.png`;
 placement by unit (R6): `runs/images/R6_4_place_units.png` (legend `runs/excerpts/R6_4_place_units.txt`).
 
-**Status: SIGNOFF PASS, every own check passes.** Run R10: `make signoff SIGNOFF_ARGS=--record` in a clean
+**Status: SIGNOFF PASS, release 1.1, every own check passes.** `signoff run signoff/stc.toml --release` on
+R10's build at commit 879fa6a (tag v1.1) ends SIGNOFF PASS, 31 checks passed; lock, frozen and levels not
+applicable (`runs/excerpts/R10_release_summary.txt`, 1,490 s). Run R10: `make signoff SIGNOFF_ARGS=--record` in a clean
 clone at 23b75d5 with an empty build folder, the flow from synthesis to GDS, the views, the whole sign-off
 run and the own checks in one command (174 min). Before its sign-off step the clone was fast-forwarded to
 b7bf87e, which adds only the views committed from trial T2 (no stage input changed, no stage reran).
@@ -20,7 +22,7 @@ Sign-off: SIGNOFF PASS, 30 checks passed; lock, frozen, levels and record not ap
 (`runs/excerpts/R10_signoff_summary.txt`). Modes `func` and `shift`, corners slow, typical and fast: setup
 +0.026 ns at slow and hold +0.050 ns at fast are the worst. Own checks: scan flush 8 of 8 chains,
 TopMetal2, four-state, clock report (both clocks meet insertion, skew and slew at slow) and clone report
-pass (`runs/R10.rst`). Release 1.0 (tag v1.0, R8's build at 1418281) stays as recorded in `runs/R8.rst`.
+pass (`runs/R10.rst`). Release 1.0 (tag v1.0) was R8's build (`runs/R8.rst`).
 
 ## Targets and results
 
@@ -184,8 +186,7 @@ Integration notes for the top-level owner: `doc/integration.rst`.
 
 ## Open items
 - Release 1.0 (tag v1.0) is R8's layout, without the clk_cfg repeaters: its own clock report misses clk_cfg
-  slew (0.312 ns against 0.3 ns) and its views are not the current ones. R10's layout has had no
-  `--release` run.
+  slew (0.312 ns against 0.3 ns) and its views are older. Release 1.1 (tag v1.1) replaces it.
 - clk_cfg's port registers stand 0.510 ns from their mean arrival at slow (sign-off's limit 0.6 ns): the
   repeaters put the far registers 0.2 ns later. The top's budgets for `cfg_*` count from the mean.
 - R10's clone was fast-forwarded from 23b75d5 to b7bf87e before its sign-off step, to take the views of
@@ -216,7 +217,7 @@ with numpy, and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
   the router at 8 (R10: 174 min, of which sign-off 22 min and the own checks 6); sign-off alone peaks near
   20 GB: run nothing heavy beside it on a 48 GiB machine (R9's sign-off was killed so).
 - `python3 runs/make_excerpts.py RUN SIGNOFF_OUT FLOW_BUILD REPORTS "WHAT"`: a run's excerpts and pictures
-  for `runs/`.
+  for `runs/`; `--release RUN SIGNOFF_OUT "WHAT"` the release run's summary.
   Every own check runs after the sign-off run, whatever its verdict; the target fails at the end and names
   the sign-off run and each own check that failed.
 - `make views`, `make views-commit`: the hand-off views, and the committed copies in `views/`.
@@ -259,5 +260,5 @@ Figures above name these runs; the table and the records are in `runs/`.
 | R8 | R7's clone at c6e1429, release at 1418281 | R7's second ECO round again, clk_cfg leaf buffers by distance; `signoff run --record`, then `--release` | record: FAIL on two stale pending rows only (clocks' items all pass); setup +0.026 ns, hold +0.050 ns; release at 1418281: SIGNOFF PASS, 31 checks |
 | R9 | d041252, clean clone | `make signoff SIGNOFF_ARGS=--record` on R8's flow | flow repeats R8 stage for stage (final timing report equal line for line); sign-off killed by the out-of-memory killer after 729 s (20 checks passed); no result |
 | T2 | R8's first ECO round, flow 23b75d5 | second ECO round with clk_cfg leaf repeaters, final, views; `signoff run --only` timing groups | clk_cfg slew 0.170 ns (R8 0.312); setup +0.026 ns, hold +0.050 ns; 11 of 11 groups pass; views committed (b7bf87e) |
-| R10 | 23b75d5, clean clone (views b7bf87e) | `make signoff SIGNOFF_ARGS=--record`: flow, views, whole sign-off, own checks | SIGNOFF PASS, 30 checks; setup +0.026 ns, hold +0.050 ns; 158.3 mW; every own check passes; 174 min |
+| R10 | 23b75d5, clean clone (views b7bf87e); release at 879fa6a | `make signoff SIGNOFF_ARGS=--record`: flow, views, whole sign-off, own checks; then `--release` | SIGNOFF PASS, 30 checks; setup +0.026 ns, hold +0.050 ns; 158.3 mW; every own check passes; 174 min; release at 879fa6a: SIGNOFF PASS, 31 checks (tag v1.1) |
 | CI | 4392a46, 73f02ef, 3088705, d98eecd, 1e23245, c1fc27d, cc08405 | `.ci/run` from a fresh clone, empty HOME | passed in 18, 19, 19, 27, 24, 37 and 28 min (the last four beside flow runs; c1fc27d on adds the proofs) |
