@@ -87,3 +87,15 @@ Release run
 (R10's records; no stage input changed), 1,490 s: SIGNOFF PASS, 31 passed; lock, frozen and levels not
 applicable (``excerpts/R10_release_summary.txt``). The kit's extra DRC rules and density are not run at a
 release of over 10,000 cells (sign-off's note). Tagged v1.1.
+
+Trial D1: extra DRC rules and density
+-------------------------------------
+
+``signoff run <copy of signoff/stc.toml with decks.extra_rules and decks.density true> --only drc`` on R10's
+build, alone on the machine but for CI; stopped after 62 min, no verdict.
+
+- Density table (1,071 s): Activ 35.71% (35 to 55), GatPoly 18.21% (at least 15), Metal1 30.83%, Metal2
+  13.24%, Metal3 16.93%, Metal4 10.42%, Metal5 11.00% (35 to 60), TopMetal1 5.82% and TopMetal2 0.00% (25 to
+  70). 87 markers: 20 each of M2Fil.h to M5Fil.h, and the whole-layer rules. The macro holds no metal fill.
+- Extra rule sets 1, 2 and 3 (latch-up) and 5 (metal, fill and slot rules): 0 markers.
+- Sets 0 (front-end layers, 181 rules) and 4 (latch-up) had not ended after 58 min; they were stopped.

@@ -47,7 +47,7 @@ names another run.
 | Routing layers | signals Metal2 to Metal5, grid Metal5 and TopMetal1 | sign-off `routing` passes (6 of 6); 7.62 m of wire, 0 router violations | R10 |
 | Static IR drop | at most 2% per rail | VSS 0.122%, VDD 0.105% | R10 |
 | Power | reported | 158.3 mW at typ_1p20V_25C on the workload run | R10 |
-| DRC, LVS | clean | pass (main rules; extra rules and density not run) | R10 |
+| DRC, LVS | clean | pass (main rules); density under the minimum on Metal1 to TopMetal1 without metal fill, extra rules partly run (trial D1, Open items) | R10, D1 |
 | TopMetal2 | free for the top level; TM2.bR spacing | 0 shapes, 0 violations | R10, own check |
 | Clock tree, slow | insertion at most 4.2 ns, skew at most 1.0 ns, slew at most 0.3 ns (specification) | `clk_core` 3.752 ns, skew 0.967 ns, slew 0.277 ns; `clk_cfg` 2.178 ns, skew 0.713 ns, slew 0.170 ns: met (`runs/excerpts/R10_clock_summary.txt`) | R10, own check |
 | Scan | full scan, 8 chains | 8 chains of 1,985 to 1,991 flops, 117 placement copies beside them; flush of the final netlist: 8 of 8 | R10, own check |
@@ -181,8 +181,8 @@ Integration notes for the top-level owner: `doc/integration.rst`.
 - Clock tree: both clocks meet the specification's insertion, skew and slew targets at slow on the final
   layout (R10, `make clock-report`).
 - One command rebuilds every result from committed files: `make signoff` in a clean clone (R10, 174 min).
-- CI from a fresh clone with an empty HOME (`.ci/run`) passed in 28 minutes at cc08405, beside two flow
-  runs; earlier at c1fc27d (37 min), 1e23245, 3088705 and d98eecd.
+- CI from a fresh clone with an empty HOME (`.ci/run`) passed in 30 minutes at 9ddc111 (beside trial
+  D1) and in 28 minutes at cc08405 (beside two flow runs); earlier at c1fc27d, 1e23245, 3088705, d98eecd.
 
 ## Open items
 - Release 1.0 (tag v1.0) is R8's layout, without the clk_cfg repeaters: its own clock report misses clk_cfg
@@ -196,8 +196,16 @@ Integration notes for the top-level owner: `doc/integration.rst`.
   result.
 - The ECO's own view is optimistic on the nets it changes (EST-0027); the second round on the first round's
   extraction takes that up (R7: first round +0.003 ns in its view, -0.07 ns extracted; final +0.026 ns).
-- The kit's extra DRC rules and the density rules were not run (`decks.extra_rules = false`, allowed over
-  10,000 cells as at a release): R1's whole run with them ran out of memory.
+- The kit's extra DRC rules and the density rules are not in sign-off's run (`decks.extra_rules = false`,
+  allowed over 10,000 cells as at a release). Trial D1 (`signoff run --only drc` on R10's build with a copy
+  of the configuration setting `extra_rules` and `density` true, alone on the machine) was stopped
+  unfinished after 62 min, with no verdict:
+  - density (done, 1,071 s): no metal fill in the macro, so Metal1 30.8%, Metal2 13.2%, Metal3 16.9%,
+    Metal4 10.4%, Metal5 11.0% (minimum 35%) and TopMetal1 5.8% (minimum 25%) are under the rules; 87
+    markers, 80 of them the fill window rules M2Fil.h to M5Fil.h. Activ 35.7% and GatPoly 18.2% meet
+    theirs; TopMetal2 0% is left to the top. Metal fill, in the macro or at the top, is not done.
+  - extra rule sets 1, 2, 3 (latch-up) and 5 (metal and slot rules): 0 markers; sets 0 (front-end layers,
+    181 rules) and 4 (latch-up) had not ended after 58 min and were stopped.
 - No shift-mode Liberty model.
 - The bench's runs took 49 s together in R7 (sign-off notes over 40 s); R10 read 31 s.
 
@@ -261,4 +269,5 @@ Figures above name these runs; the table and the records are in `runs/`.
 | R9 | d041252, clean clone | `make signoff SIGNOFF_ARGS=--record` on R8's flow | flow repeats R8 stage for stage (final timing report equal line for line); sign-off killed by the out-of-memory killer after 729 s (20 checks passed); no result |
 | T2 | R8's first ECO round, flow 23b75d5 | second ECO round with clk_cfg leaf repeaters, final, views; `signoff run --only` timing groups | clk_cfg slew 0.170 ns (R8 0.312); setup +0.026 ns, hold +0.050 ns; 11 of 11 groups pass; views committed (b7bf87e) |
 | R10 | 23b75d5, clean clone (views b7bf87e); release at 879fa6a | `make signoff SIGNOFF_ARGS=--record`: flow, views, whole sign-off, own checks; then `--release` | SIGNOFF PASS, 30 checks; setup +0.026 ns, hold +0.050 ns; 158.3 mW; every own check passes; 174 min; release at 879fa6a: SIGNOFF PASS, 31 checks (tag v1.1) |
-| CI | 4392a46, 73f02ef, 3088705, d98eecd, 1e23245, c1fc27d, cc08405 | `.ci/run` from a fresh clone, empty HOME | passed in 18, 19, 19, 27, 24, 37 and 28 min (the last four beside flow runs; c1fc27d on adds the proofs) |
+| D1 | R10's build, configuration copy with extra rules and density | `signoff run --only drc` | stopped unfinished after 62 min: density under the minimum on Metal1 to TopMetal1 (no metal fill), extra sets 1, 2, 3, 5 clean, sets 0 and 4 unfinished |
+| CI | 4392a46, 73f02ef, 3088705, d98eecd, 1e23245, c1fc27d, cc08405, 9ddc111 | `.ci/run` from a fresh clone, empty HOME | passed in 18, 19, 19, 27, 24, 37, 28 and 30 min (the last five beside other runs; c1fc27d on adds the proofs) |
