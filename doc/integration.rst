@@ -106,6 +106,9 @@ Supply straps, run R2 (generated from ``views/stc.lef``):
   included.
 - The macro keeps its cells 10.08 um inside its east and west edges and 11.34 um inside its north and south
   edges. Only the pins' wires and the TopMetal1 straps run there.
+- The macro holds no metal fill. Its densities (run R10, trial D1, the kit's density rules): Metal1 30.8%,
+  Metal2 13.2%, Metal3 16.9%, Metal4 10.4%, Metal5 11.0% against a minimum of 35%, TopMetal1 5.8% against
+  25%. Fill over the macro is not yet agreed between the levels; the macro's own fill is not done.
 - Give each instance a placement halo of at least 10 um, the keep-out that the macro holds around its own
   SRAMs, so that your router can reach every edge pin on its own layer.
 
