@@ -92,7 +92,7 @@ Trial D1: extra DRC rules and density
 -------------------------------------
 
 ``signoff run <copy of signoff/stc.toml with decks.extra_rules and decks.density true> --only drc`` on R10's
-build, alone on the machine but for CI; stopped after 62 min, no verdict.
+build, beside CI; stopped after 62 min, no verdict.
 
 - Density table (1,071 s): Activ 35.71% (35 to 55), GatPoly 18.21% (at least 15), Metal1 30.83%, Metal2
   13.24%, Metal3 16.93%, Metal4 10.42%, Metal5 11.00% (35 to 60), TopMetal1 5.82% and TopMetal2 0.00% (25 to

@@ -190,15 +190,15 @@ Integration notes for the top-level owner: `doc/integration.rst`.
 - clk_cfg's port registers stand 0.510 ns from their mean arrival at slow (sign-off's limit 0.6 ns): the
   repeaters put the far registers 0.2 ns later. The top's budgets for `cfg_*` count from the mean.
 - R10's clone was fast-forwarded from 23b75d5 to b7bf87e before its sign-off step, to take the views of
-  trial T2; the commits between change no stage input. A fresh clone at b7bf87e or later repeats R10
-  without it.
+  trial T2; the commits between change no stage input. A fresh clone at b7bf87e or later needs no such
+  step; no run has been made from one.
 - R9's sign-off run was stopped by the out-of-memory killer (R10's ECO ran beside it); R9 is no sign-off
   result.
 - The ECO's own view is optimistic on the nets it changes (EST-0027); the second round on the first round's
   extraction takes that up (R7: first round +0.003 ns in its view, -0.07 ns extracted; final +0.026 ns).
 - The kit's extra DRC rules and the density rules are not in sign-off's run (`decks.extra_rules = false`,
   allowed over 10,000 cells as at a release). Trial D1 (`signoff run --only drc` on R10's build with a copy
-  of the configuration setting `extra_rules` and `density` true, alone on the machine) was stopped
+  of the configuration setting `extra_rules` and `density` true, beside CI) was stopped
   unfinished after 62 min, with no verdict:
   - density (done, 1,071 s): no metal fill in the macro, so Metal1 30.8%, Metal2 13.2%, Metal3 16.9%,
     Metal4 10.4%, Metal5 11.0% (minimum 35%) and TopMetal1 5.8% (minimum 25%) are under the rules; 87
