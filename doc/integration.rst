@@ -18,26 +18,30 @@ by default). ``flow/views.tcl`` writes each view that needs OpenROAD in a sessio
 corners are ever loaded together. The SPEF and GDS files are the final stage's own, copied under the views'
 names.
 
-=================  ================================  ===================================================
-View               File in ``$(FLOW_BUILD)/views/``  Contents
-=================  ================================  ===================================================
-Layout             ``stc.gds``                       The final stage's GDS, with the cells' and SRAMs'
-                                                     layouts
-Abstract           ``stc.lef``                       Pins on their layers, supply pins on TopMetal1,
-                                                     Metal1 to Metal5 and TopMetal1 blocked over the
-                                                     outline; committed as ``views/stc.lef``
-Timing, slow       ``stc_slow_1p08V_125C.lib``       Functional mode, slow corner, on the slow SPEF;
-                                                     committed as ``views/stc_slow_1p08V_125C.lib``
-Timing, fast       ``stc_fast_1p32V_m40C.lib``       Functional mode, fast corner, on the fast SPEF;
-                                                     committed as ``views/stc_fast_1p32V_m40C.lib``
-Netlist            ``stc.v``                         Every cell but fill and decap cells
-Netlist for LVS    ``stc_pg.v``                      Every cell, with the ``VDD`` and ``VSS``
-                                                     connections
-Parasitics, slow   ``stc_slow_1p08V_125C.spef``      The final stage's extraction, capacitance x1.12
-Parasitics, fast   ``stc_fast_1p32V_m40C.spef``      The final stage's extraction, capacitance x0.88
-Constraints        ``stc_func.sdc``                  Functional mode, resolved on the built clock tree
-Constraints        ``stc_shift.sdc``                 Scan shift, resolved alike
-=================  ================================  ===================================================
+==================  =================================  ====================================================
+View                File in ``$(FLOW_BUILD)/views/``   Contents
+==================  =================================  ====================================================
+Layout              ``stc.gds``                        The final stage's GDS, with the cells' and SRAMs'
+                                                       layouts
+Abstract            ``stc.lef``                        Pins on their layers, supply pins on TopMetal1,
+                                                       Metal1 to Metal5 and TopMetal1 blocked over the
+                                                       outline; committed as ``views/stc.lef``
+Timing, slow        ``stc_slow_1p08V_125C.lib``        Functional mode, slow corner, on the slow SPEF;
+                                                       committed as ``views/stc_slow_1p08V_125C.lib``
+Timing, fast        ``stc_fast_1p32V_m40C.lib``        Functional mode, fast corner, on the fast SPEF;
+                                                       committed as ``views/stc_fast_1p32V_m40C.lib``
+Timing, shift slow  ``stc_shift_slow_1p08V_125C.lib``  Scan shift at 25 MHz, slow corner, on the slow SPEF;
+                                                       committed as ``views/stc_shift_slow_1p08V_125C.lib``
+Timing, shift fast  ``stc_shift_fast_1p32V_m40C.lib``  Scan shift at 25 MHz, fast corner, on the fast SPEF;
+                                                       committed as ``views/stc_shift_fast_1p32V_m40C.lib``
+Netlist             ``stc.v``                          Every cell but fill and decap cells
+Netlist for LVS     ``stc_pg.v``                       Every cell, with the ``VDD`` and ``VSS``
+                                                       connections
+Parasitics, slow    ``stc_slow_1p08V_125C.spef``       The final stage's extraction, capacitance x1.12
+Parasitics, fast    ``stc_fast_1p32V_m40C.spef``       The final stage's extraction, capacitance x0.88
+Constraints         ``stc_func.sdc``                   Functional mode, resolved on the built clock tree
+Constraints         ``stc_shift.sdc``                  Scan shift, resolved alike
+==================  =================================  ====================================================
 
 The C model is the reference for every soft symbol, user tag and status bit. ``make model`` builds it into
 ``build/model/``, and ``build/model/stc_model CASE_DIR -o expected.txt`` runs it on a case folder such as
@@ -46,8 +50,9 @@ those in ``tests/cases/``.
 Committed views
 ~~~~~~~~~~~~~~~
 
-The abstract and both timing models are kept in ``views/`` so that you can start from a checkout. Their first
-comment lines name ``flow/views.tcl``, the make target, and the database and SPEF that they come from.
+The abstract and the four timing models (functional and shift, slow and fast) are kept in ``views/`` so that
+you can start from a checkout. Their first comment lines name ``flow/views.tcl``, the make target, and the
+database, SPEF and constraints that they come from.
 
 - ``make views-commit`` copies them from ``$(FLOW_BUILD)/views/`` and then runs ``make view-tables``.
 - Sign-off's ``rebuilt`` check holds each committed view to the one just built: the LEF byte for byte, and
@@ -62,8 +67,9 @@ Timing models
   would get the slow clock-to-output and hide hold misses at your level.
 - The clock ports carry no driver while the models are written, so no port driver delay is counted into the
   arcs. Your clock tree drives ``clk_core`` and ``clk_cfg``.
-- The models cover the functional mode, with ``scan_en`` and ``test_mode`` held at 0. Time scan shift with the
-  netlist, ``stc_shift.sdc`` and the SPEF.
+- ``stc_slow_1p08V_125C.lib`` and ``stc_fast_1p32V_m40C.lib`` cover the functional mode, with ``scan_en`` and
+  ``test_mode`` held at 0. ``stc_shift_slow_1p08V_125C.lib`` and ``stc_shift_fast_1p32V_m40C.lib`` cover scan
+  shift (see Shift-mode models). Every model names its cell ``stc``, so your netlist links either mode's model.
 - The models hold only the paths from and to the ports. Paths inside the macro are not in them.
 - In ``stc_func.sdc`` and ``stc_shift.sdc`` each port delay names its reference register, the one nearest to
   the mean clock arrival on the slow corner's extracted tree.
@@ -183,6 +189,38 @@ Port arcs, run R10 (generated from ``views/stc_slow_1p08V_125C.lib`` and ``views
 - ``scan_in`` reaches the first register of each chain, which is clocked by ``clk_core`` or ``clk_cfg``.
 - The mean of the registers is ``mean_clock_arrival`` in the session that wrote each model. The models carry
   it in their header comment.
+
+Shift-mode models
+~~~~~~~~~~~~~~~~~
+
+The shift models time scan shift as ``stc_shift.sdc`` gives it: ``clk_core`` and ``clk_cfg`` at 40 ns
+(25 MHz), in phase, with 10 ns port budgets. Library names ``stc_shift_slow_1p08V_125C`` and
+``stc_shift_fast_1p32V_m40C``, cell ``stc``.
+
+- The shift constraints hold ``scan_en`` and ``test_mode`` at 1 by case analysis. ``write_timing_model``
+  writes no arc for a pin held constant, so the session that writes the shift models releases both:
+
+  - ``scan_en`` switches between shift and capture at the test clock. Its arcs are the setup and hold of the
+    scan flip-flops' scan enable and of the clock gates' test enable, in both domains.
+  - ``test_mode`` stays at 1 through a test, but it steers every register's reset past the release
+    synchronisers and must settle before shift starts. Its arcs are those recovery and removal checks,
+    written as setup and hold.
+  - Hold either pin at 1 by case analysis at your level and its arcs are disabled there.
+
+- Releasing the two pins changes no other arc. A trial on run R10's database at the slow corner wrote the
+  model with both held: no arc on ``scan_en`` and ``test_mode``, every other arc within 0.5 ps.
+- With ``test_mode`` at 1, ``rst_n`` reaches every register directly: its recovery arcs are those of the
+  table below, not the functional ones.
+- The kit's scan flip-flops carry their D checks with no scan-enable condition. The functional ports
+  therefore keep their arcs in the shift models, where they time the capture cycle at 40 ns. The line below
+  the tables gives their largest difference from the functional models.
+- Chains 1 to 4 start on ``clk_cfg`` registers, chains 0, 5, 6 and 7 on ``clk_core`` registers. Every chain
+  ends on a ``clk_core`` register.
+
+Shift-mode port arcs, run R10 (generated from ``views/stc_shift_slow_1p08V_125C.lib`` and
+``views/stc_shift_fast_1p32V_m40C.lib``, against the functional models):
+
+.. include:: views_timing_shift.inc
 
 Clock insertion for your tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -671,6 +671,37 @@ and buffering; two lanes at commit e58fe5a). Cells per lane are for one lane.
 - The ORFS synthesis (``ABC_AREA`` = 1) maps the same RTL to about 92,000 cells once its buffers are
   removed.
 
+Metal fill
+----------
+
+The macro carries its own fill: its abstract blocks Metal1 to TopMetal1 over the whole outline, so the top
+level cannot fill it. TopMetal2 belongs to the top level and holds no shape of the macro.
+
+- Stage: ``make fill`` (flow/fill.tcl) after the final stage: OpenROAD's ``density_fill`` on Metal1 to
+  Metal5 and TopMetal1, written into the database (``filled.odb``) and streamed to datatype 22 of each layer
+  (``filled.gds``). Sign-off's drc, lvs and routing checks and ``make views`` read the filled layout.
+- Activ and GatPoly meet their density rules without fill (35.71% and 18.21%, trial D1) and get none.
+- Shapes: rectangles of 1 to 5 um in 0.25 um steps on Metal1 to Metal5, 0.42 um from other metal and from
+  each other (0.6 um from metal on Metal5); 5 to 10 um on TopMetal1, 3 um from the straps and each other;
+  at least 1 um inside the outline (3 um on TopMetal1).
+- Keep-outs on top of that spacing: clock-tree nets 0.5 um beside their wires; signal nets under 0.15 ns
+  of setup slack at slow 2.5 um beside and 1.5 um over and under; signal nets under 0.45 ns 0.5 um beside
+  and 0.2 um over and under.
+
+What extraction sees of the fill:
+
+- Sign-off's extraction (OpenRCX with the kit's rules) reads no fill: the filled database extracts to the
+  same SPEF as the unfilled one, byte for byte but its date (trial F1). The Liberty models, the SPEF views
+  and every sign-off timing figure are of the layout without fill.
+- ``make fill-timing`` bounds the fill's effect: every fill shape extracted as grounded metal (floating
+  fill couples less, through its own capacitance in series), both modes at slow and fast, and the clock
+  trees with it. It fails where setup at slow or hold at fast goes negative, or a clock-tree figure at slow
+  exceeds the targets in Clock tree. ``make signoff`` runs it.
+- Trial F1 on run R10's final database: fill at the kit's minimum spacing from every wire raised the
+  extracted capacitance by 12.1% in all (median net 9.9%, one net in a hundred over 48%) and took the worst
+  setup slack at slow from +0.03 ns to -0.20 ns; with the keep-outs above, +0.01 ns. Hold at fast stayed
+  +0.05 ns in every trial.
+
 Verification
 ------------
 

@@ -33,6 +33,8 @@ FLOW_ECO_INPUTS = $(FLOW_BUILD)/7_route.odb $(FLOW_COMMON) $(FLOW_DIR)/extract.t
 FLOW_ECO2_INPUTS = $(FLOW_BUILD)/7_eco.odb $(FLOW_COMMON) $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/eco.tcl \
     $(FLOW_DIR)/pull_registers.tcl $(FLOW_DIR)/fastroute.tcl
 FLOW_FINAL_INPUTS = $(FLOW_BUILD)/7_eco2.odb $(FLOW_COMMON) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/stream.sh
+FLOW_FILL_INPUTS = $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final_slow.spef $(FLOW_COMMON) $(FLOW_DIR)/fill.tcl \
+    $(FLOW_DIR)/stream.sh $(FLOW_DIR)/flatten_fill.py
 # The router's thread count, pinned: detailed routing repeats exactly only at a fixed count
 FLOW_ROUTE_THREADS ?= 8
 FLOW_REPORT_INPUTS = $(FLOW_DIR)/common.tcl $(FLOW_DIR)/report.tcl $(FLOW_DIR)/unit_slack.tcl \
@@ -56,6 +58,7 @@ $(eval $(call flow_stamp,route,$(FLOW_ROUTE_INPUTS),$(FLOW_ROUTE_THREADS)))
 $(eval $(call flow_stamp,eco,$(FLOW_ECO_INPUTS),$(FLOW_REPAIR_PASSES) $(FLOW_ROUTE_THREADS)))
 $(eval $(call flow_stamp,eco2,$(FLOW_ECO2_INPUTS),$(FLOW_REPAIR_PASSES) $(FLOW_ROUTE_THREADS)))
 $(eval $(call flow_stamp,final,$(FLOW_FINAL_INPUTS),))
+$(eval $(call flow_stamp,fill,$(FLOW_FILL_INPUTS),))
 $(eval $(call flow_stamp,report,$(FLOW_REPORT_INPUTS),))
 
 # Run one OpenROAD script with its log. If it fails: print the log's end, and remove the target,
@@ -70,7 +73,7 @@ define flow_run
 endef
 
 # Synthesis (ORFS)
-.PHONY: synth floorplan scan place cts grt route eco eco2 final ci-flow early-flow clean-flow
+.PHONY: synth floorplan scan place cts grt route eco eco2 final fill ci-flow early-flow clean-flow
 synth: $(FLOW_BUILD)/1_synth.odb
 
 $(FLOW_BUILD)/1_synth.odb: $(FLOW_STAMPS)/synth.sha256
@@ -154,6 +157,18 @@ $(FLOW_BUILD)/final.gds: $(FLOW_STAMPS)/final.sha256
 # The final stage writes the database, DEF, netlist and SPEF with the GDS
 $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final_slow.spef $(FLOW_BUILD)/final_fast.spef: $(FLOW_BUILD)/final.gds
 
+# Fill: metal fill on Metal1 to Metal5 and TopMetal1 to the kit's density rules, clear of the clock trees and
+# the critical nets, with its timing measured (reports/9_fill.txt, reports/9_fill_timing.txt); the filled
+# database and GDS are what sign-off reads and what make views hands off
+fill: $(FLOW_BUILD)/filled.gds
+
+$(FLOW_BUILD)/filled.gds: $(FLOW_STAMPS)/fill.sha256 $(FLOW_DIR)/flatten_fill.py
+	$(call flow_run,fill,9_fill)
+	$(FLOW_DIR)/stream.sh $(FLOW_BUILD) filled || { rm -f $@; exit 1; }
+	$(PYTHON_EXE) $(FLOW_DIR)/flatten_fill.py $@ || { rm -f $@; exit 1; }
+
+$(FLOW_BUILD)/filled.odb: $(FLOW_BUILD)/filled.gds
+
 # Timing reports by stage and mode, at the slow corner; they fail on a name that matches nothing
 # or an unconstrained endpoint
 $(FLOW_BUILD)/reports/%_func.txt: $(FLOW_BUILD)/%.odb $(FLOW_STAMPS)/report.sha256
@@ -172,9 +187,10 @@ ci-flow: $(FLOW_BUILD)/reports/3_scan_func.txt $(FLOW_BUILD)/reports/3_scan_shif
 	  $(FLOW_OPENROAD) $(FLOW_DIR)/check_floorplan.tcl > $(FLOW_LOGS)/check_floorplan.log 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL|note)|passed, |^Error" $(FLOW_LOGS)/check_floorplan.log; exit $$status
 
-# Sign-off's early checks on the database that CI places
+# Sign-off's early checks on the database that CI places, at 4 threads, without make's flags (as function)
 early-flow: $(FLOW_BUILD)/3_scan.odb
-	signoff run signoff/stc.toml --early $(FLOW_BUILD)/3_scan.odb --out build/signoff-early-flow
+	env -u MAKEFLAGS -u MFLAGS signoff run signoff/stc.toml -j 4 --early $(FLOW_BUILD)/3_scan.odb \
+	  --out build/signoff-early-flow
 
 # Congestion map of the global route (reports/6_grt_congestion.png)
 .PHONY: congestion-map

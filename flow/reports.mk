@@ -126,3 +126,51 @@ unit-picture: $(FLOW_REPORT_DIR)/4_place_units.png
 $(FLOW_REPORT_DIR)/4_place_units.png: $(FLOW_REPORTS_FROM)/4_place.odb $(FLOW_DIR)/common.tcl $(FLOW_DIR)/unit_picture.tcl
 	$(call flow_run,unit_picture,4_place_unit_picture,FLOW_PICTURE_ODB=$<)
 	@sed -n '7,20p' $(FLOW_REPORT_DIR)/4_place_units.txt
+
+# Fill timing: the fill extracted as grounded metal, against the final stage's extraction without it, in both
+# modes at slow and fast, and the clock trees with it (reports/9_fill_timing.txt); fails where setup at slow or
+# hold at fast is negative, or a clock-tree figure at slow is over its limit, with the fill
+FLOW_FILL_RUNS = func_slow func_fast shift_slow shift_fast
+FLOW_FILL_TIMING_INPUTS = $(FLOW_DIR)/common.tcl $(FLOW_DIR)/fill_timing.tcl $(FLOW_DIR)/stc_func.sdc $(FLOW_DIR)/stc_shift.sdc
+FLOW_FILL_SPEF_bare = $(FLOW_BUILD)/final_$(1).spef
+FLOW_FILL_SPEF_fill = $(FLOW_BUILD)/filled_grounded_$(1).spef
+$(FLOW_BUILD)/filled_grounded_slow.spef $(FLOW_BUILD)/filled_grounded_fast.spef &: $(FLOW_BUILD)/filled.odb \
+    $(FLOW_DIR)/common.tcl $(FLOW_DIR)/fill_timing.tcl
+	$(call flow_run,fill_timing,9_fill_extract,FLOW_FILL_STEP=extract)
+
+# One result: $(1) bare or fill, $(2) mode, $(3) corner
+define flow_fill_result
+$(FLOW_REPORT_DIR)/fill_timing/$(1)_$(2)_$(3).txt: $(call FLOW_FILL_SPEF_$(1),$(3)) $(FLOW_BUILD)/final.odb $(FLOW_FILL_TIMING_INPUTS)
+	@mkdir -p $$(@D)
+	$$(call flow_run,fill_timing,9_fill_timing_$(1)_$(2)_$(3),FLOW_FILL_STEP=time FLOW_FILL_MODE=$(2) FLOW_FILL_CORNER=$(3) FLOW_FILL_SPEF=$(call FLOW_FILL_SPEF_$(1),$(3)) FLOW_FILL_RESULT=$$@)
+endef
+$(foreach kind,bare fill,$(foreach run,$(FLOW_FILL_RUNS),$(eval \
+    $(call flow_fill_result,$(kind),$(word 1,$(subst _, ,$(run))),$(word 2,$(subst _, ,$(run)))))))
+FLOW_FILL_RESULTS = $(foreach kind,bare fill,$(foreach run,$(FLOW_FILL_RUNS),$(FLOW_REPORT_DIR)/fill_timing/$(kind)_$(run).txt))
+
+# Clock-tree tables with the fill, beside the clock report's own
+FLOW_FILL_CLOCK_TABLES = $(foreach mode,$(FLOW_CLOCK_MODES),$(foreach corner,slow fast,\
+    $(FLOW_REPORT_DIR)/clock_$(mode)_$(FLOW_CORNER_$(corner)).txt $(FLOW_REPORT_DIR)/fill_clock_$(mode)_$(FLOW_CORNER_$(corner)).txt))
+$(foreach mode,$(FLOW_CLOCK_MODES),$(foreach corner,slow fast,$(eval \
+    $(call flow_clock_table,fill_,$(FLOW_BUILD)/final.odb,$(mode),$(corner),$(call FLOW_FILL_SPEF_fill,$(corner))))))
+
+.PHONY: fill-timing
+fill-timing: $(FLOW_FILL_RESULTS) $(FLOW_FILL_CLOCK_TABLES)
+	@rm -f $(FLOW_REPORT_DIR)/9_fill_timing.txt
+	$(call flow_run,fill_timing,9_fill_timing,FLOW_FILL_STEP=table FLOW_FILL_RESULTS="$(FLOW_FILL_RESULTS)" FLOW_FILL_CLOCK_TABLES="$(FLOW_FILL_CLOCK_TABLES)" FLOW_FILL_REPORT=$(FLOW_REPORT_DIR)/9_fill_timing.txt)
+	@cat $(FLOW_REPORT_DIR)/9_fill_timing.txt
+
+# The fill-timing table on bad inputs: a fill result 0.1 ns short at slow, and a result line cut short
+FLOW_FILL_DEMO = $(FLOW_REPORT_DIR)/fill_timing_fail_demo
+FLOW_FILL_DEMO_RUN = env FLOW_FILL_STEP=table FLOW_FILL_CLOCK_TABLES="$(FLOW_FILL_CLOCK_TABLES)" $(FLOW_OPENROAD) $(FLOW_DIR)/fill_timing.tcl
+.PHONY: fill-timing-fail-demo
+fill-timing-fail-demo: $(FLOW_FILL_RESULTS) $(FLOW_FILL_CLOCK_TABLES)
+	@mkdir -p $(FLOW_FILL_DEMO)
+	@for result in $(FLOW_FILL_RESULTS); do cp $$result $(FLOW_FILL_DEMO)/; done
+	@awk '$$4 == "setup" { $$5 = -0.1 } { print }' $(FLOW_REPORT_DIR)/fill_timing/fill_func_slow.txt > $(FLOW_FILL_DEMO)/fill_func_slow.txt
+	$(call flow_expect_failure,setup 0.1 ns short with the fill,fill_timing_fail_short,negative slack with the fill,\
+	  env FLOW_FILL_RESULTS="$(addprefix $(FLOW_FILL_DEMO)/,$(notdir $(FLOW_FILL_RESULTS)))" FLOW_FILL_REPORT=$(FLOW_FILL_DEMO)/short.txt $(FLOW_FILL_DEMO_RUN))
+	@head -c 40 $(FLOW_REPORT_DIR)/fill_timing/fill_func_fast.txt > $(FLOW_FILL_DEMO)/fill_func_fast.txt
+	@cp $(FLOW_REPORT_DIR)/fill_timing/fill_func_slow.txt $(FLOW_FILL_DEMO)/fill_func_slow.txt
+	$(call flow_expect_failure,result line cut short,fill_timing_fail_unparsed,unparsed line,\
+	  env FLOW_FILL_RESULTS="$(addprefix $(FLOW_FILL_DEMO)/,$(notdir $(FLOW_FILL_RESULTS)))" FLOW_FILL_REPORT=$(FLOW_FILL_DEMO)/unparsed.txt $(FLOW_FILL_DEMO_RUN))

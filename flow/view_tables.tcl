@@ -325,15 +325,22 @@ proc read_model {path load} {
     return [list $arcs $arrivals]
 }
 
-set models {}
-foreach {corner corner_name} $corners {
-    set path $views_dir/stc_$corner_name.lib
-    dict set models $corner [read_model $path $port_load_pf]
-    puts "view_tables: read [dict size [lindex [dict get $models $corner] 0]] pins from $path"
+# Read the timing models of both modes, by corner
+proc read_models {views_dir prefix corners load} {
+    set models {}
+    foreach {corner corner_name} $corners {
+        set path $views_dir/${prefix}$corner_name.lib
+        dict set models $corner [read_model $path $load]
+        puts "view_tables: read [dict size [lindex [dict get $models $corner] 0]] pins from $path"
+    }
+    return $models
 }
+set models [read_models $views_dir stc_ $corners $port_load_pf]
+set shift_models [read_models $views_dir stc_shift_ $corners $port_load_pf]
 
-# Worst figure of a group at a corner: the largest, or the smallest with side min, over bits and edges
-proc group_figure {models corner names type tables side} {
+# Worst figure of a group at a corner: the largest, or the smallest with side min, over bits and edges;
+# with clock, over the arcs related to that clock only
+proc group_figure {models corner names type tables side {clock ""}} {
     lassign [dict get $models $corner] arcs
     set found {}
     set clocks {}
@@ -343,6 +350,7 @@ proc group_figure {models corner names type tables side} {
         }
         foreach arc [dict get $arcs $name] {
             if {[dict get $arc type] ne $type} continue
+            if {$clock ne "" && [dict get $arc related] ne $clock} continue
             lappend clocks [dict get $arc related]
             foreach table $tables {
                 if {[dict exists $arc $table]} {
@@ -357,61 +365,169 @@ proc group_figure {models corner names type tables side} {
     return [list [ns [tcl::mathfunc::$side {*}$found]] [join [lsort -unique $clocks] ", "]]
 }
 
-# Write the port timing: inputs' setup and hold, outputs' clock-to-output, clock-tree paths
-set input_rows {}
-set output_rows {}
-set clock_rows {}
-dict for {bus names} $groups {
-    set label "``[group_label $bus $names]``"
-    set direction [dict get $signals [lindex $names 0] direction]
-    if {$direction eq "input"} {
-        lassign [group_figure $models slow $names min_clock_tree_path cell_rise min] tree_min
-        if {$tree_min ne "none"} {
-            foreach {corner corner_name} $corners {
-                lassign [group_figure $models $corner $names min_clock_tree_path cell_rise min] low
-                lassign [group_figure $models $corner $names max_clock_tree_path cell_rise max] high
-                lassign [dict get $models $corner] arcs arrivals
-                set mean -
-                if {[dict exists $arrivals $bus]} {
-                    set mean [ns [dict get $arrivals $bus]]
+# Clocks of a group's arcs at any corner; none gives {""}, one row with no clock
+proc group_clocks {models names} {
+    set clocks {}
+    dict for {corner model} $models {
+        lassign $model arcs
+        foreach name $names {
+            foreach arc [dict get $arcs $name] {
+                if {[dict get $arc related] ne ""} {
+                    lappend clocks [dict get $arc related]
                 }
-                lappend clock_rows [list $label $corner_name $low $mean $high]
-            }
-            continue
-        }
-        set row [list $label]
-        set clocks {}
-        foreach {corner corner_name} $corners {
-            lassign [group_figure $models $corner $names setup_rising {rise_constraint fall_constraint} max] setup clock
-            lassign [group_figure $models $corner $names hold_rising {rise_constraint fall_constraint} max] hold
-            lappend row $setup $hold
-            if {$clock ne ""} {
-                lappend clocks $clock
             }
         }
-        set clocks [lsort -unique $clocks]
-        lappend input_rows [linsert $row 1 [expr {[llength $clocks] ? [join $clocks ", "] : "-"}]]
+    }
+    set clocks [lsort -unique $clocks]
+    return [expr {[llength $clocks] ? $clocks : [list ""]}]
+}
+
+# A bus's label on a row of one clock: the bits whose arcs name that clock, where not all of them do
+proc clock_label {models bus names clock label} {
+    if {$clock eq ""} {
+        return $label
+    }
+    set bits {}
+    foreach name $names {
+        if {[lindex [group_figure $models slow [list $name] setup_rising rise_constraint max $clock] 0] ne "none"
+            || [lindex [group_figure $models slow [list $name] rising_edge cell_rise max $clock] 0] ne "none"} {
+            lappend bits [lindex [bus_of $name] 1]
+        }
+    }
+    if {[llength $bits] == [llength $names] || [lindex $bits 0] eq ""} {
+        return $label
+    }
+    return "``$bus`` bits [join [lsort -integer $bits] {, }]"
+}
+
+# Port timing rows of the groups named in selected (all when empty): inputs' setup and hold, outputs'
+# clock-to-output, clock-tree paths. With per_clock, one row for each clock of a group.
+proc port_rows {models {selected {}} {per_clock 0}} {
+    global groups signals corners
+    set input_rows {}
+    set output_rows {}
+    set clock_rows {}
+    dict for {bus names} $groups {
+        if {[llength $selected] && $bus ni $selected} continue
+        set label "``[group_label $bus $names]``"
+        set direction [dict get $signals [lindex $names 0] direction]
+        if {$direction eq "input"} {
+            lassign [group_figure $models slow $names min_clock_tree_path cell_rise min] tree_min
+            if {$tree_min ne "none"} {
+                foreach {corner corner_name} $corners {
+                    lassign [group_figure $models $corner $names min_clock_tree_path cell_rise min] low
+                    lassign [group_figure $models $corner $names max_clock_tree_path cell_rise max] high
+                    lassign [dict get $models $corner] arcs arrivals
+                    set mean -
+                    if {[dict exists $arrivals $bus]} {
+                        set mean [ns [dict get $arrivals $bus]]
+                    }
+                    lappend clock_rows [list $label $corner_name $low $mean $high]
+                }
+                continue
+            }
+        }
+        set clocks_of_group [expr {$per_clock ? [group_clocks $models $names] : [list ""]}]
+        foreach clock $clocks_of_group {
+            set row [list [clock_label $models $bus $names $clock $label]]
+            set clocks {}
+            foreach {corner corner_name} $corners {
+                if {$direction eq "input"} {
+                    lassign [group_figure $models $corner $names setup_rising {rise_constraint fall_constraint} max $clock] first found
+                    lassign [group_figure $models $corner $names hold_rising {rise_constraint fall_constraint} max $clock] second
+                } else {
+                    lassign [group_figure $models $corner $names rising_edge {cell_rise cell_fall} min $clock] first found
+                    lassign [group_figure $models $corner $names rising_edge {cell_rise cell_fall} max $clock] second
+                }
+                lappend row $first $second
+                if {$found ne ""} {
+                    lappend clocks $found
+                }
+            }
+            set clocks [lsort -unique $clocks]
+            set row [linsert $row 1 [expr {[llength $clocks] ? [join $clocks ", "] : "-"}]]
+            if {$direction eq "input"} {
+                lappend input_rows $row
+            } else {
+                lappend output_rows $row
+            }
+        }
+    }
+    return [list $input_rows $output_rows $clock_rows]
+}
+
+proc port_tables {input_rows output_rows clock_rows {rows_of "each group"}} {
+    global port_load_pf
+    return [join [list \
+        "Inputs, worst bit of $rows_of (ns, counted from the clock edge at the macro's clock pin):" "" \
+        [rst_table {Port Clock {Setup slow} {Hold slow} {Setup fast} {Hold fast}} $input_rows] "" \
+        "Outputs, clock-to-output at [expr {round($port_load_pf * 1000)}] fF over the bits and both edges (ns, from the clock edge at the macro's clock pin):" "" \
+        [rst_table {Port Clock {Earliest slow} {Latest slow} {Earliest fast} {Latest fast}} $output_rows] "" \
+        "Clock insertion delay, rising edge, clock pin undriven (ns):" "" \
+        [rst_table {Clock Corner {Earliest register (min_clock_tree_path)} {Mean of the registers} {Latest register (max_clock_tree_path)}} $clock_rows]] \n]
+}
+
+# Write the functional models' port timing
+lassign [port_rows $models] input_rows output_rows clock_rows
+set source "views/stc_slow_1p08V_125C.lib and views/stc_fast_1p32V_m40C.lib"
+write_include $doc_dir/views_timing.inc $source [port_tables $input_rows $output_rows $clock_rows]
+
+# Largest difference between the two modes' arcs on a group, over its pins, arcs, tables and both corners;
+# "arcs" where a pin's arcs differ in number, type or clock
+proc mode_difference {func_models shift_models names} {
+    set largest 0.0
+    dict for {corner model} $func_models {
+        lassign $model func_arcs
+        lassign [dict get $shift_models $corner] shift_arcs
+        foreach name $names {
+            if {![dict exists $shift_arcs $name]} {
+                fail "pin $name is not in the $corner shift model"
+            }
+            set func_list [dict get $func_arcs $name]
+            set shift_list [dict get $shift_arcs $name]
+            if {[llength $func_list] != [llength $shift_list]} {
+                return arcs
+            }
+            foreach func_arc $func_list shift_arc $shift_list {
+                if {[dict keys $func_arc] ne [dict keys $shift_arc]} {
+                    return arcs
+                }
+                foreach key {related type} {
+                    if {[dict get $func_arc $key] ne [dict get $shift_arc $key]} {
+                        return arcs
+                    }
+                }
+                foreach table {cell_rise cell_fall rise_constraint fall_constraint} {
+                    if {[dict exists $func_arc $table]} {
+                        set delta [expr {abs([dict get $func_arc $table] - [dict get $shift_arc $table])}]
+                        set largest [expr {max($largest, $delta)}]
+                    }
+                }
+            }
+        }
+    }
+    return $largest
+}
+
+# Write the shift models' port timing: the scan and test ports and the clocks always, and every other group
+# whose arcs differ from the functional models' by more than the tolerance
+set tolerance_ns 0.0005
+set shift_groups {scan_in scan_out scan_en test_mode clk_core clk_cfg}
+set same_largest 0.0
+set same_groups 0
+dict for {bus names} $groups {
+    if {$bus in $shift_groups} continue
+    set difference [mode_difference $models $shift_models $names]
+    if {$difference eq "arcs" || $difference > $tolerance_ns} {
+        lappend shift_groups $bus
     } else {
-        set row [list $label]
-        set clocks {}
-        foreach {corner corner_name} $corners {
-            lassign [group_figure $models $corner $names rising_edge {cell_rise cell_fall} min] low clock
-            lassign [group_figure $models $corner $names rising_edge {cell_rise cell_fall} max] high
-            lappend row $low $high
-            if {$clock ne ""} {
-                lappend clocks $clock
-            }
-        }
-        set clocks [lsort -unique $clocks]
-        lappend output_rows [linsert $row 1 [expr {[llength $clocks] ? [join $clocks ", "] : "-"}]]
+        set same_largest [expr {max($same_largest, $difference)}]
+        incr same_groups
     }
 }
-set source "views/stc_slow_1p08V_125C.lib and views/stc_fast_1p32V_m40C.lib"
-set text [join [list \
-    "Inputs, worst bit of each group (ns, counted from the clock edge at the macro's clock pin):" "" \
-    [rst_table {Port Clock {Setup slow} {Hold slow} {Setup fast} {Hold fast}} $input_rows] "" \
-    "Outputs, clock-to-output at [expr {round($port_load_pf * 1000)}] fF over the bits and both edges (ns, from the clock edge at the macro's clock pin):" "" \
-    [rst_table {Port Clock {Earliest slow} {Latest slow} {Earliest fast} {Latest fast}} $output_rows] "" \
-    "Clock insertion delay, rising edge, clock pin undriven (ns):" "" \
-    [rst_table {Clock Corner {Earliest register (min_clock_tree_path)} {Mean of the registers} {Latest register (max_clock_tree_path)}} $clock_rows]] \n]
-write_include $doc_dir/views_timing.inc $source $text
+lassign [port_rows $shift_models $shift_groups 1] input_rows output_rows clock_rows
+set source "views/stc_shift_slow_1p08V_125C.lib and views/stc_shift_fast_1p32V_m40C.lib against the functional models"
+set text [join [list [port_tables $input_rows $output_rows $clock_rows "each group and clock"] "" \
+    "Every other port group ($same_groups groups) has the functional models' arcs: the same arcs at both corners,\
+     each figure within [format %.4f $same_largest] ns of the functional one at [expr {round($port_load_pf * 1000)}] fF."] \n]
+write_include $doc_dir/views_timing_shift.inc $source $text

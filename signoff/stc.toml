@@ -10,8 +10,9 @@ flow_build = "build/flow"
 
 [files]
 synth = "$flow_build/1_synth.v"
-odb = "$flow_build/final.odb"
-gds = "$flow_build/final.gds"
+# The fill stage's database and GDS: the final layout with metal fill on Metal1 to Metal5 and TopMetal1
+odb = "$flow_build/filled.odb"
+gds = "$flow_build/filled.gds"
 
 [[mode]]
 name = "func"
@@ -77,9 +78,19 @@ built = "$flow_build/views/stc_slow_1p08V_125C.lib"
 committed = "views/stc_fast_1p32V_m40C.lib"
 built = "$flow_build/views/stc_fast_1p32V_m40C.lib"
 
-# About 150,000 cells: the kit's main rules only, as at a release; the extra rules took most of the memory
-# of a whole run (five KLayout sessions of 2 to 6 GB beside sign-off's own 17 GB)
+[[rebuilt]]
+committed = "views/stc_shift_slow_1p08V_125C.lib"
+built = "$flow_build/views/stc_shift_slow_1p08V_125C.lib"
+
+[[rebuilt]]
+committed = "views/stc_shift_fast_1p32V_m40C.lib"
+built = "$flow_build/views/stc_shift_fast_1p32V_m40C.lib"
+
+# Density rules on the filled GDS in every whole run. The extra rules stay out of every run: at about 150,000
+# cells, their sets 0 and 4 had not ended after 58 min in trial D1 (one core each; 2 to 6 GB per set beside
+# sign-off's own 17 GB), against 22 to 25 min for the rest of a whole run; the release leaves them out too.
 [decks]
+density = true
 extra_rules = false
 
 # One more register stage on the rotation write-back: the bench's loop timing at the factor-bank pins fails

@@ -31,11 +31,14 @@ $(BUILD)/stc_fixed.o: $(ROOT)/model/stc_fixed.c $(ROOT)/model/stc_fixed.h
 	mkdir -p $(BUILD)
 	cc -O2 -c -o $@ $<
 
+# The symbol table that --public-flat-rw writes runs once at start-up, so its files are compiled without
+# optimisation: the build then takes 60 s at two threads, 278 s with them at -O2
 $(BUILD)/Vlane: $(SOURCES) $(MODELS) lane_test.cpp $(BUILD)/stc_fixed.o
 	verilator --cc --exe --build -j $(THREADS) -O2 --assert --public-flat-rw \
 	    -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -DFUNCTIONAL \
 	    --top-module lane --Mdir $(BUILD)/obj -o $(BUILD)/Vlane \
-	    -CFLAGS "-I$(ROOT)/model -O2" -LDFLAGS "$(BUILD)/stc_fixed.o" \
+	    -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O0 OPT_GLOBAL=-O2" \
+	    -CFLAGS "-I$(ROOT)/model" -LDFLAGS "$(BUILD)/stc_fixed.o" \
 	    $(SOURCES) $(MODELS) $(CURDIR)/lane_test.cpp
 
 run: build

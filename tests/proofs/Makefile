@@ -3,7 +3,8 @@
 #   make                  every proof, each with its deliberately broken copy, which must fail
 #   make training_phase   one proof
 #
-# Runs land in build/proofs/; one thread each. abc pdr; the rot proofs, whose state is too large for pdr, are
+# Runs land in build/proofs/; one thread each. Under make -j N, SBY takes its tasks' slots from make's job
+# server, so N bounds the threads. abc pdr; the rot proofs, whose state is too large for pdr, are
 # inductive invariants: a base case from a start of zeros and one induction step, each abc bmc3.
 
 ROOT := $(abspath ../..)

@@ -40,7 +40,7 @@ names another run.
 | Function | bit-exact to the C model | 15 of 15 bench runs pass; gate-level on the synthesis and final netlists: 22 of 22 | R10 |
 | Rotation loop | at most 22 core clocks, 15 specified | 15 in every update of both lanes at the factor-bank SRAM pins, on RTL (bench) and on the final netlist (`runs/excerpts/R10_loop_latency_final.txt`: lane 0 9,216 write-backs, lane 1 8,928, min 15 max 15) | R10 |
 | Coverage | 90% lines and branches | lines 99.5%, branches 98.7% | R10 |
-| Mutants | 85% of 30, 70% of 20 control | 93.3% (28 of 30), 85% (17 of 20); survivors 14, 25, 100, 101, 108, each shown equivalent by a proof in `tests/proofs` | R10 |
+| Mutants | 85% of 30, 70% of 20 control | 93.3% (28 of 30), 85% (17 of 20); survivors 14, 25, 100, 101, 108, each shown equivalent by a proof in `tests/proofs` (`make proofs`, run by `make signoff`) | R10 |
 | Cells | at most 150,000 (twice the corrected 75,000) | sign-off `size` passes; 115,050 logic cells; 241,006 cells in all after synthesis (buffers and ties included) | R10 |
 | Outline | 4:1, fixed at RTL freeze, die at most 4,642,560 um2 | die 4309.44 x 1077.30 um (4,642,560 um2); 68.62% of the core after routing | R10 |
 | Macros | 5 SRAMs | 1 RM_IHPSG13_1P_256x64, 4 RM_IHPSG13_2P_256x32; 478,247 um2 | R10 |
@@ -136,14 +136,20 @@ after, at most 40). Worst slack at Q: originals -0.586 ns before cloning, -0.001
 | LEF (abstract: pins on Metal2 and Metal3, supply pins on TopMetal1, obstructions Metal1 to Metal5 and TopMetal1) | `build/flow/views/stc.lef`, committed as `views/stc.lef` |
 | Liberty, slow, func | `build/flow/views/stc_slow_1p08V_125C.lib`, committed as `views/stc_slow_1p08V_125C.lib` |
 | Liberty, fast, func | `build/flow/views/stc_fast_1p32V_m40C.lib`, committed as `views/stc_fast_1p32V_m40C.lib` |
+| Liberty, slow, shift (25 MHz; `scan_en` and `test_mode` carry arcs) | `build/flow/views/stc_shift_slow_1p08V_125C.lib`, committed as `views/stc_shift_slow_1p08V_125C.lib` |
+| Liberty, fast, shift (25 MHz; `scan_en` and `test_mode` carry arcs) | `build/flow/views/stc_shift_fast_1p32V_m40C.lib`, committed as `views/stc_shift_fast_1p32V_m40C.lib` |
 | Netlist | `build/flow/views/stc.v`; with supplies, for LVS: `build/flow/views/stc_pg.v` |
 | SPEF, slow and fast | `build/flow/views/stc_slow_1p08V_125C.spef`, `build/flow/views/stc_fast_1p32V_m40C.spef` |
 | SDC | `build/flow/views/stc_func.sdc`, `build/flow/views/stc_shift.sdc` |
 | C model | `make model` builds `build/model/stc_model`; run it as `build/model/stc_model CASE_DIR -o expected.txt` |
 
-`make views-commit` copies the LEF and both Liberty models into `views/` and regenerates the integration
-tables; sign-off's `rebuilt` check holds the committed copies to the rebuilt views (R10: 3 of 3 pass, 0
-Liberty entries differ).
+`make views-commit` copies the LEF and the four Liberty models (func and shift, slow and fast) into `views/`
+and regenerates the integration tables; sign-off's `rebuilt` check holds the committed copies to the rebuilt
+views (R10: 3 of 3 pass, 0 Liberty entries differ; the shift models, rebuilt from R10's final database and
+SPEF with `signoff run signoff/stc.toml --only rebuilt`: 5 of 5 pass, 0 Liberty entries differ).
+The shift models leave `scan_en` and `test_mode` free of the shift constraints' case analysis, so that both
+carry setup and hold arcs to both clocks: `scan_en` switches between shift and capture at the test clock,
+and `test_mode` steers every register's reset.
 Integration notes for the top-level owner: `doc/integration.rst`.
 
 ## Closed
@@ -151,15 +157,15 @@ Integration notes for the top-level owner: `doc/integration.rst`.
   `doc/interface.rst`, `doc/integration.rst`, `doc/design_review.rst` (DR-8 closed on the corrected size).
 - C model with a double-precision reference and model tests (`make model-test`).
 - Full RTL at full size: two lanes, 16 users, five SRAMs, scan ports, reset synchronisers with the test-mode
-  bypass, clock gates. Unit tests of the rotation engine, the lane and the front end, and the proofs
-  (`make unit-test`).
+  bypass, clock gates. Unit tests of the rotation engine, the lane and the front end (`make unit-test`),
+  and the proofs (`make proofs`).
 - Top-level bench: 15 runs, every soft symbol and tag compared with the model; the rotation loop timed at
   the factor-bank SRAM pins on RTL and netlists; a listed fault (one more loop stage,
   `tests/faults/loop_extra_stage.patch`) turns it from pass to fail (sign-off `faults`, R10: pass).
 - Mutant survivors: 17 and 106 are killed by the SRAM pin checks; 22 by the bench's HALTED check (HALTED at
   least 9 clocks after the lanes' last factor-bank access and none after it until resume, timed at the SRAM
-  pins; caught by `test=halt`); 14, 101 and 108 are proved equivalent by `make -C tests/proofs` (SBY, abc
-  pdr, each with a broken copy that fails); 25 and 100 by the same target's inductive proofs
+  pins; caught by `test=halt`); 14, 101 and 108 are proved equivalent by `make proofs` (`tests/proofs`,
+  SBY, abc pdr, each with a broken copy that fails); 25 and 100 by the same target's inductive proofs
   `entry_pending` and `vector_valid` (about 40 helper properties each, base and step by abc bmc3, CORDIC
   datapath black-boxed; each with a broken copy that fails). 25's extra pending clears change no readiness
   vector; 100's extra write to context 4 can follow only a reset mid-operation, and its data reaches rot's
@@ -206,7 +212,6 @@ Integration notes for the top-level owner: `doc/integration.rst`.
     theirs; TopMetal2 0% is left to the top. Metal fill, in the macro or at the top, is not done.
   - extra rule sets 1, 2, 3 (latch-up) and 5 (metal and slot rules): 0 markers; sets 0 (front-end layers,
     181 rules) and 4 (latch-up) had not ended after 58 min and were stopped.
-- No shift-mode Liberty model.
 - The bench's runs took 49 s together in R7 (sign-off notes over 40 s); R10 read 31 s.
 
 ## Build and test
@@ -215,15 +220,25 @@ Tools the project needs, all on the machine: the `signoff` command (the project'
 OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with read_slang, Verilator, Icarus, KLayout, gcc, Python 3
 with numpy, and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
 
-- `make test`: the test command that CI runs (about 35 minutes; the proofs take 13): model tests, unit tests and proofs,
-  sign-off's function checks (bench, coverage, mutants), the four-state check, the flow through the scan
-  stage with the floorplan and scan check, the scan flush of the scan-stage netlist, and sign-off's early
-  checks.
+- `make test`: the test command that CI runs (13 minutes from an empty build folder, beside other runs:
+  flow 583 s, function 603 s, unit tests 215 s, four-state 92 s, model tests 3 s). Its parts run two at a
+  time, none over 4 threads, so it stays within 8; each part ends with `make test: PART passed in N s`:
+  - `flow`: the flow through the scan stage with the floorplan and scan check (`make ci-flow`), the scan
+    flush of the scan-stage netlist (`make scan-flush`) and sign-off's early checks (`make early-flow`).
+  - `function`: sign-off's function checks, lock, design, bench, coverage and mutants (`make function`).
+  - `unit-test`: the unit tests of the lane, the front end and the rotation engine, and the CORDIC and
+    prefix-adder equivalence proofs (`make unit-test`).
+  - `fourstate`: the four-state check (`make fourstate`).
+  - `model-test`: the model tests (`make model-test`).
+- `make proofs`: the proofs that sign-off's surviving mutants change no output (`tests/proofs`), at 4 threads
+  (3 minutes; 10 one after another in CI at 9ddc111). They are not in CI; `make signoff` runs them.
 - `make signoff`: the flow to GDS with the ECO, the views, the whole sign-off run, then the scan flush of
-  the final netlist, the TopMetal2 check, the four-state check, the clock-tree report and the clone report.
+  the final netlist, the TopMetal2 check, the four-state check, the clock-tree report, the clone report and
+  the proofs.
   `SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv`. About 3 hours at 4 threads and
-  the router at 8 (R10: 174 min, of which sign-off 22 min and the own checks 6); sign-off alone peaks near
-  20 GB: run nothing heavy beside it on a 48 GiB machine (R9's sign-off was killed so).
+  the router at 8 (R10: 174 min, of which sign-off 22 min and the own checks 6, before the proofs joined
+  them); sign-off alone peaks near 20 GB: run nothing heavy beside it on a 48 GiB machine (R9's sign-off
+  was killed so).
 - `python3 runs/make_excerpts.py RUN SIGNOFF_OUT FLOW_BUILD REPORTS "WHAT"`: a run's excerpts and pictures
   for `runs/`; `--release RUN SIGNOFF_OUT "WHAT"` the release run's summary.
   Every own check runs after the sign-off run, whatever its verdict; the target fails at the end and names
