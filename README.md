@@ -202,16 +202,16 @@ Integration notes for the top-level owner: `doc/integration.rst`.
   result.
 - The ECO's own view is optimistic on the nets it changes (EST-0027); the second round on the first round's
   extraction takes that up (R7: first round +0.003 ns in its view, -0.07 ns extracted; final +0.026 ns).
-- The kit's extra DRC rules and the density rules are not in sign-off's run (`decks.extra_rules = false`,
-  allowed over 10,000 cells as at a release). Trial D1 (`signoff run --only drc` on R10's build with a copy
-  of the configuration setting `extra_rules` and `density` true, beside CI) was stopped
-  unfinished after 62 min, with no verdict:
-  - density (done, 1,071 s): no metal fill in the macro, so Metal1 30.8%, Metal2 13.2%, Metal3 16.9%,
-    Metal4 10.4%, Metal5 11.0% (minimum 35%) and TopMetal1 5.8% (minimum 25%) are under the rules; 87
-    markers, 80 of them the fill window rules M2Fil.h to M5Fil.h. Activ 35.7% and GatPoly 18.2% meet
-    theirs; TopMetal2 0% is left to the top. Metal fill, in the macro or at the top, is not done.
-  - extra rule sets 1, 2, 3 (latch-up) and 5 (metal and slot rules): 0 markers; sets 0 (front-end layers,
-    181 rules) and 4 (latch-up) had not ended after 58 min and were stopped.
+- Sign-off's `drc` holds the filled GDS to the density rules in every whole run (`decks.density = true`).
+  TopMetal2's global minimum (TM2.c, 25%) stays open in `signoff/pending` with a `tool:` reason: the
+  requirements give TopMetal2 to the top level, so the macro holds none (0 shapes, `make check-topmetal2`)
+  and the top's own fill meets the rule; sign-off judges it on the macro alone.
+- The kit's extra DRC rules are not in sign-off's run (`decks.extra_rules = false`, allowed over 10,000
+  cells as at a release). Trial D1 (R10's build, no fill) ended sets 1, 2, 3 and 5 with 0 markers; sets 0
+  (front-end layers, 181 rules) and 4 (latch-up) had not ended after 58 min beside CI and were stopped. A
+  run of the whole deck on the filled GDS alone on the machine is not done yet.
+- Fill's effect on timing is bounded by `make fill-timing`, with the fill extracted as grounded metal;
+  sign-off's own extraction reads no fill (the specification, Metal fill).
 - The bench's runs took 49 s together in R7 (sign-off notes over 40 s); R10 read 31 s.
 
 ## Build and test
@@ -232,9 +232,9 @@ with numpy, and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
   - `model-test`: the model tests (`make model-test`).
 - `make proofs`: the proofs that sign-off's surviving mutants change no output (`tests/proofs`), at 4 threads
   (3 minutes; 10 one after another in CI at 9ddc111). They are not in CI; `make signoff` runs them.
-- `make signoff`: the flow to GDS with the ECO, the views, the whole sign-off run, then the scan flush of
-  the final netlist, the TopMetal2 check, the four-state check, the clock-tree report, the clone report and
-  the proofs.
+- `make signoff`: the flow to GDS with the ECO and the metal fill, the views, the whole sign-off run, then
+  the scan flush of the final netlist, the TopMetal2 check, the four-state check, the clock-tree report,
+  the clone report, the fill timing and the proofs.
   `SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv`. About 3 hours at 4 threads and
   the router at 8 (R10: 174 min, of which sign-off 22 min and the own checks 6, before the proofs joined
   them); sign-off alone peaks near 20 GB: run nothing heavy beside it on a 48 GiB machine (R9's sign-off
@@ -243,11 +243,16 @@ with numpy, and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
   for `runs/`; `--release RUN SIGNOFF_OUT "WHAT"` the release run's summary.
   Every own check runs after the sign-off run, whatever its verdict; the target fails at the end and names
   the sign-off run and each own check that failed.
+- `make fill-timing`: timing of both modes at slow and fast and the clock trees, with the fill extracted as
+  grounded metal against the final stage's extraction; fails on negative setup at slow or hold at fast, or
+  a clock-tree figure over its target at slow (`reports/9_fill_timing.txt`); `make fill-timing-fail-demo`
+  shows it failing on a result 0.1 ns short and on a cut line.
 - `make views`, `make views-commit`: the hand-off views, and the committed copies in `views/`.
 - `make clock-report`, `make clone-report`, `make unit-picture`, `make congestion-map`: reports on the
   databases (`FLOW_REPORTS_FROM` names another build folder to read).
-- `make synth floorplan scan place cts grt route eco eco2 final`: the flow stages, each saving a database
-  under `build/flow/` (`FLOW_BUILD`). A stage reruns when the content of one of its inputs changes. `eco`
+- `make synth floorplan scan place cts grt route eco eco2 final fill`: the flow stages, each saving a
+  database under `build/flow/` (`FLOW_BUILD`); `fill` writes `filled.odb` and `filled.gds`, the final
+  layout with metal fill on Metal1 to Metal5 and TopMetal1, which sign-off and `make views` read. A stage reruns when the content of one of its inputs changes. `eco`
   and `eco2` are the two ECO rounds, the second on the first one's extraction. Never edit a stage's script
   while it runs: OpenROAD reads the script as it goes.
 - `make cases`: regenerates the bench cases in `tests/cases/` from `model/gen_cases.py`.
