@@ -112,9 +112,16 @@ Supply straps, run R2 (generated from ``views/stc.lef``):
   included.
 - The macro keeps its cells 10.08 um inside its east and west edges and 11.34 um inside its north and south
   edges. Only the pins' wires and the TopMetal1 straps run there.
-- The macro holds no metal fill. Its densities (run R10, trial D1, the kit's density rules): Metal1 30.8%,
-  Metal2 13.2%, Metal3 16.9%, Metal4 10.4%, Metal5 11.0% against a minimum of 35%, TopMetal1 5.8% against
-  25%. Fill over the macro is not yet agreed between the levels; the macro's own fill is not done.
+- The macro carries its own metal fill on Metal1 to Metal5 and TopMetal1 (the specification, Metal fill);
+  the abstract blocks those layers over the whole outline, so the top level neither routes nor fills there.
+  Densities of the filled GDS by the kit's density rules (trial D2, R10's layout with the fill stage):
+  Metal1 46.51%, Metal2 36.46%, Metal3 36.99%, Metal4 49.63%, Metal5 52.70% (35% to 60%), TopMetal1 35.99%
+  (25% to 70%); Activ 35.71% and GatPoly 18.21% without fill. Every fill shape lies at least 1 um inside the
+  outline (3 um on TopMetal1).
+- TopMetal2 is free: the macro holds no TopMetal2 shape, so its 0.00% leaves the kit's global TopMetal2
+  minimum (TM2.c, 25%) to the top level's own fill and straps over the macro.
+- The fill is floating and is in no SPEF view: extracted as grounded metal it leaves setup at slow at
+  +0.008 ns and hold at fast at +0.048 ns (trial D2, ``make fill-timing``).
 - Give each instance a placement halo of at least 10 um, the keep-out that the macro holds around its own
   SRAMs, so that your router can reach every edge pin on its own layer.
 

@@ -171,6 +171,26 @@ same report. Excerpts of the reports are in ``excerpts/``, pictures in ``images/
      - 0
      - see signoff.csv
      - 68.62% of the core
+   * - F1
+     - R10's final database, flow 23b75d5
+     - fill variants (``density_fill``), each extracted with the fill as grounded metal, ``func`` timed at
+       slow and fast (``F1.rst``)
+     - +0.01 (v7, with fill)
+     - 0
+     - +0.05 (with fill)
+     - 0
+     - not run
+     - v7: fill of 23.2% of the die on Metal2
+   * - D2
+     - R10's layout with the fill stage of 3174041
+     - ``make fill fill-timing`` and a whole sign-off run (``-D flow_build``): SIGNOFF OPEN, 31 checks pass,
+       drc open on TM2.c alone (``tool:`` row); density met on Metal1 to TopMetal1
+     - +0.026 (+0.008 with fill)
+     - 0
+     - +0.050 (+0.048 with fill)
+     - 0
+     - TM2.c (TopMetal2, the top's)
+     - R10's layout, 734,423 fill shapes
 
 Timing of R4, R5 and T1 is the flow's own (global-route estimates for R4 and T1, the final stage's
 extraction for R5); R6's to R8's, T2's and R10's are sign-off's (``signoff.csv`` holds R10's); R9's is the
@@ -180,5 +200,5 @@ Timing of R1 and R2 is sign-off's on extracted parasitics (worst over modes and 
 slow_1p08V_125C, hold at fast_1p32V_m40C); R1's sign-off ran out of memory before drc and lvs.
 
 Records of the runs that decided something are ``P1.rst``, ``P2.rst``, ``P3.rst``, ``R1.rst``,
-``R2.rst``, ``R3.rst`` (a failed second ECO round), ``R4.rst``, ``R5.rst`` (with trial T1), ``R6.rst``, ``R7.rst``, ``R8.rst``, ``R9.rst`` and ``R10.rst`` (with trial T2). The main figures of R10's whole sign-off run are in ``signoff.csv`` (written by
+``R2.rst``, ``R3.rst`` (a failed second ECO round), ``R4.rst``, ``R5.rst`` (with trial T1), ``R6.rst``, ``R7.rst``, ``R8.rst``, ``R9.rst``, ``R10.rst`` (with trial T2) and ``F1.rst`` (fill settings); D2's excerpts are ``excerpts/D2_*.txt`` and ``images/D2_fill_detail.png``. The main figures of R10's whole sign-off run are in ``signoff.csv`` (written by
 ``signoff run ... --record``).

@@ -1,13 +1,13 @@
 #!/usr/bin/env python3
 """Excerpts of a run for runs/excerpts/ and runs/images/: sign-off summary, worst setup path, clock summary,
-clone report, rotation-loop latency of the final netlist, and the layout pictures.
+clone report, rotation-loop latency of the final netlist, fill, fill timing and density, and the layout pictures.
 
     python3 runs/make_excerpts.py RUN SIGNOFF_OUT FLOW_BUILD REPORTS "WHAT"
     python3 runs/make_excerpts.py --release RUN SIGNOFF_OUT "WHAT"     the release run's summary only
 
 RUN names the files (R10 gives R10_signoff_summary.txt and so on). SIGNOFF_OUT is the sign-off run's --out
 folder, FLOW_BUILD the flow's build folder (pictures), REPORTS the folder of the own reports (clock summary,
-clone report), WHAT the run's command line as the headers quote it. Each excerpt's first line names this
+clone report, fill and fill timing), WHAT the run's command line as the headers quote it. Each excerpt's first line names this
 script, the run and the file it comes from. A missing file or section stops the script."""
 
 import json
@@ -103,6 +103,16 @@ def copied(run, path, what, kind):
     return f"# {kind}, run {run}: {what} ({path.name}; copied by {GENERATOR})\n" + read(path)
 
 
+def density(run, out, what):
+    """The density deck's figure for each layer, as its log gives them."""
+    lines = [line.split(" : ", 1)[1] for line in read(out / "drc" / "density.log").splitlines()
+             if re.search(r" : \S+\s+Density % = ", line)]
+    if not lines:
+        fail(f"no density lines in {out / 'drc' / 'density.log'}")
+    return (f"# Density of the filled GDS, run {run}: {what} (from drc/density.log of the sign-off run by "
+            f"{GENERATOR})\n" + "\n".join(lines) + "\n")
+
+
 def main():
     if len(sys.argv) == 5 and sys.argv[1] == "--release":
         run, out, what = sys.argv[2], Path(sys.argv[3]), sys.argv[4]
@@ -120,6 +130,9 @@ def main():
         "loop_latency_final": loop_latency(run, out, what),
         "clock_summary": copied(run, reports / "clock_summary.txt", what, "Own clock report"),
         "clone_report": copied(run, reports / "clone_report.txt", what, "Clone report"),
+        "fill_timing": copied(run, reports / "9_fill_timing.txt", what, "Fill timing"),
+        "fill": copied(run, reports / "9_fill.txt", what, "Fill stage"),
+        "density": density(run, out, what),
     }
     for name, text in excerpts.items():
         path = root / "excerpts" / f"{run}_{name}.txt"
