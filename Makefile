@@ -100,3 +100,22 @@ $(TEST_PARTS:%=test-%): test-%:
 	  $(MAKE) --no-print-directory $(TEST_$*) \
 	    || { echo "make test: $* failed after $$(( $$(date +%s) - start )) s"; exit 1; }; \
 	  echo "make test: $* passed in $$(( $$(date +%s) - start )) s"
+
+# The kit's whole DRC deck on the filled GDS: sign-off's drc with the extra rules, from a copy of the
+# configuration with extra_rules on and patience DRC_EXTRA_PATIENCE, while runs/drc_monitor.sh samples every
+# KLayout session's time and memory; runs/drc_summary.py then gives each rule set's time, peak memory and
+# markers (build/drc_extra_summary.txt). Run it alone on the machine: its sets run one core each, for hours.
+DRC_EXTRA_PATIENCE ?= 16
+.PHONY: drc-extra
+drc-extra: fill
+	@mkdir -p $(OUT)/signoff
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' -e 's/^patience = .*/patience = $(DRC_EXTRA_PATIENCE)/' \
+	  -e '/^include = /a name = "stc"' signoff/stc.toml > $(OUT)/stc_drc_extra.toml
+	@grep -q '^extra_rules = true$$' $(OUT)/stc_drc_extra.toml && grep -q '^density = true$$' $(OUT)/stc_drc_extra.toml \
+	  || { echo "drc-extra: the configuration copy does not turn the extra and density rules on"; exit 1; }
+	@runs/drc_monitor.sh $(OUT)/drc_extra_monitor.csv 60 & monitor=$$!; \
+	  /usr/bin/time -v signoff run $(OUT)/stc_drc_extra.toml --only drc --out $(OUT)/signoff/drc_extra \
+	    > $(OUT)/drc_extra.log 2>&1; status=$$?; kill $$monitor; \
+	  grep -E "^(PASS|FAIL|OPEN|SIGNOFF)|Elapsed|Maximum resident" $(OUT)/drc_extra.log; \
+	  python3 runs/drc_summary.py $(OUT)/signoff/drc_extra/drc $(OUT)/drc_extra_monitor.csv | tee $(OUT)/drc_extra_summary.txt; \
+	  exit $$status

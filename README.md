@@ -247,6 +247,10 @@ with numpy, and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
   grounded metal against the final stage's extraction; fails on negative setup at slow or hold at fast, or
   a clock-tree figure over its target at slow (`reports/9_fill_timing.txt`); `make fill-timing-fail-demo`
   shows it failing on a result 0.1 ns short and on a cut line.
+- `make drc-extra`: the kit's whole DRC deck on the filled GDS, sign-off's drc with the extra rules from a
+  copy of the configuration (patience 16), with each KLayout session's time and memory sampled
+  (`runs/drc_monitor.sh`) and summed up by rule set (`runs/drc_summary.py`, `build/drc_extra_summary.txt`).
+  Run it alone on the machine: its sets run on one core each, for over an hour.
 - `make views`, `make views-commit`: the hand-off views, and the committed copies in `views/`.
 - `make clock-report`, `make clone-report`, `make unit-picture`, `make congestion-map`: reports on the
   databases (`FLOW_REPORTS_FROM` names another build folder to read).
