@@ -6,8 +6,9 @@ three instances, one per sector. This sheet gives what you need to place, supply
 instance. Port behaviour is in the stc interface document.
 
 Every figure below names the run that made it and the make target that regenerates it. The figures are those
-of run R10, ``make signoff`` from a clean clone, signed off (SIGNOFF PASS). Pin and outline tables are
-unchanged from run R2, whose abstract equals R10's byte for byte. Tables marked as generated are rewritten from the
+of run R10, ``make signoff`` from a clean clone, signed off (SIGNOFF PASS), and of run R11 (release 1.2),
+whose layout, timing and views equal R10's with the metal fill added. Pin and outline tables are unchanged
+from run R2, whose abstract equals R10's and R11's byte for byte. Tables marked as generated are rewritten from the
 committed views by ``make view-tables``, which ``make views-commit`` runs after it copies the views.
 
 Views
@@ -114,14 +115,14 @@ Supply straps, run R2 (generated from ``views/stc.lef``):
   edges. Only the pins' wires and the TopMetal1 straps run there.
 - The macro carries its own metal fill on Metal1 to Metal5 and TopMetal1 (the specification, Metal fill);
   the abstract blocks those layers over the whole outline, so the top level neither routes nor fills there.
-  Densities of the filled GDS by the kit's density rules (trial D2, R10's layout with the fill stage):
+  Densities of the filled GDS by the kit's density rules (run R11, release 1.2):
   Metal1 46.51%, Metal2 36.46%, Metal3 36.99%, Metal4 49.63%, Metal5 52.70% (35% to 60%), TopMetal1 35.99%
   (25% to 70%); Activ 35.71% and GatPoly 18.21% without fill. Every fill shape lies at least 1 um inside the
   outline (3 um on TopMetal1).
 - TopMetal2 is free: the macro holds no TopMetal2 shape, so its 0.00% leaves the kit's global TopMetal2
   minimum (TM2.c, 25%) to the top level's own fill and straps over the macro.
 - The fill is floating and is in no SPEF view: extracted as grounded metal it leaves setup at slow at
-  +0.008 ns and hold at fast at +0.048 ns (trial D2, ``make fill-timing``).
+  +0.008 ns and hold at fast at +0.048 ns (run R11, ``make fill-timing``).
 - Give each instance a placement halo of at least 10 um, the keep-out that the macro holds around its own
   SRAMs, so that your router can reach every edge pin on its own layer.
 
@@ -311,7 +312,8 @@ Status
 ------
 
 Run R10 is signed off: SIGNOFF PASS, 30 checks, in ``func`` and ``shift`` at the slow, typical and fast
-corners. Worst setup slack +0.026 ns at slow, worst hold slack +0.050 ns at fast, inside the macro. Every
+corners. Run R11 (release 1.2) is the same layout with the metal fill; its sign-off, with the density rules
+on, passes 29 checks and is open on TM2.c alone (the kit's global TopMetal2 minimum, left to the top level). Worst setup slack +0.026 ns at slow, worst hold slack +0.050 ns at fast, inside the macro. Every
 SRAM pin meets its slew and capacitance limits. Both clock trees meet the specification's insertion (at most
 4.2 ns), skew (at most 1.0 ns) and slew (at most 0.3 ns) targets at slow. The scan flush passes on all 8
 chains of the final netlist.

@@ -191,14 +191,24 @@ same report. Excerpts of the reports are in ``excerpts/``, pictures in ``images/
      - 0
      - TM2.c (TopMetal2, the top's)
      - R10's layout, 734,423 fill shapes
+   * - R11
+     - c5a396e, fresh clone
+     - ``make signoff SIGNOFF_ARGS=--record`` with the fill stage: SIGNOFF OPEN, 29 checks pass, drc open on
+       TM2.c alone; every own check passes; then ``--release`` on its build (``R11.rst``)
+     - +0.026 (+0.008 with fill)
+     - 0
+     - +0.050 (+0.048 with fill)
+     - 0
+     - TM2.c (TopMetal2, the top's)
+     - R10's layout, 734,423 fill shapes
 
 Timing of R4, R5 and T1 is the flow's own (global-route estimates for R4 and T1, the final stage's
-extraction for R5); R6's to R8's, T2's and R10's are sign-off's (``signoff.csv`` holds R10's); R9's is the
+extraction for R5); R6's to R8's, T2's, R10's, D2's and R11's are sign-off's (``signoff.csv`` holds R11's, equal to R10's); R9's is the
 final stage's own.
 
 Timing of R1 and R2 is sign-off's on extracted parasitics (worst over modes and corners; setup at
 slow_1p08V_125C, hold at fast_1p32V_m40C); R1's sign-off ran out of memory before drc and lvs.
 
 Records of the runs that decided something are ``P1.rst``, ``P2.rst``, ``P3.rst``, ``R1.rst``,
-``R2.rst``, ``R3.rst`` (a failed second ECO round), ``R4.rst``, ``R5.rst`` (with trial T1), ``R6.rst``, ``R7.rst``, ``R8.rst``, ``R9.rst``, ``R10.rst`` (with trial T2) and ``F1.rst`` (fill settings); D2's excerpts are ``excerpts/D2_*.txt`` and ``images/D2_fill_detail.png``. The main figures of R10's whole sign-off run are in ``signoff.csv`` (written by
+``R2.rst``, ``R3.rst`` (a failed second ECO round), ``R4.rst``, ``R5.rst`` (with trial T1), ``R6.rst``, ``R7.rst``, ``R8.rst``, ``R9.rst``, ``R10.rst`` (with trial T2), ``F1.rst`` (fill settings) and ``R11.rst`` (release 1.2); D2's excerpts are ``excerpts/D2_*.txt`` and ``images/D2_fill_detail.png``. The main figures of R10's whole sign-off run are in ``signoff.csv`` (written by
 ``signoff run ... --record``).

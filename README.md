@@ -6,52 +6,60 @@ at spreading factor 16 and adapts each user's eight combining weights on every s
 with CORDIC Givens rotations in two lanes. It holds five SRAMs: a 256x64 chip buffer and four 256x32
 two-port factor banks.
 
-![Routed stc](runs/images/R10_8_final_small.png)
+![Routed stc](runs/images/R11_8_final_small.png)
 
-Routed layout of run R10: chip buffer at the south-west corner, lane 0 banks at the west end of their band,
-lane 1 banks mirrored at the east end, pins on their edges. Full size: `runs/images/R10_8_final.png`;
-placement by unit (R6): `runs/images/R6_4_place_units.png` (legend `runs/excerpts/R6_4_place_units.txt`).
+Routed layout of run R11 (the same as R10's): chip buffer at the south-west corner, lane 0 banks at the
+west end of their band, lane 1 banks mirrored at the east end, pins on their edges. Full size:
+`runs/images/R11_8_final.png`; the metal fill on Metal2 and Metal3 in an 80 x 50 um window:
+`runs/images/R11_fill_detail.png`; placement by unit (R6): `runs/images/R6_4_place_units.png` (legend
+`runs/excerpts/R6_4_place_units.txt`).
 
-**Status: SIGNOFF PASS, release 1.1, every own check passes.** `signoff run signoff/stc.toml --release` on
-R10's build at commit 879fa6a (tag v1.1) ends SIGNOFF PASS, 31 checks passed; lock, frozen and levels not
-applicable (`runs/excerpts/R10_release_summary.txt`, 1,490 s). Run R10: `make signoff SIGNOFF_ARGS=--record` in a clean
-clone at 23b75d5 with an empty build folder, the flow from synthesis to GDS, the views, the whole sign-off
-run and the own checks in one command (174 min). Before its sign-off step the clone was fast-forwarded to
-b7bf87e, which adds only the views committed from trial T2 (no stage input changed, no stage reran).
-Sign-off: SIGNOFF PASS, 30 checks passed; lock, frozen, levels and record not applicable
-(`runs/excerpts/R10_signoff_summary.txt`). Modes `func` and `shift`, corners slow, typical and fast: setup
-+0.026 ns at slow and hold +0.050 ns at fast are the worst. Own checks: scan flush 8 of 8 chains,
-TopMetal2, four-state, clock report (both clocks meet insertion, skew and slew at slow) and clone report
-pass (`runs/R10.rst`). Release 1.0 (tag v1.0) was R8's build (`runs/R8.rst`).
+**Status: not signed off: SIGNOFF OPEN on TM2.c alone (a `tool:` row), every own check passes; release
+1.2 (tag v1.2, c5a396e) ends SIGNOFF FAIL on that rule alone.** `signoff run signoff/stc.toml --release` on
+R11's build: 30 checks passed, drc failed on TM2.c only, since a release lets no pending row stand, a
+`tool:` row included (`runs/excerpts/R11_release_summary.txt`, 1,910 s). Run R11: `make signoff SIGNOFF_ARGS=--record` in a fresh clone at c5a396e with an empty
+build folder, no commit taken in between: the flow from synthesis to GDS, the metal fill, the views, the
+whole sign-off run with the density rules on the filled GDS and the own checks in one command (213 min,
+exit 0). Sign-off: SIGNOFF OPEN, 29 checks passed; open: drc, on TM2.c alone (TopMetal2 0.00% against the
+kit's global 25%: TopMetal2 is the top level's, `signoff/pending`); lock, frozen, levels and record not
+applicable (`runs/excerpts/R11_signoff_summary.txt`). Modes `func` and `shift`, corners slow, typical and
+fast: setup +0.026 ns at slow and hold +0.050 ns at fast are the worst. Density after fill: Metal1 46.51%,
+Metal2 36.46%, Metal3 36.99%, Metal4 49.63%, Metal5 52.70%, TopMetal1 35.99%, every window met
+(`runs/excerpts/R11_density.txt`). Own checks: scan flush 8 of 8 chains, TopMetal2, four-state, clock
+report, clone report, fill timing (with the fill extracted as grounded metal: setup +0.008 ns, hold
++0.048 ns) and the proofs pass (`runs/R11.rst`). Release 1.1 (tag v1.1) was R10's build without fill;
+release 1.0 (tag v1.0) R8's.
 
 ## Targets and results
 
-Sign-off figures are from run R10 (`runs/excerpts/R10_signoff_summary.txt`, `runs/signoff.csv`) unless a row
-names another run.
+Sign-off figures are from run R11 (`runs/excerpts/R11_signoff_summary.txt`, `runs/signoff.csv`; equal to
+R10's) unless a row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, func and shift, slow_1p08V_125C | setup and hold slack at least 0 | setup +0.026 ns (worst: `u_chip_buf.memory.macro` to `u_chip_buf.read_data[16]`, `runs/excerpts/R10_worst_setup_path.txt`); hold +0.050 ns worst over corners: met | R10 |
-| Core clock, typ and fast corners | slack at least 0 | met (sign-off `slack`: 39 of 39 items) | R10 |
-| Clock-pin slew, typical | at most 150 ps | 77 ps worst (sign-off `clocks`: 16 of 16 items) | R10 |
-| Port registers from the mean clock arrival | clk_core 0.5 ns, clk_cfg 0.6 ns (sign-off, func) | clk_core 0.138 ns, clk_cfg 0.510 ns at slow: met | R10 |
-| Slew, capacitance, fan-out | Liberty's, SRAM pins included | met (sign-off `electrical`: 19 of 19 items) | R10 |
-| Throughput | at most 36.0 core clocks per soft symbol | 36.000 | R10 bench |
-| Function | bit-exact to the C model | 15 of 15 bench runs pass; gate-level on the synthesis and final netlists: 22 of 22 | R10 |
-| Rotation loop | at most 22 core clocks, 15 specified | 15 in every update of both lanes at the factor-bank SRAM pins, on RTL (bench) and on the final netlist (`runs/excerpts/R10_loop_latency_final.txt`: lane 0 9,216 write-backs, lane 1 8,928, min 15 max 15) | R10 |
-| Coverage | 90% lines and branches | lines 99.5%, branches 98.7% | R10 |
-| Mutants | 85% of 30, 70% of 20 control | 93.3% (28 of 30), 85% (17 of 20); survivors 14, 25, 100, 101, 108, each shown equivalent by a proof in `tests/proofs` (`make proofs`, run by `make signoff`) | R10 |
-| Cells | at most 150,000 (twice the corrected 75,000) | sign-off `size` passes; 115,050 logic cells; 241,006 cells in all after synthesis (buffers and ties included) | R10 |
-| Outline | 4:1, fixed at RTL freeze, die at most 4,642,560 um2 | die 4309.44 x 1077.30 um (4,642,560 um2); 68.62% of the core after routing | R10 |
-| Macros | 5 SRAMs | 1 RM_IHPSG13_1P_256x64, 4 RM_IHPSG13_2P_256x32; 478,247 um2 | R10 |
-| Routing layers | signals Metal2 to Metal5, grid Metal5 and TopMetal1 | sign-off `routing` passes (6 of 6); 7.62 m of wire, 0 router violations | R10 |
-| Static IR drop | at most 2% per rail | VSS 0.122%, VDD 0.105% | R10 |
-| Power | reported | 158.3 mW at typ_1p20V_25C on the workload run | R10 |
-| DRC, LVS | clean | pass (main rules); density under the minimum on Metal1 to TopMetal1 without metal fill, extra rules partly run (trial D1, Open items) | R10, D1 |
-| TopMetal2 | free for the top level; TM2.bR spacing | 0 shapes, 0 violations | R10, own check |
-| Clock tree, slow | insertion at most 4.2 ns, skew at most 1.0 ns, slew at most 0.3 ns (specification) | `clk_core` 3.752 ns, skew 0.967 ns, slew 0.277 ns; `clk_cfg` 2.178 ns, skew 0.713 ns, slew 0.170 ns: met (`runs/excerpts/R10_clock_summary.txt`) | R10, own check |
-| Scan | full scan, 8 chains | 8 chains of 1,985 to 1,991 flops, 117 placement copies beside them; flush of the final netlist: 8 of 8 | R10, own check |
-| Four-state reset | no control output unknown after reset | pass (Icarus, RTL) | R10, own check |
+| Core clock, func and shift, slow_1p08V_125C | setup and hold slack at least 0 | setup +0.026 ns (worst: `u_chip_buf.memory.macro` to `u_chip_buf.read_data[16]`, `runs/excerpts/R11_worst_setup_path.txt`); hold +0.050 ns worst over corners: met | R11 |
+| Core clock, typ and fast corners | slack at least 0 | met (sign-off `slack`: 39 of 39 items) | R11 |
+| Clock-pin slew, typical | at most 150 ps | 77 ps worst (sign-off `clocks`: 16 of 16 items) | R11 |
+| Port registers from the mean clock arrival | clk_core 0.5 ns, clk_cfg 0.6 ns (sign-off, func) | clk_core 0.138 ns, clk_cfg 0.510 ns at slow: met | R11 |
+| Slew, capacitance, fan-out | Liberty's, SRAM pins included | met (sign-off `electrical`: 19 of 19 items) | R11 |
+| Throughput | at most 36.0 core clocks per soft symbol | 36.000 | R11 bench |
+| Function | bit-exact to the C model | 15 of 15 bench runs pass; gate-level on the synthesis and final netlists: 22 of 22 | R11 |
+| Rotation loop | at most 22 core clocks, 15 specified | 15 in every update of both lanes at the factor-bank SRAM pins, on RTL (bench) and on the final netlist (`runs/excerpts/R11_loop_latency_final.txt`: lane 0 9,216 write-backs, lane 1 8,928, min 15 max 15) | R11 |
+| Coverage | 90% lines and branches | lines 99.5%, branches 98.7% | R11 |
+| Mutants | 85% of 30, 70% of 20 control | 93.3% (28 of 30), 85% (17 of 20); survivors 14, 25, 100, 101, 108, each shown equivalent by a proof in `tests/proofs` (`make proofs`, run by `make signoff`) | R11 |
+| Cells | at most 150,000 (twice the corrected 75,000) | sign-off `size` passes; 115,050 logic cells; 241,006 cells in all after synthesis (buffers and ties included) | R11 |
+| Outline | 4:1, fixed at RTL freeze, die at most 4,642,560 um2 | die 4309.44 x 1077.30 um (4,642,560 um2); 68.62% of the core after routing | R11 |
+| Macros | 5 SRAMs | 1 RM_IHPSG13_1P_256x64, 4 RM_IHPSG13_2P_256x32; 478,247 um2 | R11 |
+| Routing layers | signals Metal2 to Metal5, grid Metal5 and TopMetal1 | sign-off `routing` passes (6 of 6); 7.62 m of wire, 0 router violations | R11 |
+| Static IR drop | at most 2% per rail | VSS 0.122%, VDD 0.105% | R11 |
+| Power | reported | 158.3 mW at typ_1p20V_25C on the workload run | R11 |
+| DRC, LVS | clean | lvs 11 of 11; drc with the density rules on the filled GDS: every rule met but TM2.c (TopMetal2 0.00% against 25% global: the top level's layer; `tool:` row); extra rules not in the run (Open items) | R11 |
+| Metal fill | the kit's density rules, Metal1 to TopMetal1 | Metal1 46.51%, Metal2 36.46%, Metal3 36.99%, Metal4 49.63%, Metal5 52.70% (35% to 60%), TopMetal1 35.99% (25% to 70%); every window met; 734,423 shapes (`runs/excerpts/R11_density.txt`, `runs/excerpts/R11_fill.txt`) | R11 |
+| Timing with the fill | setup at slow and hold at fast at least 0, fill extracted as grounded metal | setup +0.026 to +0.008 ns (func), hold +0.050 to +0.048 ns; clk_core skew 0.967 to 0.995 ns (`runs/excerpts/R11_fill_timing.txt`) | R11, own check |
+| TopMetal2 | free for the top level; TM2.bR spacing | 0 shapes, 0 violations | R11, own check |
+| Clock tree, slow | insertion at most 4.2 ns, skew at most 1.0 ns, slew at most 0.3 ns (specification) | `clk_core` 3.752 ns, skew 0.967 ns, slew 0.277 ns; `clk_cfg` 2.178 ns, skew 0.713 ns, slew 0.170 ns: met (`runs/excerpts/R11_clock_summary.txt`) | R11, own check |
+| Scan | full scan, 8 chains | 8 chains of 1,985 to 1,991 flops, 117 placement copies beside them; flush of the final netlist: 8 of 8 | R11, own check |
+| Four-state reset | no control output unknown after reset | pass (Icarus, RTL) | R11, own check |
 
 ## RTL freeze and the change after it
 
@@ -128,11 +136,12 @@ after, at most 40). Worst slack at Q: originals -0.586 ns before cloning, -0.001
 
 ## Hand-off views
 
-`make views` writes them into `build/flow/views/` from the final database:
+`make views` writes them into `build/flow/views/` from the final database and, for the GDS, the fill stage's
+filled layout:
 
 | View | Path |
 |---|---|
-| GDS | `build/flow/views/stc.gds` |
+| GDS, with metal fill on Metal1 to Metal5 and TopMetal1, no TopMetal2 | `build/flow/views/stc.gds` |
 | LEF (abstract: pins on Metal2 and Metal3, supply pins on TopMetal1, obstructions Metal1 to Metal5 and TopMetal1) | `build/flow/views/stc.lef`, committed as `views/stc.lef` |
 | Liberty, slow, func | `build/flow/views/stc_slow_1p08V_125C.lib`, committed as `views/stc_slow_1p08V_125C.lib` |
 | Liberty, fast, func | `build/flow/views/stc_fast_1p32V_m40C.lib`, committed as `views/stc_fast_1p32V_m40C.lib` |
@@ -186,32 +195,40 @@ Integration notes for the top-level owner: `doc/integration.rst`.
 - Flow stages, each saving a database under `build/flow/`, from synthesis to GDS with the ECO; hand-off views.
 - Clock tree: both clocks meet the specification's insertion, skew and slew targets at slow on the final
   layout (R10, `make clock-report`).
-- One command rebuilds every result from committed files: `make signoff` in a clean clone (R10, 174 min).
-- CI from a fresh clone with an empty HOME (`.ci/run`) passed in 30 minutes at 9ddc111 (beside trial
-  D1) and in 28 minutes at cc08405 (beside two flow runs); earlier at c1fc27d, 1e23245, 3088705, d98eecd.
+- One command rebuilds every result from committed files: `make signoff` in a fresh clone (R11 at c5a396e,
+  213 min, with the fill, the shift-mode views, the fill timing and the proofs; R10 174 min).
+- Metal fill on Metal1 to Metal5 and TopMetal1 (`make fill`), clear of the clock trees and the critical
+  nets: every density rule of those layers met on the filled GDS (R11); the fill's effect on timing measured
+  with the fill extracted as grounded metal and judged in every run (`make fill-timing`; trial F1,
+  `runs/F1.rst`).
+- Shift-mode Liberty models at slow and fast, held to the rebuilt ones by sign-off (`rebuilt` 5 of 5).
+- CI from a fresh clone with an empty HOME (`.ci/run`) passed in 13 minutes (794 s) at 3174041, with the
+  proofs moved to `make proofs` and the parts of `make test` two at a time (beside trial D2's sign-off
+  run); earlier in 30 minutes at 9ddc111 and 28 at cc08405, and at c1fc27d, 1e23245, 3088705, d98eecd.
 
 ## Open items
-- Release 1.0 (tag v1.0) is R8's layout, without the clk_cfg repeaters: its own clock report misses clk_cfg
-  slew (0.312 ns against 0.3 ns) and its views are older. Release 1.1 (tag v1.1) replaces it.
+- Releases 1.0 (tag v1.0, R8's layout, without the clk_cfg repeaters) and 1.1 (tag v1.1, R10's, without
+  fill or shift-mode models) are replaced by release 1.2.
 - clk_cfg's port registers stand 0.510 ns from their mean arrival at slow (sign-off's limit 0.6 ns): the
   repeaters put the far registers 0.2 ns later. The top's budgets for `cfg_*` count from the mean.
-- R10's clone was fast-forwarded from 23b75d5 to b7bf87e before its sign-off step, to take the views of
-  trial T2; the commits between change no stage input. A fresh clone at b7bf87e or later needs no such
-  step; no run has been made from one.
 - R9's sign-off run was stopped by the out-of-memory killer (R10's ECO ran beside it); R9 is no sign-off
   result.
 - The ECO's own view is optimistic on the nets it changes (EST-0027); the second round on the first round's
   extraction takes that up (R7: first round +0.003 ns in its view, -0.07 ns extracted; final +0.026 ns).
-- Sign-off's `drc` holds the filled GDS to the density rules in every whole run (`decks.density = true`).
-  TopMetal2's global minimum (TM2.c, 25%) stays open in `signoff/pending` with a `tool:` reason: the
-  requirements give TopMetal2 to the top level, so the macro holds none (0 shapes, `make check-topmetal2`)
-  and the top's own fill meets the rule; sign-off judges it on the macro alone.
+- TM2.c: sign-off's `drc` holds the filled GDS to the density rules in every whole run
+  (`decks.density = true`), and TopMetal2's global minimum (25%) fails at 0.00% (R11). It stays open in
+  `signoff/pending` with a `tool:` reason: the requirements give TopMetal2 to the top level, so the macro
+  holds none (0 shapes, `make check-topmetal2` stands in) and the top's own fill meets the rule; sign-off
+  judges a whole-chip rule on the macro alone. So `make signoff` ends SIGNOFF OPEN, not PASS, and
+  `signoff run --release` ends SIGNOFF FAIL on it (R11; release 1.2 is not signed off).
 - The kit's extra DRC rules are not in sign-off's run (`decks.extra_rules = false`, allowed over 10,000
   cells as at a release). Trial D1 (R10's build, no fill) ended sets 1, 2, 3 and 5 with 0 markers; sets 0
   (front-end layers, 181 rules) and 4 (latch-up) had not ended after 58 min beside CI and were stopped. A
   run of the whole deck on the filled GDS alone on the machine is not done yet.
 - Fill's effect on timing is bounded by `make fill-timing`, with the fill extracted as grounded metal;
-  sign-off's own extraction reads no fill (the specification, Metal fill).
+  sign-off's own extraction reads no fill, so its slack and the views are of the layout without fill (the
+  specification, Metal fill). With the fill, clk_core's skew at slow is 0.995 ns against the specification's
+  1.0 ns (R11).
 - The bench's runs took 49 s together in R7 (sign-off notes over 40 s); R10 read 31 s.
 
 ## Build and test
@@ -294,4 +311,7 @@ Figures above name these runs; the table and the records are in `runs/`.
 | T2 | R8's first ECO round, flow 23b75d5 | second ECO round with clk_cfg leaf repeaters, final, views; `signoff run --only` timing groups | clk_cfg slew 0.170 ns (R8 0.312); setup +0.026 ns, hold +0.050 ns; 11 of 11 groups pass; views committed (b7bf87e) |
 | R10 | 23b75d5, clean clone (views b7bf87e); release at 879fa6a | `make signoff SIGNOFF_ARGS=--record`: flow, views, whole sign-off, own checks; then `--release` | SIGNOFF PASS, 30 checks; setup +0.026 ns, hold +0.050 ns; 158.3 mW; every own check passes; 174 min; release at 879fa6a: SIGNOFF PASS, 31 checks (tag v1.1) |
 | D1 | R10's build, configuration copy with extra rules and density | `signoff run --only drc` | stopped unfinished after 62 min: density under the minimum on Metal1 to TopMetal1 (no metal fill), extra sets 1, 2, 3, 5 clean, sets 0 and 4 unfinished |
-| CI | 4392a46, 73f02ef, 3088705, d98eecd, 1e23245, c1fc27d, cc08405, 9ddc111 | `.ci/run` from a fresh clone, empty HOME | passed in 18, 19, 19, 27, 24, 37, 28 and 30 min (the last five beside other runs; c1fc27d on adds the proofs) |
+| F1 | R10's final database, flow 23b75d5 | fill variants, each extracted with the fill as grounded metal; `func` at slow and fast (`runs/F1.rst`) | platform rules: Metal2 16% in all; no keep-out: setup -0.20 ns; v7 (taken): Metal2 36.4%, setup +0.01 ns, hold +0.05 ns |
+| D2 | R10's layout with the fill stage of 3174041 | `make fill fill-timing`, whole `signoff run -D flow_build` | SIGNOFF OPEN, 31 passed, drc open on TM2.c alone; density met on Metal1 to TopMetal1; 31 min, 20.8 GB peak |
+| R11 | c5a396e, fresh clone; release on its build | `make signoff SIGNOFF_ARGS=--record`: flow, fill, views, whole sign-off, own checks; then `--release` | SIGNOFF OPEN on TM2.c alone (29 passed); setup +0.026 ns, hold +0.050 ns; 158.3 mW; every own check passes (fill timing +0.008 / +0.048 ns); 213 min; release: SIGNOFF FAIL on TM2.c alone, 30 passed (tag v1.2) |
+| CI | 4392a46, 73f02ef, 3088705, d98eecd, 1e23245, c1fc27d, cc08405, 9ddc111, 3174041 | `.ci/run` from a fresh clone, empty HOME | passed in 18, 19, 19, 27, 24, 37, 28, 30 and 13 min (the last six beside other runs; c1fc27d to 9ddc111 with the proofs, which 3174041 moves to `make signoff`) |
