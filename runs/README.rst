@@ -210,5 +210,5 @@ Timing of R1 and R2 is sign-off's on extracted parasitics (worst over modes and 
 slow_1p08V_125C, hold at fast_1p32V_m40C); R1's sign-off ran out of memory before drc and lvs.
 
 Records of the runs that decided something are ``P1.rst``, ``P2.rst``, ``P3.rst``, ``R1.rst``,
-``R2.rst``, ``R3.rst`` (a failed second ECO round), ``R4.rst``, ``R5.rst`` (with trial T1), ``R6.rst``, ``R7.rst``, ``R8.rst``, ``R9.rst``, ``R10.rst`` (with trial T2), ``F1.rst`` (fill settings) and ``R11.rst`` (release 1.2); D2's excerpts are ``excerpts/D2_*.txt`` and ``images/D2_fill_detail.png``. The main figures of R10's whole sign-off run are in ``signoff.csv`` (written by
+``R2.rst``, ``R3.rst`` (a failed second ECO round), ``R4.rst``, ``R5.rst`` (with trial T1), ``R6.rst``, ``R7.rst``, ``R8.rst``, ``R9.rst``, ``R10.rst`` (with trial T2), ``F1.rst`` (fill settings), ``R11.rst`` (release 1.2) and ``D3.rst`` (the extra rules on the filled GDS); D2's excerpts are ``excerpts/D2_*.txt`` and ``images/D2_fill_detail.png``. The main figures of R10's whole sign-off run are in ``signoff.csv`` (written by
 ``signoff run ... --record``).

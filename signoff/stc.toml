@@ -86,9 +86,11 @@ built = "$flow_build/views/stc_shift_slow_1p08V_125C.lib"
 committed = "views/stc_shift_fast_1p32V_m40C.lib"
 built = "$flow_build/views/stc_shift_fast_1p32V_m40C.lib"
 
-# Density rules on the filled GDS in every whole run. The extra rules stay out of every run: at about 150,000
-# cells, their sets 0 and 4 had not ended after 58 min in trial D1 (one core each; 2 to 6 GB per set beside
-# sign-off's own 17 GB), against 22 to 25 min for the rest of a whole run; the release leaves them out too.
+# Density rules on the filled GDS in every whole run. The extra rules stay out of make signoff (make drc-extra
+# runs them alone): in run D3, sign-off's drc with them on R11's filled GDS alone on the machine, sets 1, 2,
+# 3 and 5 ended clean in 18 to 31 min, and sets 0 (front-end, 181 rules) and 4 (latch-up LU.c, LU.c1) had not
+# ended after 72 min, on one core each; the sets took up to 7.2 GB each, 25 GB together, beside sign-off's own
+# 22 GB on a 48 GiB machine, against 32 min for a whole run without them. The release leaves them out too.
 [decks]
 density = true
 extra_rules = false

@@ -221,10 +221,11 @@ Integration notes for the top-level owner: `doc/integration.rst`.
   holds none (0 shapes, `make check-topmetal2` stands in) and the top's own fill meets the rule; sign-off
   judges a whole-chip rule on the macro alone. So `make signoff` ends SIGNOFF OPEN, not PASS, and
   `signoff run --release` ends SIGNOFF FAIL on it (R11; release 1.2 is not signed off).
-- The kit's extra DRC rules are not in sign-off's run (`decks.extra_rules = false`, allowed over 10,000
-  cells as at a release). Trial D1 (R10's build, no fill) ended sets 1, 2, 3 and 5 with 0 markers; sets 0
-  (front-end layers, 181 rules) and 4 (latch-up) had not ended after 58 min beside CI and were stopped. A
-  run of the whole deck on the filled GDS alone on the machine is not done yet.
+- The kit's extra DRC rules are not in `make signoff` (`decks.extra_rules = false`; the release leaves them
+  out over 10,000 cells). Run D3 (`make drc-extra` on R11's filled GDS, alone on the machine,
+  `runs/D3.rst`): sets 1, 2, 3 and 5 end clean in 18 to 31 min (2.0 to 6.0 GB each); sets 0 (front-end, 181
+  rules) and 4 (latch-up LU.c, LU.c1) had not ended after 72 min (7.2 and 4.0 GB) and have no verdict; the
+  sets took 25 GB together beside sign-off's 22 GB, so `make signoff` does not run them.
 - Fill's effect on timing is bounded by `make fill-timing`, with the fill extracted as grounded metal;
   sign-off's own extraction reads no fill, so its slack and the views are of the layout without fill (the
   specification, Metal fill). With the fill, clk_core's skew at slow is 0.995 ns against the specification's
@@ -314,4 +315,5 @@ Figures above name these runs; the table and the records are in `runs/`.
 | F1 | R10's final database, flow 23b75d5 | fill variants, each extracted with the fill as grounded metal; `func` at slow and fast (`runs/F1.rst`) | platform rules: Metal2 16% in all; no keep-out: setup -0.20 ns; v7 (taken): Metal2 36.4%, setup +0.01 ns, hold +0.05 ns |
 | D2 | R10's layout with the fill stage of 3174041 | `make fill fill-timing`, whole `signoff run -D flow_build` | SIGNOFF OPEN, 31 passed, drc open on TM2.c alone; density met on Metal1 to TopMetal1; 31 min, 20.8 GB peak |
 | R11 | c5a396e, fresh clone; release on its build | `make signoff SIGNOFF_ARGS=--record`: flow, fill, views, whole sign-off, own checks; then `--release` | SIGNOFF OPEN on TM2.c alone (29 passed); setup +0.026 ns, hold +0.050 ns; 158.3 mW; every own check passes (fill timing +0.008 / +0.048 ns); 213 min; release: SIGNOFF FAIL on TM2.c alone, 30 passed (tag v1.2) |
+| D3 | R11's build, clone at 3952b15 | `make drc-extra`: sign-off's drc with the extra rules, alone | sets 1, 2, 3, 5 clean (1,060 to 1,883 s); sets 0 and 4 not ended after 72 min; density: TM2.c alone (`runs/D3.rst`) |
 | CI | 4392a46, 73f02ef, 3088705, d98eecd, 1e23245, c1fc27d, cc08405, 9ddc111, 3174041 | `.ci/run` from a fresh clone, empty HOME | passed in 18, 19, 19, 27, 24, 37, 28, 30 and 13 min (the last six beside other runs; c1fc27d to 9ddc111 with the proofs, which 3174041 moves to `make signoff`) |
