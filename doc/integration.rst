@@ -24,9 +24,10 @@ View                File in ``$(FLOW_BUILD)/views/``   Contents
 ==================  =================================  ====================================================
 Layout              ``stc.gds``                        The final stage's GDS, with the cells' and SRAMs'
                                                        layouts
-Abstract            ``stc.lef``                        Pins on their layers, supply pins on TopMetal1,
-                                                       Metal1 to Metal5 and TopMetal1 blocked over the
-                                                       outline; committed as ``views/stc.lef``
+Abstract            ``stc.lef``                        Pins on their layers with their antenna values,
+                                                       supply pins on TopMetal1, Metal1 to Metal5 and
+                                                       TopMetal1 blocked over the outline; committed as
+                                                       ``views/stc.lef``
 Timing, slow        ``stc_slow_1p08V_125C.lib``        Functional mode, slow corner, on the slow SPEF;
                                                        committed as ``views/stc_slow_1p08V_125C.lib``
 Timing, fast        ``stc_fast_1p32V_m40C.lib``        Functional mode, fast corner, on the fast SPEF;
@@ -90,6 +91,40 @@ sheet.
 Pin groups, run R2 (generated from ``views/stc.lef``):
 
 .. include:: views_pins.inc
+
+Antenna values
+~~~~~~~~~~~~~~
+
+Each signal pin of ``views/stc.lef`` carries the antenna values of what lies behind it inside the macro, in
+the form of the kit's SRAM abstracts. ``flow/lef_antenna.py`` adds them in ``make views``, from the same
+final database as the abstract.
+
+- ``ANTENNAGATEAREA``, with ``ANTENNAMODEL OXIDE1``: the gate area of the pin net's sinks, on input pins.
+- ``ANTENNADIFFAREA``: the diffusion area of the pin net's drivers, on output pins.
+- ``ANTENNAPARTIALMETALAREA`` and ``ANTENNAPARTIALCUTAREA``, per layer: the pin net's wires, vias and pin
+  shape inside the macro, as a sum of rectangles (overlaps counted twice, so an upper bound).
+- ``ANTENNAMAXAREACAR``, at the pin's layer: the macro's metal on the routing layers up to the pin's layer
+  over the smallest single sink gate (an upper bound of the ratio that the macro adds).
+- Without them a router takes an input pin as having no gate, and passes any wire on it. With them your
+  antenna check (OpenROAD ``check_antennas`` and ``repair_antennas``) holds your wire to each pin to the
+  kit's ratios: 200 cumulative on the metals, 20 on the vias, more with a diode.
+- ``make antenna-strict`` runs the kit's antenna deck on the filled GDS with a diode counted only where it
+  joins the gate at the layer checked (``flow/antenna_strict.sh``); run the same script on the chip's GDS.
+
+Figures of run R11's final database (the abstract rebuilt with its antenna values; layout unchanged):
+
+- Input gate areas run from 0.109 to 1.451 um2; ``clk_core`` and ``clk_cfg`` each drive one
+  ``sg13g2_buf_16`` (1.451 um2).
+- Four inputs, ``cfg_wdata[25]``, ``[26]``, ``[29]`` and ``[30]``, carry antenna diodes that the flow placed
+  inside (2.015 to 4.031 um2 of diffusion).
+- Without a diode, ``rst_n`` (197.4), ``code_data[0]`` (197.2) and ``cfg_wdata[14]`` (169.7) stand near the
+  kit's 200 inside the macro already (upper bounds): your check adds your wire's area to them, so expect
+  diodes at your level on these pins.
+- Output pins have 0.707 to 2.827 um2 of driver diffusion.
+
+Largest antenna values by pin group (generated from ``views/stc.lef``):
+
+.. include:: views_antenna.inc
 
 Supplies, layers and keep-outs
 ------------------------------

@@ -174,3 +174,16 @@ fill-timing-fail-demo: $(FLOW_FILL_RESULTS) $(FLOW_FILL_CLOCK_TABLES)
 	@cp $(FLOW_REPORT_DIR)/fill_timing/fill_func_slow.txt $(FLOW_FILL_DEMO)/fill_func_slow.txt
 	$(call flow_expect_failure,result line cut short,fill_timing_fail_unparsed,unparsed line,\
 	  env FLOW_FILL_RESULTS="$(addprefix $(FLOW_FILL_DEMO)/,$(notdir $(FLOW_FILL_RESULTS)))" FLOW_FILL_REPORT=$(FLOW_FILL_DEMO)/unparsed.txt $(FLOW_FILL_DEMO_RUN))
+
+# Antenna rules on the filled GDS with a diode counted only where it joins the gate at the layer checked
+# (flow/antenna_strict.sh); its fail demo is one inverter with a 9,900 um2 Metal1 plate on its input
+FLOW_ANTENNA_DIR = $(FLOW_REPORT_DIR)/antenna_strict
+.PHONY: antenna-strict antenna-strict-fail-demo
+antenna-strict: $(FLOW_BUILD)/filled.gds $(FLOW_DIR)/antenna_strict.sh $(FLOW_DIR)/antenna_report.py
+	$(FLOW_DIR)/antenna_strict.sh $< stc $(FLOW_ANTENNA_DIR)
+
+antenna-strict-fail-demo: $(FLOW_DIR)/antenna_strict.sh $(FLOW_DIR)/antenna_report.py $(FLOW_DIR)/antenna_demo_gds.py
+	@mkdir -p $(FLOW_ANTENNA_DIR)_demo
+	$(PYTHON_EXE) $(FLOW_DIR)/antenna_demo_gds.py $(FLOW_ANTENNA_DIR)_demo/antenna_demo.gds
+	$(call flow_expect_failure,inverter with a Metal1 plate on its input,antenna_strict_fail_demo,Ant.b_Metal1,\
+	  env ANTENNA_THREADS=1 $(FLOW_DIR)/antenna_strict.sh $(FLOW_ANTENNA_DIR)_demo/antenna_demo.gds antenna_demo $(FLOW_ANTENNA_DIR)_demo)

@@ -86,13 +86,20 @@ foreach line [split $lef \n] {
     set line [string trim $line]
     if {[regexp {^PIN\s+(\S+)} $line -> name]} {
         set pin $name
-        dict set pins $pin {direction "" use "" shapes {}}
+        dict set pins $pin {direction "" use "" shapes {} antenna 0 gate 0.0 diffusion 0.0 metal 0.0 ratio 0.0}
     } elseif {$pin ne "" && [regexp {^END\s+(\S+)} $line -> name] && $name eq $pin} {
         set pin ""
     } elseif {$pin ne "" && [regexp {^DIRECTION\s+(\S+)} $line -> value]} {
         dict set pins $pin direction [string tolower $value]
     } elseif {$pin ne "" && [regexp {^USE\s+(\S+)} $line -> value]} {
         dict set pins $pin use $value
+    } elseif {$pin ne "" && [regexp {^ANTENNA(GATEAREA|DIFFAREA|PARTIALMETALAREA|PARTIALCUTAREA|MAXAREACAR)\s+(\S+)} $line -> kind value]} {
+        # Antenna values of flow/lef_antenna.py: metal adds up over the layers, the rest is one figure each
+        dict set pins $pin antenna 1
+        set key [dict get {GATEAREA gate DIFFAREA diffusion PARTIALMETALAREA metal PARTIALCUTAREA "" MAXAREACAR ratio} $kind]
+        if {$key ne ""} {
+            dict set pins $pin $key [expr {[dict get $pins $pin $key] + $value}]
+        }
     } elseif {$pin ne "" && [regexp {^LAYER\s+(\S+)} $line -> value]} {
         set layer $value
     } elseif {$pin ne "" && [regexp {^RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x0 y0 x1 y1]} {
@@ -133,8 +140,12 @@ dict for {name pin} $pins {
         fail "signal pin $name does not touch the outline"
     }
     set size "[um [expr {$x1 - $x0}]] x [um [expr {$y1 - $y0}]]"
+    if {![dict get $pin antenna]} {
+        fail "signal pin $name has no antenna values"
+    }
     dict set signals $name [list edge $edge layer $layer x $x y $y along $along size $size \
-        direction [dict get $pin direction]]
+        direction [dict get $pin direction] gate [dict get $pin gate] diffusion [dict get $pin diffusion] \
+        metal [dict get $pin metal] ratio [dict get $pin ratio]]
 }
 
 # Sort pins by edge, then along it
@@ -200,6 +211,24 @@ dict for {bus names} $groups {
 }
 write_include $doc_dir/views_pins.inc views/stc.lef [rst_table \
     {Port Direction Edge Layer Pins {Pin (um)} {Centres (um)} {Step (um)}} $rows]
+
+# Write the antenna values by pin group: the largest of each figure over the group's pins
+proc area {value} {
+    if {$value == 0} {
+        return "-"
+    }
+    return [format %.3f $value]
+}
+set rows {}
+dict for {bus names} $groups {
+    set row [list "``[group_label $bus $names]``" [dict get $signals [lindex $names 0] direction] [llength $names]]
+    foreach key {gate diffusion metal ratio} {
+        lappend row [area [tcl::mathfunc::max {*}[lmap name $names {dict get $signals $name $key}]]]
+    }
+    lappend rows $row
+}
+write_include $doc_dir/views_antenna.inc views/stc.lef [rst_table \
+    {Port Direction Pins {Gate area (um2)} {Diffusion area (um2)} {Metal area (um2)} {Area ratio}} $rows]
 
 # Write every signal pin's centre
 set rows {}

@@ -22,9 +22,12 @@ views: $(addprefix $(FLOW_VIEW_DIR)/,stc.gds stc.lef stc.v stc_pg.v stc_func.sdc
     stc_slow_1p08V_125C.spef stc_fast_1p32V_m40C.spef)
 	@ls -l $^
 
-# Abstract and netlists
-$(FLOW_VIEW_DIR)/stc.lef $(FLOW_VIEW_DIR)/stc.v $(FLOW_VIEW_DIR)/stc_pg.v &: $(FLOW_VIEWS_INPUTS)
+# Abstract and netlists, then each signal pin's antenna values added to the abstract
+$(FLOW_VIEW_DIR)/stc.lef $(FLOW_VIEW_DIR)/stc.v $(FLOW_VIEW_DIR)/stc_pg.v &: $(FLOW_VIEWS_INPUTS) $(FLOW_DIR)/lef_antenna.py
 	$(call flow_run,views,views_netlist,$(FLOW_VIEWS_RUN) FLOW_VIEWS_STEP=netlist)
+	openroad -python -exit -no_splash $(FLOW_DIR)/lef_antenna.py $(abspath $(FLOW_VIEWS_ODB)) $(FLOW_VIEW_DIR)/stc.lef \
+	  > $(FLOW_LOGS)/views_lef_antenna.log 2>&1 || { tail -20 $(FLOW_LOGS)/views_lef_antenna.log; rm -f $(FLOW_VIEW_DIR)/stc.lef; exit 1; }
+	@grep '^lef_antenna:' $(FLOW_LOGS)/views_lef_antenna.log
 
 # Constraints by mode, resolved on the slow corner's extracted tree
 $(FLOW_VIEW_DIR)/stc_func.sdc $(FLOW_VIEW_DIR)/stc_shift.sdc: $(FLOW_VIEW_DIR)/stc_%.sdc: $(FLOW_VIEWS_INPUTS) $(FLOW_DIR)/stc_%.sdc $(FLOW_VIEWS_SPEF_SLOW)

@@ -230,6 +230,11 @@ Integration notes for the top-level owner: `doc/integration.rst`.
   sign-off's own extraction reads no fill, so its slack and the views are of the layout without fill (the
   specification, Metal fill). With the fill, clk_core's skew at slow is 0.995 ns against the specification's
   1.0 ns (R11).
+- The abstract's antenna values (`views/stc.lef`) were added by `flow/lef_antenna.py` to R11's abstract on
+  R11's final database; `make views` has not yet rebuilt it in a build, so sign-off's `rebuilt` check has
+  not yet compared it.
+- `make antenna-strict` has run on its fail demo (fails on 7 rules) and on a clean inverter (passes), not
+  yet on the macro's filled GDS.
 - The bench's runs took 49 s together in R7 (sign-off notes over 40 s); R10 read 31 s.
 
 ## Build and test
@@ -269,7 +274,13 @@ with numpy, and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
   copy of the configuration (patience 16), with each KLayout session's time and memory sampled
   (`runs/drc_monitor.sh`) and summed up by rule set (`runs/drc_summary.py`, `build/drc_extra_summary.txt`).
   Run it alone on the machine: its sets run on one core each, for over an hour.
-- `make views`, `make views-commit`: the hand-off views, and the committed copies in `views/`.
+- `make views`, `make views-commit`: the hand-off views, and the committed copies in `views/`. The abstract
+  carries each signal pin's antenna values (`flow/lef_antenna.py`: gate and diffusion area, metal and cut
+  area per layer, area ratio at the pin layer; the integration notes, Antenna values).
+- `make antenna-strict`: the kit's antenna deck on the filled GDS with a diode counted only where it joins
+  the gate at the layer checked (`flow/antenna_strict.sh`, a stricter copy of the installed deck written at
+  run time); fails on any marker. `make antenna-strict-fail-demo` shows it failing on one inverter with a
+  9,900 um2 Metal1 plate on its input (Ant.b on every metal).
 - `make clock-report`, `make clone-report`, `make unit-picture`, `make congestion-map`: reports on the
   databases (`FLOW_REPORTS_FROM` names another build folder to read).
 - `make synth floorplan scan place cts grt route eco eco2 final fill`: the flow stages, each saving a
