@@ -77,3 +77,9 @@ Results so far
   so sets 0 and 4 have no verdict.
 - The sets took 25 GB together at their peaks, beside sign-off's own 22 GB in a whole run: ``make signoff``
   does not run them (``signoff/stc.toml``, decks).
+
+Its end
+-------
+
+Run D4 repeated this run to its end, alone on the machine (``D4.rst``): sets 0 and 4 end clean after 14,400 s
+and 11,303 s.

@@ -201,6 +201,26 @@ same report. Excerpts of the reports are in ``excerpts/``, pictures in ``images/
      - 0
      - TM2.c (TopMetal2, the top's)
      - R10's layout, 734,423 fill shapes
+   * - D3
+     - R11's build, clone at 3952b15
+     - ``make drc-extra``: sign-off's drc with the extra rules, alone; sets 1, 2, 3 and 5 clean, sets 0 and 4
+       not ended after 72 min (``D3.rst``)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - TM2.c (density)
+     - R11's layout
+   * - D4
+     - R11's build, clone at e21bc83
+     - ``make drc-extra`` to its end, alone: every extra set clean, 4 h 07 min; set 0 14,400 s, set 4
+       11,303 s, 8.62 GB peak (``D4.rst``)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - TM2.c (density)
+     - R11's layout
 
 Timing of R4, R5 and T1 is the flow's own (global-route estimates for R4 and T1, the final stage's
 extraction for R5); R6's to R8's, T2's, R10's, D2's and R11's are sign-off's (``signoff.csv`` holds R11's, equal to R10's); R9's is the
@@ -210,5 +230,5 @@ Timing of R1 and R2 is sign-off's on extracted parasitics (worst over modes and 
 slow_1p08V_125C, hold at fast_1p32V_m40C); R1's sign-off ran out of memory before drc and lvs.
 
 Records of the runs that decided something are ``P1.rst``, ``P2.rst``, ``P3.rst``, ``R1.rst``,
-``R2.rst``, ``R3.rst`` (a failed second ECO round), ``R4.rst``, ``R5.rst`` (with trial T1), ``R6.rst``, ``R7.rst``, ``R8.rst``, ``R9.rst``, ``R10.rst`` (with trial T2), ``F1.rst`` (fill settings), ``R11.rst`` (release 1.2) and ``D3.rst`` (the extra rules on the filled GDS); D2's excerpts are ``excerpts/D2_*.txt`` and ``images/D2_fill_detail.png``. The main figures of R10's whole sign-off run are in ``signoff.csv`` (written by
+``R2.rst``, ``R3.rst`` (a failed second ECO round), ``R4.rst``, ``R5.rst`` (with trial T1), ``R6.rst``, ``R7.rst``, ``R8.rst``, ``R9.rst``, ``R10.rst`` (with trial T2), ``F1.rst`` (fill settings), ``R11.rst`` (release 1.2), ``D3.rst`` and ``D4.rst`` (the extra rules on the filled GDS, D4 to its end); D2's excerpts are ``excerpts/D2_*.txt`` and ``images/D2_fill_detail.png``. The main figures of R10's whole sign-off run are in ``signoff.csv`` (written by
 ``signoff run ... --record``).

@@ -87,10 +87,10 @@ committed = "views/stc_shift_fast_1p32V_m40C.lib"
 built = "$flow_build/views/stc_shift_fast_1p32V_m40C.lib"
 
 # Density rules on the filled GDS in every whole run. The extra rules stay out of make signoff (make drc-extra
-# runs them alone): in run D3, sign-off's drc with them on R11's filled GDS alone on the machine, sets 1, 2,
-# 3 and 5 ended clean in 18 to 31 min, and sets 0 (front-end, 181 rules) and 4 (latch-up LU.c, LU.c1) had not
-# ended after 72 min, on one core each; the sets took up to 7.2 GB each, 25 GB together, beside sign-off's own
-# 22 GB on a 48 GiB machine, against 32 min for a whole run without them. The release leaves them out too.
+# runs them alone before each release): in run D4, sign-off's drc with them on R11's filled GDS, alone on the
+# machine, ended clean on every set in 4.1 h; set 0 (front-end, 181 rules) alone took 4.0 h and set 4
+# (latch-up LU.c, LU.c1) 3.1 h, one core each, up to 8.6 GB a session. In make signoff that would more than
+# double the 3.5 h run. The release leaves them out too (over 10,000 cells).
 [decks]
 density = true
 extra_rules = false

@@ -53,7 +53,7 @@ R10's) unless a row names another run.
 | Routing layers | signals Metal2 to Metal5, grid Metal5 and TopMetal1 | sign-off `routing` passes (6 of 6); 7.62 m of wire, 0 router violations | R11 |
 | Static IR drop | at most 2% per rail | VSS 0.122%, VDD 0.105% | R11 |
 | Power | reported | 158.3 mW at typ_1p20V_25C on the workload run | R11 |
-| DRC, LVS | clean | lvs 11 of 11; drc with the density rules on the filled GDS: every rule met but TM2.c (TopMetal2 0.00% against 25% global: the top level's layer; `tool:` row); extra rules not in the run (Open items) | R11 |
+| DRC, LVS | clean | lvs 11 of 11; drc with the density rules on the filled GDS: every rule met but TM2.c (TopMetal2 0.00% against 25% global: the top level's layer; `tool:` row); the kit's extra rules, all six sets: 0 markers (D4, `make drc-extra`, 4 h 07 min) | R11, D4 |
 | Metal fill | the kit's density rules, Metal1 to TopMetal1 | Metal1 46.51%, Metal2 36.46%, Metal3 36.99%, Metal4 49.63%, Metal5 52.70% (35% to 60%), TopMetal1 35.99% (25% to 70%); every window met; 734,423 shapes (`runs/excerpts/R11_density.txt`, `runs/excerpts/R11_fill.txt`) | R11 |
 | Timing with the fill | setup at slow and hold at fast at least 0, fill extracted as grounded metal | setup +0.026 to +0.008 ns (func), hold +0.050 to +0.048 ns; clk_core skew 0.967 to 0.995 ns (`runs/excerpts/R11_fill_timing.txt`) | R11, own check |
 | TopMetal2 | free for the top level; TM2.bR spacing | 0 shapes, 0 violations | R11, own check |
@@ -222,17 +222,17 @@ Integration notes for the top-level owner: `doc/integration.rst`.
   judges a whole-chip rule on the macro alone. So `make signoff` ends SIGNOFF OPEN, not PASS, and
   `signoff run --release` ends SIGNOFF FAIL on it (R11; release 1.2 is not signed off).
 - The kit's extra DRC rules are not in `make signoff` (`decks.extra_rules = false`; the release leaves them
-  out over 10,000 cells). Run D3 (`make drc-extra` on R11's filled GDS, alone on the machine,
-  `runs/D3.rst`): sets 1, 2, 3 and 5 end clean in 18 to 31 min (2.0 to 6.0 GB each); sets 0 (front-end, 181
-  rules) and 4 (latch-up LU.c, LU.c1) had not ended after 72 min (7.2 and 4.0 GB) and have no verdict; the
-  sets took 25 GB together beside sign-off's 22 GB, so `make signoff` does not run them.
+  out over 10,000 cells). Run D4 (`make drc-extra` on R11's filled GDS, alone on the machine,
+  `runs/D4.rst`): every set ends clean, in 4 h 07 min; set 0 (front-end, 181 rules) takes 4.0 h and set 4
+  (latch-up LU.c, LU.c1) 3.1 h on one core each, up to 8.6 GB a session. `make drc-extra` runs them before
+  each release instead.
 - Fill's effect on timing is bounded by `make fill-timing`, with the fill extracted as grounded metal;
   sign-off's own extraction reads no fill, so its slack and the views are of the layout without fill (the
   specification, Metal fill). With the fill, clk_core's skew at slow is 0.995 ns against the specification's
   1.0 ns (R11).
-- The abstract's antenna values (`views/stc.lef`) were added by `flow/lef_antenna.py` to R11's abstract on
-  R11's final database; `make views` has not yet rebuilt it in a build, so sign-off's `rebuilt` check has
-  not yet compared it.
+- The abstract's antenna values (`views/stc.lef`) come from R11's final database: `make views` in R11's
+  build at e50446b rebuilt the abstract with them byte for byte, and sign-off's `rebuilt` check passes 5 of
+  5 there (`signoff run signoff/stc.toml --only rebuilt`). No whole `make signoff` has run with them yet.
 - `make antenna-strict` has run on its fail demo (fails on 7 rules) and on a clean inverter (passes), not
   yet on the macro's filled GDS.
 - The bench's runs took 49 s together in R7 (sign-off notes over 40 s); R10 read 31 s.
@@ -273,7 +273,7 @@ with numpy, and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
 - `make drc-extra`: the kit's whole DRC deck on the filled GDS, sign-off's drc with the extra rules from a
   copy of the configuration (patience 16), with each KLayout session's time and memory sampled
   (`runs/drc_monitor.sh`) and summed up by rule set (`runs/drc_summary.py`, `build/drc_extra_summary.txt`).
-  Run it alone on the machine: its sets run on one core each, for over an hour.
+  Run it alone on the machine: sets 0 and 4 run on one core each, 4.0 and 3.1 h (D4).
 - `make views`, `make views-commit`: the hand-off views, and the committed copies in `views/`. The abstract
   carries each signal pin's antenna values (`flow/lef_antenna.py`: gate and diffusion area, metal and cut
   area per layer, area ratio at the pin layer; the integration notes, Antenna values).
@@ -327,4 +327,5 @@ Figures above name these runs; the table and the records are in `runs/`.
 | D2 | R10's layout with the fill stage of 3174041 | `make fill fill-timing`, whole `signoff run -D flow_build` | SIGNOFF OPEN, 31 passed, drc open on TM2.c alone; density met on Metal1 to TopMetal1; 31 min, 20.8 GB peak |
 | R11 | c5a396e, fresh clone; release on its build | `make signoff SIGNOFF_ARGS=--record`: flow, fill, views, whole sign-off, own checks; then `--release` | SIGNOFF OPEN on TM2.c alone (29 passed); setup +0.026 ns, hold +0.050 ns; 158.3 mW; every own check passes (fill timing +0.008 / +0.048 ns); 213 min; release: SIGNOFF FAIL on TM2.c alone, 30 passed (tag v1.2) |
 | D3 | R11's build, clone at 3952b15 | `make drc-extra`: sign-off's drc with the extra rules, alone | sets 1, 2, 3, 5 clean (1,060 to 1,883 s); sets 0 and 4 not ended after 72 min; density: TM2.c alone (`runs/D3.rst`) |
+| D4 | R11's build, clone at e21bc83 | `make drc-extra`: sign-off's drc with the extra rules, alone, to its end | every extra set clean (set 0 14,400 s, set 4 11,303 s, 8.62 GB peak); density: TM2.c alone; 4 h 07 min (`runs/D4.rst`) |
 | CI | 4392a46, 73f02ef, 3088705, d98eecd, 1e23245, c1fc27d, cc08405, 9ddc111, 3174041 | `.ci/run` from a fresh clone, empty HOME | passed in 18, 19, 19, 27, 24, 37, 28, 30 and 13 min (the last six beside other runs; c1fc27d to 9ddc111 with the proofs, which 3174041 moves to `make signoff`) |
