@@ -60,13 +60,13 @@ scan-flush: $(FLOW_BUILD)/$(FLUSH_STAGE).odb
 # Sign-off: the flow to GDS with the ECO and the metal fill, the hand-off views, the whole sign-off run, then the
 # project's own checks on the final layout: scan flush of the final netlist, TopMetal2 spacing, four-state reset,
 # clock-tree insertion, skew and slew against the specification's targets, the clone report, timing with the
-# fill; then the proofs
+# fill, the strict antenna rules on the filled GDS; then the proofs
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 .PHONY: signoff
 # Every own check runs even when one before it fails, so that one miss hides no other; the target fails at the
 # end and names each check that failed.
-OWN_CHECKS = scan-flush@FLUSH_STAGE=final check-topmetal2 fourstate clock-report clone-report fill-timing proofs
+OWN_CHECKS = scan-flush@FLUSH_STAGE=final check-topmetal2 fourstate clock-report clone-report fill-timing antenna-strict proofs
 signoff: fill views
 	@status=0; signoff run signoff/stc.toml $(SIGNOFF_ARGS) --out $(OUT)/signoff/stc || status=1; \
 	failed=""; \

@@ -110,6 +110,8 @@ final database as the abstract.
   kit's ratios: 200 cumulative on the metals, 20 on the vias, more with a diode.
 - ``make antenna-strict`` runs the kit's antenna deck on the filled GDS with a diode counted only where it
   joins the gate at the layer checked (``flow/antenna_strict.sh``); run the same script on the chip's GDS.
+  On R11's layout it finds one gate inside the macro at 200.32 against 200 on Metal4 (net ``net53335``,
+  lane 1 rotation engine), away from every pin; the next layout run adds a diode there.
 
 Figures of run R11's final database (the abstract rebuilt with its antenna values; layout unchanged):
 

@@ -14,8 +14,9 @@ west end of their band, lane 1 banks mirrored at the east end, pins on their edg
 `runs/images/R11_fill_detail.png`; placement by unit (R6): `runs/images/R6_4_place_units.png` (legend
 `runs/excerpts/R6_4_place_units.txt`).
 
-**Status: not signed off: SIGNOFF OPEN on TM2.c alone (a `tool:` row), every own check passes; release
-1.2 (tag v1.2, c5a396e) ends SIGNOFF FAIL on that rule alone.** `signoff run signoff/stc.toml --release` on
+**Status: not signed off: SIGNOFF OPEN on TM2.c alone (a `tool:` row); R11's own checks pass, and the
+strict antenna check added since fails on one net of R11's layout; release 1.2 (tag v1.2, c5a396e) ends
+SIGNOFF FAIL on TM2.c alone.** `signoff run signoff/stc.toml --release` on
 R11's build: 30 checks passed, drc failed on TM2.c only, since a release lets no pending row stand, a
 `tool:` row included (`runs/excerpts/R11_release_summary.txt`, 1,910 s). Run R11: `make signoff SIGNOFF_ARGS=--record` in a fresh clone at c5a396e with an empty
 build folder, no commit taken in between: the flow from synthesis to GDS, the metal fill, the views, the
@@ -27,7 +28,9 @@ fast: setup +0.026 ns at slow and hold +0.050 ns at fast are the worst. Density 
 Metal2 36.46%, Metal3 36.99%, Metal4 49.63%, Metal5 52.70%, TopMetal1 35.99%, every window met
 (`runs/excerpts/R11_density.txt`). Own checks: scan flush 8 of 8 chains, TopMetal2, four-state, clock
 report, clone report, fill timing (with the fill extracted as grounded metal: setup +0.008 ns, hold
-+0.048 ns) and the proofs pass (`runs/R11.rst`). Release 1.1 (tag v1.1) was R10's build without fill;
++0.048 ns) and the proofs pass (`runs/R11.rst`). Since R11: the strict antenna check, added to the own
+checks, fails on R11's layout on one net (200.32 against 200; Open items); the kit's extra DRC rules end
+clean on R11's filled GDS (run D4). Release 1.1 (tag v1.1) was R10's build without fill;
 release 1.0 (tag v1.0) R8's.
 
 ## Targets and results
@@ -56,6 +59,7 @@ R10's) unless a row names another run.
 | DRC, LVS | clean | lvs 11 of 11; drc with the density rules on the filled GDS: every rule met but TM2.c (TopMetal2 0.00% against 25% global: the top level's layer; `tool:` row); the kit's extra rules, all six sets: 0 markers (D4, `make drc-extra`, 4 h 07 min) | R11, D4 |
 | Metal fill | the kit's density rules, Metal1 to TopMetal1 | Metal1 46.51%, Metal2 36.46%, Metal3 36.99%, Metal4 49.63%, Metal5 52.70% (35% to 60%), TopMetal1 35.99% (25% to 70%); every window met; 734,423 shapes (`runs/excerpts/R11_density.txt`, `runs/excerpts/R11_fill.txt`) | R11 |
 | Timing with the fill | setup at slow and hold at fast at least 0, fill extracted as grounded metal | setup +0.026 to +0.008 ns (func), hold +0.050 to +0.048 ns; clk_core skew 0.967 to 0.995 ns (`runs/excerpts/R11_fill_timing.txt`) | R11, own check |
+| Antenna, strict (GDS) | the kit's ratios with a diode counted only where joined at the layer checked | fails: one gate at 200.32 against 200 on Metal4 (net `net53335`, `runs/excerpts/R11_antenna_strict.txt`); sign-off's `antenna` passes | R11 layout, own check after R11 |
 | TopMetal2 | free for the top level; TM2.bR spacing | 0 shapes, 0 violations | R11, own check |
 | Clock tree, slow | insertion at most 4.2 ns, skew at most 1.0 ns, slew at most 0.3 ns (specification) | `clk_core` 3.752 ns, skew 0.967 ns, slew 0.277 ns; `clk_cfg` 2.178 ns, skew 0.713 ns, slew 0.170 ns: met (`runs/excerpts/R11_clock_summary.txt`) | R11, own check |
 | Scan | full scan, 8 chains | 8 chains of 1,985 to 1,991 flops, 117 placement copies beside them; flush of the final netlist: 8 of 8 | R11, own check |
@@ -233,8 +237,13 @@ Integration notes for the top-level owner: `doc/integration.rst`.
 - The abstract's antenna values (`views/stc.lef`) come from R11's final database: `make views` in R11's
   build at e50446b rebuilt the abstract with them byte for byte, and sign-off's `rebuilt` check passes 5 of
   5 there (`signoff run signoff/stc.toml --only rebuilt`). No whole `make signoff` has run with them yet.
-- `make antenna-strict` has run on its fail demo (fails on 7 rules) and on a clean inverter (passes), not
-  yet on the macro's filled GDS.
+- `make antenna-strict` fails on R11's filled GDS (35 min, 7.3 GB): one gate, input A of `_256006_`
+  (`sg13g2_nand2_1`, lane 1 rotation engine, net `net53335`, 483 um), reaches a cumulative ratio of 200.32
+  against the kit's 200 on Metal4, since its driver's diffusion joins only on Metal5; 8 markers (Ant.b on
+  Metal4 to TopMetal2, two gates of one input). OpenROAD's antenna check in the flow and sign-off's
+  `antenna` pass it (`runs/excerpts/R11_antenna_strict.txt`). The fix is a diode on that net by ECO in the
+  next layout run. `make signoff` runs the check among its own checks, so on R11's layout it now ends in
+  failure on it.
 - The bench's runs took 49 s together in R7 (sign-off notes over 40 s); R10 read 31 s.
 
 ## Build and test
@@ -257,7 +266,7 @@ with numpy, and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
   (3 minutes; 10 one after another in CI at 9ddc111). They are not in CI; `make signoff` runs them.
 - `make signoff`: the flow to GDS with the ECO and the metal fill, the views, the whole sign-off run, then
   the scan flush of the final netlist, the TopMetal2 check, the four-state check, the clock-tree report,
-  the clone report, the fill timing and the proofs.
+  the clone report, the fill timing, the strict antenna check (35 min) and the proofs.
   `SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv`. About 3 hours at 4 threads and
   the router at 8 (R10: 174 min, of which sign-off 22 min and the own checks 6, before the proofs joined
   them); sign-off alone peaks near 20 GB: run nothing heavy beside it on a 48 GiB machine (R9's sign-off
@@ -280,7 +289,8 @@ with numpy, and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
 - `make antenna-strict`: the kit's antenna deck on the filled GDS with a diode counted only where it joins
   the gate at the layer checked (`flow/antenna_strict.sh`, a stricter copy of the installed deck written at
   run time); fails on any marker. `make antenna-strict-fail-demo` shows it failing on one inverter with a
-  9,900 um2 Metal1 plate on its input (Ant.b on every metal).
+  9,900 um2 Metal1 plate on its input (Ant.b on every metal). On R11's filled GDS: 35 min at 4 threads,
+  7.3 GB, 8 markers on one net (Open items).
 - `make clock-report`, `make clone-report`, `make unit-picture`, `make congestion-map`: reports on the
   databases (`FLOW_REPORTS_FROM` names another build folder to read).
 - `make synth floorplan scan place cts grt route eco eco2 final fill`: the flow stages, each saving a
