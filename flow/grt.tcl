@@ -11,9 +11,10 @@ proc step_done {name} {
 set_repair_targets
 
 # Antenna cells at the SRAMs
-# The SRAMs' abstracts carry no antenna values, so a net that crosses a macro's edge can break the antenna
-# rule in the GDS while check_antennas passes. Each SRAM input gets an sg13g2_antennanp beside its
-# driver's net end at the pin, and each gate that an SRAM output drives gets one beside it.
+# The kit's SRAM abstracts give each pin's gate, diffusion and partial metal area, and check_antennas reads
+# them; those figures are the only view of the SRAMs' inside. As a margin at the macro edges, each SRAM input
+# gets an sg13g2_antennanp beside its driver's net end at the pin, and each gate that an SRAM output drives
+# gets one beside it.
 set antenna_master [[ord::get_db] findMaster sg13g2_antennanp]
 set antenna_count 0
 proc add_antenna {net x y} {

@@ -244,6 +244,9 @@ Integration notes for the top-level owner: `doc/integration.rst`.
   `antenna` pass it (`runs/excerpts/R11_antenna_strict.txt`). The fix is a diode on that net by ECO in the
   next layout run. `make signoff` runs the check among its own checks, so on R11's layout it now ends in
   failure on it.
+- Up to R11, `flow/grt.tcl` said that the kit's SRAM abstracts carry no antenna values; they carry them
+  (1,269 and 1,386 ANTENNA statements in the 1P and 2P LEFs). The comment is corrected; the diodes beside
+  the SRAM pins stay as a margin, and no run has yet been made with the corrected script (comment only).
 - The bench's runs took 49 s together in R7 (sign-off notes over 40 s); R10 read 31 s.
 
 ## Build and test
