@@ -341,4 +341,5 @@ Figures above name these runs; the table and the records are in `runs/`.
 | R11 | c5a396e, fresh clone; release on its build | `make signoff SIGNOFF_ARGS=--record`: flow, fill, views, whole sign-off, own checks; then `--release` | SIGNOFF OPEN on TM2.c alone (29 passed); setup +0.026 ns, hold +0.050 ns; 158.3 mW; every own check passes (fill timing +0.008 / +0.048 ns); 213 min; release: SIGNOFF FAIL on TM2.c alone, 30 passed (tag v1.2) |
 | D3 | R11's build, clone at 3952b15 | `make drc-extra`: sign-off's drc with the extra rules, alone | sets 1, 2, 3, 5 clean (1,060 to 1,883 s); sets 0 and 4 not ended after 72 min; density: TM2.c alone (`runs/D3.rst`) |
 | D4 | R11's build, clone at e21bc83 | `make drc-extra`: sign-off's drc with the extra rules, alone, to its end | every extra set clean (set 0 14,400 s, set 4 11,303 s, 8.62 GB peak); density: TM2.c alone; 4 h 07 min (`runs/D4.rst`) |
-| CI | 4392a46, 73f02ef, 3088705, d98eecd, 1e23245, c1fc27d, cc08405, 9ddc111, 3174041 | `.ci/run` from a fresh clone, empty HOME | passed in 18, 19, 19, 27, 24, 37, 28, 30 and 13 min (the last six beside other runs; c1fc27d to 9ddc111 with the proofs, which 3174041 moves to `make signoff`) |
+| A1 | R11's build, clone at e50446b | `make antenna-strict` on the filled GDS, 4 threads | FAIL: 8 markers, one gate at 200.32 against 200 on Metal4 (net `net53335`); 35 min, 7.3 GB (`runs/excerpts/R11_antenna_strict.txt`) |
+| CI | 4392a46, 73f02ef, 3088705, d98eecd, 1e23245, c1fc27d, cc08405, 9ddc111, 3174041, e50446b, 95d9350 | `.ci/run` from a fresh clone, empty HOME | passed in 18, 19, 19, 27, 24, 37, 28, 30, 13, 14 and 14 min (c1fc27d to 9ddc111 beside other runs and with the proofs, which 3174041 moves to `make signoff`; e50446b beside the strict antenna check) |
