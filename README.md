@@ -241,8 +241,11 @@ Integration notes for the top-level owner: `doc/integration.rst`.
   (`sg13g2_nand2_1`, lane 1 rotation engine, net `net53335`, 483 um), reaches a cumulative ratio of 200.32
   against the kit's 200 on Metal4, since its driver's diffusion joins only on Metal5; 8 markers (Ant.b on
   Metal4 to TopMetal2, two gates of one input). OpenROAD's antenna check in the flow and sign-off's
-  `antenna` pass it (`runs/excerpts/R11_antenna_strict.txt`). The fix is a diode on that net by ECO in the
-  next layout run. `make signoff` runs the check among its own checks, so on R11's layout it now ends in
+  `antenna` pass it (`runs/excerpts/R11_antenna_strict.txt`): OpenROAD's `check_antennas -verbose -net
+  net53335` on R11's final database reads 199.73 on the same gate, the kit's deck 200.32; the difference is
+  the gate's Metal1 (0.59), which OpenROAD leaves out of the cumulative ratio. `repair_antennas
+  -ratio_margin 5` on that database placed no diode (a trial session outside the flow, nothing saved). The
+  fix is a diode placed beside the gate by ECO in the next layout run. `make signoff` runs the check among its own checks, so on R11's layout it now ends in
   failure on it.
 - Up to R11, `flow/grt.tcl` said that the kit's SRAM abstracts carry no antenna values; they carry them
   (1,269 and 1,386 ANTENNA statements in the 1P and 2P LEFs). The comment is corrected; the diodes beside
