@@ -126,6 +126,9 @@ module cmac (
     reg         vector_pilot;
     reg [1:0]   vector_pilot_value;
     reg [3:0]   vector_k;
+    // INIT_DIAG is taken once, with the vector, so that every diagonal write of one initialisation
+    // carries the same value whatever the register does meanwhile
+    reg [15:0]  vector_init_diag;
 
     wire vec_run_init = vec_init;
     wire vec_run_mac = vec_mac & ~vec_init;
@@ -141,6 +144,7 @@ module cmac (
             vector_pilot <= 1'b0;
             vector_pilot_value <= 2'd0;
             vector_k <= 4'd0;
+            vector_init_diag <= 16'd0;
         end else begin
             taps <= vec_taps;
             vector_user <= vec_user;
@@ -150,6 +154,7 @@ module cmac (
             vector_pilot <= vec_pilot;
             vector_pilot_value <= vec_pilot_value;
             vector_k <= vec_k;
+            vector_init_diag <= init_diag;
         end
     end
 
@@ -174,7 +179,7 @@ module cmac (
     wire vector_last_op = vector_last_col & (vector_triangle ? (vector_row == 3'd7) : ~vector_second_phase);
     wire vector_diagonal = vector_triangle & (vector_col == vector_row);
 
-    wire [31:0] init_word = vector_diagonal ? {init_diag, 16'd0} : 32'd0;
+    wire [31:0] init_word = vector_diagonal ? {vector_init_diag, 16'd0} : 32'd0;
     wire [7:0]  vector_addr = vector_base + {3'b000, vector_entry[5:1]};
 
     // ------------------------------------------------------------------

@@ -38,11 +38,16 @@ module code_fifo (
 
     // Owed words: one discarded arrival per entry that found the FIFO empty
     // A word arriving in the clock of the underrun counts as the late word.
-    reg  [7:0] owed;
+    // 38 bits hold the debt of 2^33 silent frames of 32 entries (9.9 h at 576 clocks a frame), more than
+    // FRAME's range of 2^32 frames; the count holds at its maximum rather than wrap.
+    localparam OWED_BITS = 38;
+    reg  [OWED_BITS-1:0] owed;
     reg  [2:0] count;
     wire       empty = count == 3'd0;
     wire       missing = take & empty;
-    wire       discard = arrival & ((owed != 8'd0) | missing);
+    wire       owed_any = owed != {OWED_BITS{1'b0}};
+    wire       owed_full = owed == {OWED_BITS{1'b1}};
+    wire       discard = arrival & (owed_any | missing);
     wire       push = arrival & ~discard;
     wire       pop = word_load;
     wire [2:0] count_next = count + {2'd0, push} - {2'd0, pop};
@@ -50,17 +55,17 @@ module code_fifo (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             arrival <= 1'b0;
-            owed <= 8'd0;
+            owed <= {OWED_BITS{1'b0}};
             count <= 3'd0;
             code_ready <= 1'b0;
             underrun <= 1'b0;
             word_load <= 1'b0;
         end else begin
             arrival <= transfer;
-            if (missing & ~discard & (owed != 8'hFF)) begin
-                owed <= owed + 8'd1;
+            if (missing & ~discard & ~owed_full) begin
+                owed <= owed + 1'b1;
             end else if (discard & ~missing) begin
-                owed <= owed - 8'd1;
+                owed <= owed - 1'b1;
             end
             count <= count_next;
             // Ready assumes a word arrives at every edge where it is 1
