@@ -2,10 +2,8 @@
 # Source: the requirements ("Targets", "Layers", "Throughput", "Size").
 kind = "block"
 kit = "ihp-sg13g2"
-# Size. The requirements plan about 32,000 standard cells. Trial synthesis at two lanes, the only
-# lane count that meets the throughput, counts about 75,000 before scan (specification, Size), so the
-# planned size is corrected to that; held here as a ceiling of twice it.
-cells = 150000
+# Size. The requirements: about 32,000 standard cells as placed; sign-off's size ratio gives the "about".
+cells = 32000
 
 [timing]
 # Longest bound on the clk_cfg <-> clk_core crossings and on rst_n: one core period.
