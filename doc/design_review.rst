@@ -45,9 +45,9 @@ First round
    * - DR-5
      - Register writes at an arbitrary clock split a burst or an update
      - Medium
-     - Shadow copies in force from the next      Be frame; FORCE_FRAME; refused values flagged
-     - nch run ``rewrite``            Cl
-     - osed
+     - Shadow copies in force from the next frame; FORCE_FRAME; refused values flagged
+     - Bench run ``rewrite``
+     - Closed
    * - DR-6
      - Re-initialisation races in-flight write-backs, and one word on both ports is undefined
      - Medium
@@ -63,9 +63,9 @@ First round
    * - DR-8
      - Four CORDICs per lane put the block near 60,000 cells
      - High
-     - One time-shared CORDIC pair per lane; planned size corrected to about 75,000 cells at two lanes
-     - Cell count per unit at the first synthesis (specification, Cell count); sign-off's size check
-     - Closed
+     - One time-shared CORDIC pair per lane; the size of about 32,000 cells is still missed
+     - Cell count per unit at the first synthesis (specification, Cell count); sign-off's size check fails
+     - Open: size missed
    * - DR-9
      - Standard-cell area taken top-down starts the core at 64%, not 53%
      - Medium
@@ -126,10 +126,10 @@ Notes on the states, from the runs named in the README:
 
 - DR-7 is closed by the bench run ``halt`` with a write and read-back of every SRAM word plus an
   address-decoder check; a full march does not fit the run's time (see the specification, Verification).
-- DR-8 is closed on the corrected size: one CORDIC pair per lane is built, and the block synthesises to
-  74,460 cells, about 2.3 times the requirements' estimate of 32,000, because two lanes are needed for the
-  throughput and each rotation engine holds 24,860 cells (the specification, Cell count). The limits hold
-  the block to 150,000 cells, twice the corrected 75,000.
+- DR-8 is open: the size is missed. One CORDIC pair per lane is built, and run R11's synthesised netlist
+  holds 241,006 cells, 115,050 of them logic cells, 3.6 times the requirements' 32,000, because two lanes are
+  needed for the throughput and each rotation engine holds 24,860 cells (the specification, Cell count).
+  Sign-off's size check fails against 48,000 (32,000 times its ratio of 1.5).
 - DR-10 is closed by run R2's sign-off: port registers within 0.178 ns of the mean arrival (limit 0.5 ns),
   every hold, input and output item met at the slow, typical and fast corners, hold buffers counted in the
   routed area. The setup miss inside the block at the slow corner is a separate open item (README).

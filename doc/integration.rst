@@ -326,7 +326,8 @@ Reset
 - ``rst_n`` is active low and asserts asynchronously in both domains. Hold it low for at least 100 ns (stc
   interface document, Reset). The clocks may run or stop meanwhile.
 - Each domain leaves reset on its own second clock edge after ``rst_n`` rises, so you need no synchroniser
-  for the macro. Each clock must run for the domain behind it to leave reset.
+  for the macro. The first edge at which a domain takes input is its third clock edge after ``rst_n`` rises.
+  Each clock must run for the domain behind it to leave reset.
 - While the macro is in reset, ``code_ready``, ``sym_valid`` and ``cfg_ack`` are 0.
 
 Scan

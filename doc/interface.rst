@@ -68,12 +68,15 @@ Words enter a 4-word FIFO.
   c = (1 - 2 bI) + j (1 - 2 bQ).
 - Entry *e* of frame *F* takes the oldest word in the FIFO at the start of its burst
   (chip period *e* div 2 of frame *F*, clock 1 for an even entry, clock 17 for an odd one, counted from the
-  chip's sampling edge).
+  chip's sampling edge). A word that transfers at or before the sampling edge of the entry's chip (16 clocks
+  after it for an odd entry) is taken by that entry.
 - Every entry takes a word in every frame from frame 15 on, enabled or not, halted or not. The code
   generator sends exactly 32 words a frame, in entry order 0 to 31.
 - An empty FIFO at an entry's burst is an underrun: ``STATUS.CODE_UNDERRUN`` sets, the entry counts as
   missing, and one word is owed. While words are owed, each arriving word is discarded and the debt falls by
-  one. Alignment is back in the next frame if the generator delivers the late word.
+  one. The debt is counted up to 2^38 - 1 words, the words of 2^33 silent frames (FRAME's range is 2^32
+  frames); every owed word is discarded, and the words are aligned again from the frame after the late
+  words end.
 - ``code_ready`` is 0 while the macro is in reset.
 
 Soft symbols
@@ -86,8 +89,8 @@ A symbol transfers at a rising edge of ``clk_core`` where ``sym_valid`` and ``sy
   specification). An erasure is ``sym_data`` = 0 with its user's tag.
 - In each frame *F* from 15 on, while running, every user produces exactly one symbol: the soft symbol of
   its symbol *F* - 15, or an erasure. Symbols leave in user order 0 to 15 within the frame.
-- Symbols wait in a 16-entry FIFO. A symbol produced while the FIFO is full is dropped and sets
-  ``STATUS.SYM_OVERFLOW``.
+- Up to 17 symbols wait, 16 in the FIFO and one in the output register. A symbol arriving while the FIFO
+  is full is dropped and sets ``STATUS.SYM_OVERFLOW``.
 - ``sym_valid`` is 0 while the macro is in reset.
 
 A user's symbol is an erasure, with no weight update, when any of these hold in its frame:
@@ -116,11 +119,13 @@ Reset
 
 ``rst_n`` = 0 clears both clock domains at once (asynchronous assertion). Release is synchronised by two
 flip-flops in each domain, so each domain leaves reset on its own second clock edge after ``rst_n`` rises.
+The first edge at which a domain takes input is its third clock edge after ``rst_n`` rises.
 ``test_mode`` = 1 bypasses the synchronisers.
 
 - Minimum low time of ``rst_n``: 100 ns (two ``clk_cfg`` periods plus margin); both clocks may run or stop.
-- After reset: the chip counter waits for its lock, registers hold their reset values, the factor banks are
-  initialised for every user during frames 0 to 14, and every user starts training.
+- After reset: the chip counter waits for its lock, registers hold their reset values, each user's factor is
+  initialised in its own slot (chip period *u*) of frame 0 after the lock, and every user starts training.
+  ``INIT_DIAG`` written in frames 1 to 14 reaches no user until its next initialisation.
 - SRAM contents other than the factor banks are not cleared: the chip buffer is written before it is read.
 - No port accepts a transfer while the logic behind it is in reset: ``code_ready``, ``sym_valid`` and
   ``cfg_ack`` are 0.
@@ -135,7 +140,7 @@ A frame is 16 chip periods of 36 clocks, 576 clocks, and holds one symbol of eve
   16(*F* - 15) + *d*\ :sub:`e` to 16(*F* - 15) + *d*\ :sub:`e` + 15, where *d*\ :sub:`e` is the entry's finger
   delay in chips (0 to 224).
 - The first symbols are despread in frame 15 and leave in frames 15 and 16.
-- Throughput: 16 soft symbols a frame, one every 36 core clocks, with ``sym_ready`` = 1.
+- Throughput: 16 soft symbols a frame, one every 36 core clocks on average, with ``sym_ready`` = 1.
 
 Register map
 ------------
@@ -191,7 +196,7 @@ Shadowed registers
 (the sampling edge of the first chip of a frame) the shadow copy is put in force if it was written since the
 last boundary, and ``FORCE_FRAME`` takes the new frame's number. A read returns the shadow copy.
 A write acknowledged in frame *F* is in force from frame *F* + 1. A write within about 10 core clocks of a
-boundary may land on either side of it; ``FORCE_FRAME`` tells which.
+boundary may land on either side of it; ``FORCE_FRAME`` tells which. A refused write counts as no write.
 
 Every value that a user's symbol uses is fixed when the user's first burst starts (chip period *u* of
 frame *F*) from the copy in force in frame *F*, and travels with the vector until its write-back:
@@ -230,22 +235,27 @@ Halt, resume and debug access
 - Before the chip counter has locked, halt takes effect at once.
 - ``CTRL.HALT`` written 0 resumes at the next frame boundary *R*: ``HALTED`` clears, chip writes restart,
   every user is re-initialised and enters training, and vectors start again in frame *R* + 15.
+  A write of 0 while no halt is in force changes nothing.
 - SRAM debug access goes through ``DBG_ADDR``, ``DBG_HI`` and ``DBG_DATA``. Memory select 0 is the chip
   buffer (64-bit words: ``DBG_HI`` holds bits [63:32]), 1 and 2 are lane 0 banks 0 and 1, 3 and 4 are lane 1
   banks 0 and 1. A write of ``DBG_DATA`` writes {``DBG_HI``, data} or data to the word. A read of
-  ``DBG_DATA`` returns bits [31:0] and loads bits [63:32] into ``DBG_HI``.
+  ``DBG_DATA`` returns bits [31:0] and loads bits [63:32] into ``DBG_HI`` (the chip buffer only; a bank read
+  leaves ``DBG_HI`` unchanged).
 - A debug access while ``HALTED`` = 0 is acknowledged at once, touches no SRAM, returns 0 and sets
   ``STATUS.DEBUG_REFUSED``.
 
 Further rules
 -------------
 
-- ``TRAIN`` and ``INIT_DIAG`` are not shadowed. ``TRAIN`` applies from its write; ``INIT_DIAG`` is read at
-  each initialisation.
+- ``TRAIN`` and ``INIT_DIAG`` are not shadowed. ``TRAIN`` applies from its write. ``INIT_DIAG`` is read once
+  for each initialisation, at the hand-off of the user's initialisation vector (clock 33 of the user's chip
+  period); every diagonal entry of that initialisation takes that value, and a later write counts from the
+  user's next initialisation.
 - A user is in training while its count of pilot updates is below ``TRAIN``, checked at its first burst. The
   symbol that makes the ``TRAIN``-th update is still an erasure. Every initialisation clears the count.
 - A re-initialisation wins over a disabled entry and an underrun. In a frame with no vectors (halted or
-  refill) it still runs, with no symbol. A resume initialises every user at its boundary.
+  refill) it still runs, with no symbol. A resume initialises each user in its own slot (chip period *u*)
+  of frame *R*.
 - Register fields: ``K`` uses bits [3:0], ``SLOT`` bits 31 and [7:0], ``OFFSET`` and ``TRAIN`` bits [7:0]. A
   refused write leaves the whole register unchanged, the ``PILOT`` pattern included.
 - Only a ``DBG_DATA`` access touches an SRAM; ``DBG_ADDR`` and ``DBG_HI`` are plain registers.

@@ -385,9 +385,10 @@ Scheduler
   re-initialisation). The vector carries them to ``cmac`` and ``rot``.
 - Interlock: a user is busy from the start of its MAC to its last weight write. A vector that arrives for a
   busy user becomes an erasure and sets ``INTERLOCK_MISS``.
-- Initialisation: after reset and after a resume, all 16 users are initialised during the refill frames.
-  A re-initialisation runs in the user's slot of the next frame; ``cmac`` writes S = INIT_DIAG x I and v = 0
-  (44 writes) in place of the MAC. The interlock counts it as the user's update.
+- Initialisation: each user is initialised in its own slot (chip period *u*) of frame 0 after the lock, and
+  of frame *R* after a resume. A re-initialisation runs in the user's slot of the next frame. ``cmac`` takes
+  ``init_diag`` into its vector register with the initialisation vector, at the hand-off (clock 33 of the
+  user's chip period), and writes S = INIT_DIAG x I and v = 0 (44 writes) in place of the MAC. The interlock counts it as the user's update.
 - Training: a per-user count of pilot updates since initialisation, compared with ``TRAIN``.
 
 Lane interface
@@ -446,7 +447,7 @@ All signals are ``clk_core``; ``vec_valid`` is a one-clock pulse, at most one ev
    * - ``init_diag``
      - in
      - 16
-     - Initial diagonal, factor format (static between resets)
+     - Initial diagonal, factor format; the live ``INIT_DIAG``, taken with each vector
    * - ``sym_valid``
      - out
      - 1
@@ -610,18 +611,22 @@ Front-end details
   symbol is not an erasure).
 - The interlock is sampled at the hand-off (clock 33 of the user's chip period).
 - A code word that arrives in the clock of an underrun counts as the late word and is discarded.
-- Memory selects 5 to 7 (3 and 4 with one lane) are acknowledged at once, return 0 and set no flag.
-- ``HALTED`` sets 8 clocks after every lane is idle; a re-initialisation while halted clears it until the
-  initialisation is done.
+- While halted, memory selects 5 to 7 (3 to 7 with one lane) are acknowledged at once, return 0 and set no
+  flag.
+- ``HALTED`` sets 8 clocks after every lane is idle. A re-initialisation of user *u* requested while halted
+  in frame *F* clears ``HALTED`` when the user's initialisation vector is handed off in frame *F* + 1, and
+  ``HALTED`` sets again 8 clocks after every lane is idle.
 - With ``NUM_LANES`` = 1 only the even users are served (72 clocks between vectors); this setting is for
   trial synthesis only.
 
 Soft-symbol output
 ------------------
 
-``cmac`` hands y (or an erasure) with its user tag to ``sym_out`` right after the MAC. The two lanes
-alternate every 36 clocks, so ``sym_out`` sees at most one symbol every 36 clocks and never two in one
-clock. ``sym_valid`` and ``sym_data`` come from the output register; ``sym_ready`` only loads it.
+``cmac`` hands y (or an erasure) with its user tag to ``sym_out`` right after the MAC. With ``sym_ready``
+held at 1 and every entry enabled, a symbol leaves 21 to 23 clocks after its hand-off, as the lane's latency
+varies with its use of the factor-bank ports. ``sym_out`` therefore sees one symbol every 36 clocks on
+average, never two in one clock, and two consecutive symbols at least 34 clocks apart (34 to 38; 70 to 74
+with one lane). ``sym_valid`` and ``sym_data`` come from the output register; ``sym_ready`` only loads it.
 
 Cell count
 ----------
@@ -663,11 +668,11 @@ and buffering; two lanes at commit e58fe5a). Cells per lane are for one lane.
      - two lanes; one lane gives 40,600 but half the throughput
 
 - ``NUM_LANES`` = 2 is the only setting that meets the throughput (one lane serves 8 users), so it stays 2.
-- The design is about 2.3 times the requirements' estimate of 32,000 cells, because two lanes are needed
-  for the throughput and each lane's rotation engine alone holds 24,860 cells (six user contexts of 20-bit
-  state, two CORDICs of 8 double stages, four gain multipliers), with the MAC's multiplier next.
-- The planned size is therefore corrected to about 75,000 cells before scan, and the limits hold the block
-  to 150,000 cells, twice that.
+- The requirements' size, about 32,000 standard cells (at most 48,000 by sign-off's ratio of 1.5), is
+  missed. Run R11's synthesised netlist holds 241,006 cells, 7.5 times the figure; 115,050 of them are logic
+  cells, 3.6 times, the rest buffers and ties. Two lanes are needed for the throughput, and each lane's
+  rotation engine alone holds 24,860 cells (six user contexts of 20-bit state, two CORDICs of 8 double
+  stages, four gain multipliers), with the MAC's multiplier next.
 - The ORFS synthesis (``ABC_AREA`` = 1) maps the same RTL to about 92,000 cells once its buffers are
   removed.
 

@@ -50,7 +50,7 @@ R10's) unless a row names another run.
 | Rotation loop | at most 22 core clocks, 15 specified | 15 in every update of both lanes at the factor-bank SRAM pins, on RTL (bench) and on the final netlist (`runs/excerpts/R11_loop_latency_final.txt`: lane 0 9,216 write-backs, lane 1 8,928, min 15 max 15) | R11 |
 | Coverage | 90% lines and branches | lines 99.5%, branches 98.7% | R11 |
 | Mutants | 85% of 30, 70% of 20 control | 93.3% (28 of 30), 85% (17 of 20); survivors 14, 25, 100, 101, 108, each shown equivalent by a proof in `tests/proofs` (`make proofs`, run by `make signoff`) | R11 |
-| Cells | at most 150,000 (twice the corrected 75,000) | sign-off `size` passes; 115,050 logic cells; 241,006 cells in all after synthesis (buffers and ties included) | R11 |
+| Cells | about 32,000 standard cells (sign-off `size`: at most 48,000, a ratio of 1.5) | missed: 241,006 cells after synthesis (7.5 times), 115,050 of them logic cells (3.6 times), the rest buffers and ties; sign-off `size` fails, listed in `signoff/pending` | R11 |
 | Outline | 4:1, fixed at RTL freeze, die at most 4,642,560 um2 | die 4309.44 x 1077.30 um (4,642,560 um2); 68.62% of the core after routing | R11 |
 | Macros | 5 SRAMs | 1 RM_IHPSG13_1P_256x64, 4 RM_IHPSG13_2P_256x32; 478,247 um2 | R11 |
 | Routing layers | signals Metal2 to Metal5, grid Metal5 and TopMetal1 | sign-off `routing` passes (6 of 6); 7.62 m of wire, 0 router violations | R11 |
@@ -91,10 +91,11 @@ and `make -C tests/frontend` passes. 55.56% of the frozen core at the floorplan.
 
 ## Size
 
-The design is about 2.3 times the requirements' estimate of 32,000 cells, because two lanes are needed for
-the throughput and each lane's rotation engine alone holds 24,860 cells (trial synthesis S1, commit
-e58fe5a; the specification, Cell count). The planned size is corrected to about 75,000 cells; the limits
-hold the block to 150,000. R6 counts 113,099 logic cells.
+The requirements ask for about 32,000 standard cells; the macro misses it. R11's synthesised netlist holds
+241,006 cells (7.5 times), 115,050 of them logic cells (3.6 times), the rest buffers and ties. Sign-off's
+size check allows 48,000 (32,000 times its ratio of 1.5) and fails; the miss is listed in
+`signoff/pending`. Two lanes are needed for the throughput, and each lane's rotation engine alone holds
+24,860 cells (trial synthesis S1, commit e58fe5a; the specification, Cell count).
 
 ## Clock tree
 
@@ -167,7 +168,7 @@ Integration notes for the top-level owner: `doc/integration.rst`.
 
 ## Closed
 - Specification, interface, integration notes and review table: `doc/specification.rst`,
-  `doc/interface.rst`, `doc/integration.rst`, `doc/design_review.rst` (DR-8 closed on the corrected size).
+  `doc/interface.rst`, `doc/integration.rst`, `doc/design_review.rst` (DR-8 open: the size is missed).
 - C model with a double-precision reference and model tests (`make model-test`).
 - Full RTL at full size: two lanes, 16 users, five SRAMs, scan ports, reset synchronisers with the test-mode
   bypass, clock gates. Unit tests of the rotation engine, the lane and the front end (`make unit-test`),
