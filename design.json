@@ -66,7 +66,8 @@
       "+test=overflow",
       "+test=reset",
       "+test=reset +seed=2",
-      "+test=corners"
+      "+test=corners",
+      "+test=debt +then=initdiag"
     ]
   },
   "spec": "doc/specification.rst",

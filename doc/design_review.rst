@@ -39,14 +39,14 @@ First round
    * - DR-4
      - An untagged late code word is taken by the next entry for good; pilots slip
      - High
-     - Owed-word discard; pilots from the frame counter; lost symbols leave as erasures
-     - Bench run ``underrun``
+     - Owed-word discard, the whole debt counted; pilots from the frame counter; lost symbols leave as erasures
+     - Bench runs ``underrun`` and ``debt`` (256 and 300 words owed)
      - Closed
    * - DR-5
      - Register writes at an arbitrary clock split a burst or an update
      - Medium
-     - Shadow copies in force from the next frame; FORCE_FRAME; refused values flagged
-     - Bench run ``rewrite``
+     - Shadow copies in force from the next frame; FORCE_FRAME; refused values flagged; INIT_DIAG taken once per initialisation
+     - Bench runs ``rewrite`` and ``initdiag``
      - Closed
    * - DR-6
      - Re-initialisation races in-flight write-backs, and one word on both ports is undefined

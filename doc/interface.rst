@@ -248,9 +248,9 @@ Further rules
 -------------
 
 - ``TRAIN`` and ``INIT_DIAG`` are not shadowed. ``TRAIN`` applies from its write. ``INIT_DIAG`` is read once
-  for each initialisation, at the hand-off of the user's initialisation vector (clock 33 of the user's chip
-  period); every diagonal entry of that initialisation takes that value, and a later write counts from the
-  user's next initialisation.
+  for each initialisation, with the user's initialisation vector at the end of the user's chip period: a
+  write that takes effect by clock 35 of that chip period counts, a later one from the user's next
+  initialisation. Every diagonal entry of one initialisation takes the same value.
 - A user is in training while its count of pilot updates is below ``TRAIN``, checked at its first burst. The
   symbol that makes the ``TRAIN``-th update is still an erasure. Every initialisation clears the count.
 - A re-initialisation wins over a disabled entry and an underrun. In a frame with no vectors (halted or

@@ -109,6 +109,11 @@ class Scenario:
             self.write(frame, address, value)
         return frame
 
+    def timed_write(self, frame, chip_period, clock, address, value):
+        """A write that the register takes at clock 0 to 35 after chip 16 frame + chip_period is sampled."""
+        self.take_slot(frame)
+        self.events.append((frame, len(self.events), f"reg_at {frame} {chip_period} {clock} {address:02x} {value:08x}"))
+
     def event(self, frame, text):
         if text.split()[0] in ("halt", "resume"):
             self.take_slot(frame)
@@ -361,6 +366,51 @@ def case_underrun(seed):
     return sc
 
 
+def case_debt(seed):
+    # Two silences of the code generator: 256 entries find the FIFO empty from frame 16, then 300 from
+    # entry 7 of frame 28; each backlog arrives one word a clock, so more entries underrun while it catches up
+    sc = Scenario("debt", 42, seed)
+    sc.standard_users()
+
+    # pilots in frames 15 to 54 and TRAIN = 1: every user sends soft symbols from frame 16, so a misaligned
+    # code word shows at once in every symbol after the silences
+    offsets = offsets_for_first_pilot([LAG] * USERS)
+    sc.configure(0, k=6, train=1, offsets=offsets, np_pilots=40, pattern=int(sc.rng.integers(0, 1 << 16)),
+                 slots=sc.slots_from_paths())
+    sc.event(16, "code_silent 16 0 256")
+    sc.event(28, "code_silent 28 7 300")
+    return sc
+
+
+def case_initdiag(seed):
+    # INIT_DIAG written while initialisations run. A user's vector is handed off to its lane at the end of its
+    # chip period, so user u's hand-off in a frame is at chip u + 1, clock 0; every write is timed from there.
+    sc = Scenario("initdiag", 30, seed)
+    sc.standard_users()
+    offsets = offsets_for_first_pilot([LAG + (u % 4) for u in range(USERS)])
+    sc.configure(0, k=6, train=6, offsets=offsets, np_pilots=8, pattern=int(sc.rng.integers(0, 1 << 16)),
+                 slots=sc.slots_from_paths())
+
+    # running: user 5 re-initialised in frame 18, INIT_DIAG rewritten 28 clocks after its hand-off; halt at 19
+    sc.write(17, REG_INIT_DIAG, 0x1111)
+    sc.write(17, REG_REINIT, 1 << 5)
+    sc.event(18, "halt 18")
+    sc.timed_write(18, 6, 28, REG_INIT_DIAG, 0x2222)
+    sc.event(20, "diag_read 20 5")
+
+    # halted: users 1, 4, 7 and 9 re-initialised in frame 23, with writes 4 clocks after user 1's hand-off,
+    # 12 before and 60 after user 4's, 40 after user 7's (32 before user 9's)
+    sc.write(22, REG_INIT_DIAG, 0x3333)
+    sc.write(22, REG_REINIT, (1 << 1) | (1 << 4) | (1 << 7) | (1 << 9))
+    sc.timed_write(23, 2, 4, REG_INIT_DIAG, 0x4444)
+    sc.timed_write(23, 4, 24, REG_INIT_DIAG, 0x5555)
+    sc.timed_write(23, 6, 24, REG_INIT_DIAG, 0x6666)
+    sc.timed_write(23, 9, 4, REG_INIT_DIAG, 0x7777)
+    for user in (1, 4, 7, 9):
+        sc.event(24, f"diag_read 24 {user}")
+    return sc
+
+
 def case_rewrite(seed):
     sc = Scenario("rewrite", 56, seed)
     sc.standard_users()
@@ -495,6 +545,8 @@ CASES = {
     "halt": case_halt,
     "overflow": case_overflow,
     "corners": case_corners,
+    "debt": case_debt,
+    "initdiag": case_initdiag,
 }
 
 SEEDS = {name: 100 + index for index, name in enumerate(CASES)}

@@ -13,6 +13,13 @@
 #define MAX_EVENTS 4096
 #define MAX_REG_WRITES_PER_FRAME 8
 #define SYMBOL_FIFO_SAFE 12
+#define CLOCKS_PER_CHIP 36
+#define ODD_ENTRY_CLOCKS 16
+/* A timed write is performed at its target edge or up to this many edges later (the next clk_cfg edge) */
+#define TIMED_WRITE_SPREAD 2
+/* Clocks kept between a timed INIT_DIAG write and an initialisation's hand-off */
+#define HANDOFF_CLEARANCE 4
+#define MAX_DIAG_WORDS 1024
 
 /* STATUS bits */
 #define ST_CODE_UNDERRUN 0x01u
@@ -42,6 +49,9 @@ typedef enum {
     EV_STROBE_MISSING,
     EV_STROBE_EARLY,
     EV_CODE_LATE,
+    EV_CODE_SILENT,
+    EV_REG_AT,
+    EV_DIAG_READ,
     EV_READY_LOW,
     EV_HALT,
     EV_RESUME,
@@ -52,9 +62,10 @@ typedef enum {
 typedef struct {
     event_kind kind;
     long frame;          /* frame in which the event acts */
-    long a, b;           /* kind-dependent arguments */
+    long a, b, c;        /* kind-dependent arguments */
     uint32_t value;
     int line;
+    int applied;         /* a timed write already performed */
 } event;
 
 /* shadowed registers: one copy written, one in force */
@@ -193,6 +204,32 @@ static void read_events(void)
             if (sscanf(line, "%*s %ld %ld", &a, &b) != 2 || a < LAG || b < 0 || b >= ENTRIES)
                 fail("events.txt:%d: code_late F E (F >= 15, E 0 to 31)", line_number);
             ev->kind = EV_CODE_LATE;
+            ev->frame = a;
+            ev->a = b;
+        } else if (strcmp(word, "code_silent") == 0) {
+            long count = 0;
+            if (sscanf(line, "%*s %ld %ld %ld", &a, &b, &count) != 3 || a < LAG || b < 0 || b >= ENTRIES || count < 1)
+                fail("events.txt:%d: code_silent F E N (F >= 15, E 0 to 31, N >= 1)", line_number);
+            ev->kind = EV_CODE_SILENT;
+            ev->frame = a;
+            ev->a = b;
+            ev->b = count;
+        } else if (strcmp(word, "reg_at") == 0) {
+            long chip_period = 0, clock = 0;
+            fields = sscanf(line, "%*s %ld %ld %ld %lx %lx", &a, &chip_period, &clock, &address, &value);
+            if (fields != 5 || chip_period < 1 || chip_period > 15 || clock < 0 || clock >= CLOCKS_PER_CHIP ||
+                address > 0xff || value > 0xffffffffUL)
+                fail("events.txt:%d: reg_at F C D ADDR VALUE (C 1 to 15, D 0 to 35)", line_number);
+            ev->kind = EV_REG_AT;
+            ev->frame = a;
+            ev->a = (long)address;
+            ev->b = chip_period;
+            ev->c = clock;
+            ev->value = (uint32_t)value;
+        } else if (strcmp(word, "diag_read") == 0) {
+            if (sscanf(line, "%*s %ld %ld", &a, &b) != 2 || b < 0 || b >= USERS)
+                fail("events.txt:%d: diag_read F U (U 0 to 15)", line_number);
+            ev->kind = EV_DIAG_READ;
             ev->frame = a;
             ev->a = b;
         } else if (strcmp(word, "ready_low") == 0) {
@@ -369,6 +406,17 @@ typedef struct {
     int maybe_missing;
 } symbol_record;
 
+/* factor words read through the debug window */
+typedef struct {
+    long frame;
+    int user;
+    int entry;
+    uint32_t data;
+} diag_record;
+
+static diag_record diag_words[MAX_DIAG_WORDS];
+static int diag_count;
+
 static symbol_record *symbols;
 static long symbol_records;
 static long symbol_capacity;
@@ -387,19 +435,39 @@ static void emit(long frame, int user, uint32_t data, int erasure)
     symbol_records++;
 }
 
-/* Entry E late: E and every entry up to the next chip period's even entry find the FIFO empty. */
+/* Sampling edge of stream position p (entry p mod 32 of frame 15 + p div 32), in clocks from chip 0's edge:
+   the chip's sampling edge for an even entry, 16 clocks after it for an odd one */
+static long entry_edge(long p)
+{
+    long frame = LAG + p / ENTRIES;
+    long entry = p % ENTRIES;
+    return CLOCKS_PER_CHIP * (16 * frame + entry / 2) + ODD_ENTRY_CLOCKS * (entry % 2);
+}
+
+/* A silence withholds the words from position first on. A late word (code_late F E) is offered again at the
+   sampling edge of the next chip period's even entry, so that entry's late word arrives as it underruns; a
+   silence of count entries (code_silent F E N) at the edge after the sampling edge of its last silent entry,
+   so all count entries are owed before a word arrives. From the release edge R the backlog transfers one
+   word an edge from R + 1, so position p >= first finds the FIFO empty while R + 1 + (p - first) >
+   entry_edge(p); from the first position that its word reaches in time on, every word is in time. */
 static void mark_underruns(void)
 {
     int i;
     long positions = frames_total > LAG ? 32 * (frames_total - LAG) : 0;
     underrun = calloc((size_t)positions + 64, 1);
     for (i = 0; i < event_count; i++) {
-        long first, last, p;
-        if (events[i].kind != EV_CODE_LATE)
-            continue;
+        long first, count, release, p;
         first = 32 * (events[i].frame - LAG) + events[i].a;
-        last = 32 * (events[i].frame - LAG) + 2 * (events[i].a / 2) + 2;
-        for (p = first; p <= last && p < positions; p++)
+        if (events[i].kind == EV_CODE_LATE) {
+            count = 3 - events[i].a % 2;
+            release = entry_edge(first + count - 1);
+        } else if (events[i].kind == EV_CODE_SILENT) {
+            count = events[i].b;
+            release = entry_edge(first + count - 1) + 1;
+        } else {
+            continue;
+        }
+        for (p = first; p < positions && release + 1 + (p - first) > entry_edge(p); p++)
             underrun[p] = 1;
     }
 }
@@ -444,6 +512,84 @@ static void despread(long frame, int user, cplx16 u[8])
     }
 }
 
+/* Clock of a timed write's target edge, counted from chip 0's sampling edge */
+static long timed_clock(const event *ev)
+{
+    return CLOCKS_PER_CHIP * (16 * ev->frame + ev->b) + ev->c;
+}
+
+static int init_diag_written_in(long frame)
+{
+    int i;
+    for (i = 0; i < event_count; i++)
+        if (events[i].frame == frame && (events[i].kind == EV_REG || events[i].kind == EV_REG_AT) &&
+            events[i].a == REG_INIT_DIAG)
+            return 1;
+    return 0;
+}
+
+/* An initialisation takes INIT_DIAG at the hand-off of its vector to the lane: the edge that ends the user's
+   chip period (vector slot at period clock 34, lane valid at 35, vector register loaded at the next chip's
+   sampling edge). A timed write performed before that edge counts; one at or after it does not. A plain
+   write of the frame lands anywhere from chip 1 to chip 12, so it cannot meet users 1 to 11. */
+static void check_handoff(long frame, int user)
+{
+    long handoff = CLOCKS_PER_CHIP * (16 * frame + user + 1);
+    int i;
+    for (i = 0; i < event_count; i++) {
+        const event *ev = &events[i];
+        if (ev->frame != frame || ev->a != REG_INIT_DIAG)
+            continue;
+        if (ev->kind == EV_REG && user >= 1 && user <= 11)
+            fail("events.txt:%d: INIT_DIAG written in frame %ld meets user %d's initialisation; time it with reg_at",
+                 ev->line, frame, user);
+        if (ev->kind == EV_REG_AT && timed_clock(ev) + TIMED_WRITE_SPREAD >= handoff - HANDOFF_CLEARANCE &&
+            timed_clock(ev) < handoff + HANDOFF_CLEARANCE)
+            fail("events.txt:%d: INIT_DIAG write within %d clocks of user %d's hand-off in frame %ld", ev->line,
+                 HANDOFF_CLEARANCE, user, frame);
+    }
+}
+
+/* Timed writes of the frame performed before the hand-off of user c's vector */
+static void timed_writes(long frame, int c)
+{
+    long handoff = CLOCKS_PER_CHIP * (16 * frame + c + 1);
+    int i;
+    for (i = 0; i < event_count; i++) {
+        event *ev = &events[i];
+        if (ev->kind != EV_REG_AT || ev->frame != frame || ev->applied)
+            continue;
+        if (c < 16 && timed_clock(ev) + TIMED_WRITE_SPREAD >= handoff)
+            continue;
+        register_write(frame, ev->a, ev->value);
+        ev->applied = 1;
+    }
+}
+
+/* The eight diagonal words of a user's factor, as the debug window reads them while halted */
+static void diag_read(const event *ev)
+{
+    int user = (int)ev->a;
+    int i;
+    if (!halted || (halted_since >= 0 && ev->frame <= halted_since))
+        fail("events.txt:%d: diag_read in frame %ld, before HALTED is certain", ev->line, ev->frame);
+    for (i = 0; i < event_count; i++)
+        if (events[i].kind == EV_REG && events[i].a == REG_REINIT && ((events[i].value >> user) & 1) &&
+            events[i].frame >= ev->frame - 1 && events[i].frame <= ev->frame + 1)
+            fail("events.txt:%d: diag_read of user %d meets its re-initialisation (line %d)", ev->line, user,
+                 events[i].line);
+    for (i = 1; i <= STC_TAPS; i++) {
+        int entry = stc_entry(i, i);
+        if (diag_count == MAX_DIAG_WORDS)
+            fail("more than %d diagonal words read", MAX_DIAG_WORDS);
+        diag_words[diag_count].frame = ev->frame;
+        diag_words[diag_count].user = user;
+        diag_words[diag_count].entry = entry;
+        diag_words[diag_count].data = cplx_pack(users[user].state.S[entry]);
+        diag_count++;
+    }
+}
+
 static void init_user(int user)
 {
     user_init(&users[user].state, init_diag);
@@ -460,6 +606,7 @@ static void user_symbol(long frame, int user)
     int position, pilot, pilot_bits, training, update;
 
     if (reinit_now & (1u << user)) {
+        check_handoff(frame, user);
         init_user(user);
         if (running) {
             emit(frame, user, 0, 1);
@@ -521,6 +668,8 @@ static void frame_boundary(long frame)
         halted = 1;
         halted_since = frame;
     } else if (halted && !ctrl_halt) {
+        if (init_diag_written_in(frame))
+            fail("INIT_DIAG written in frame %ld, which re-initialises every user after a resume", frame);
         halted = 0;
         run_start = frame;
         for (user = 0; user < USERS; user++)
@@ -533,6 +682,7 @@ static void frame_boundary(long frame)
 static void frame_events(long frame, int *next_event)
 {
     int writes = 0;
+    int timed = 0;
     int c;
     while (*next_event < event_count && events[*next_event].frame < frame)
         (*next_event)++;
@@ -540,8 +690,18 @@ static void frame_events(long frame, int *next_event)
         event *ev = &events[*next_event];
         switch (ev->kind) {
         case EV_REG:
+            if (timed)
+                fail("events.txt:%d: a reg write after a reg_at write in frame %ld", ev->line, frame);
             register_write(frame, ev->a, ev->value);
             writes++;
+            break;
+        case EV_REG_AT:
+            /* performed in the chip loop, in time order */
+            timed = 1;
+            writes++;
+            break;
+        case EV_DIAG_READ:
+            diag_read(ev);
             break;
         case EV_HALT:
             register_write(frame, REG_CTRL, 1);
@@ -694,11 +854,13 @@ int main(int argc, char **argv)
         for (c = 0; c < 16; c++) {
             if (c == 1)
                 frame_events(frame, &next_event);
+            timed_writes(frame, c);
             if (!halted)
                 write_chip(16 * frame + c);
             if (frame >= LAG)
                 user_symbol(frame, c);
         }
+        timed_writes(frame, 16);
         underrun_flags(frame);
     }
     if (stc_cordic_overflows)
@@ -724,6 +886,9 @@ int main(int argc, char **argv)
             if (symbols[r].erasure)
                 erasure_count++;
         }
+        for (r = 0; r < diag_count; r++)
+            fprintf(expected, "diag %ld %d %d %08x\n", diag_words[r].frame, diag_words[r].user, diag_words[r].entry,
+                    diag_words[r].data);
         fprintf(expected, "status %02x\n", status_bits);
         fprintf(expected, "symbols %lu\n", symbol_count);
         fprintf(expected, "erasures %lu\n", erasure_count);

@@ -289,6 +289,48 @@ def test_bad_case(broken):
             f"a one-frame ready_low window is refused: exit {result.returncode}, '{result.stderr.strip()}'")
 
 
+# stage: the debt case owes more words than an 8-bit count holds, and every symbol after each catch-up is soft
+def test_debt(broken):
+    name = "underrun" if broken == "debt" else "debt"
+    folder = os.path.join(ROOT, "tests", "cases", name)
+    silences = [line.split()[1:] for line in open(os.path.join(folder, "events.txt"))
+                if line.startswith("code_silent ")]
+    owed = sorted(int(count) for _, _, count in silences)
+    symbols = read_symbols(os.path.join(folder, "expected.txt"))
+    frames = sorted({frame for frame, _ in symbols})
+    erased = {frame: sum(1 for user in range(gen_cases.USERS) if symbols.get((frame, user)) is None) for frame in frames}
+    silent_frames = [frame for frame in frames if erased[frame] == gen_cases.USERS]
+    # the three frames before the next silence, or before the end
+    soft_after = []
+    starts = [int(frame) for frame, _, _ in silences] + [frames[-1] + 1]
+    for index in range(len(silences)):
+        checked = range(starts[index + 1] - 3, starts[index + 1])
+        soft_after.append(starts[index + 1] - 3 > starts[index] and all(erased.get(f) == 0 for f in checked))
+    ok = len(owed) == 2 and owed[0] >= 256 and owed[1] > owed[0] and all(soft_after)
+    verdict(ok, "debt", f"{name} case: silences owing {owed} words, {len(silent_frames)} frames all erasures, "
+                        f"every user soft in the 3 frames before the next silence or the end: {soft_after}")
+
+
+# stage: the model refuses an INIT_DIAG write that meets an initialisation's hand-off
+def test_handoff(broken):
+    folder = os.path.join(BUILD, "handoff")
+    sc = gen_cases.case_initdiag(gen_cases.SEEDS["initdiag"])
+    sc.build()
+    sc.write_files(folder, "python3 model/test_model.py")
+    gen_cases.run_model(folder)
+    with open(os.path.join(folder, "events.txt")) as file:
+        text = file.read()
+    if broken != "handoff":
+        # user 1's hand-off is at chip 2, clock 0 of frame 23
+        text = text.replace("reg_at 23 2 4 08", "reg_at 23 2 1 08")
+    with open(os.path.join(folder, "events.txt"), "w") as file:
+        file.write(text)
+    result = subprocess.run([gen_cases.MODEL, folder], capture_output=True, text=True)
+    verdict(result.returncode != 0, "handoff",
+            f"an INIT_DIAG write 1 clock after user 1's hand-off is refused: exit {result.returncode}, "
+            f"'{result.stderr.strip()}'")
+
+
 # stage: the unit-test reference tools answer every job and refuse a malformed one
 def test_tools(broken):
     for tool, tokens in (("rot_ref", 45), ("lane_ref", 63)):
@@ -316,6 +358,8 @@ TESTS = {
     "cases_current": test_cases_current,
     "corners": test_corners,
     "bad_case": test_bad_case,
+    "debt": test_debt,
+    "handoff": test_handoff,
 }
 
 
@@ -324,7 +368,7 @@ def main():
     parser.add_argument("--only", choices=list(TESTS), help="run one stage")
     parser.add_argument("--break", dest="broken", default="",
                         help="give one test a wrong input on purpose: convergence, final_phase, forgetting, lock, "
-                             "case_convergence, despread, cases_current, corners, bad_case, tools")
+                             "case_convergence, despread, cases_current, corners, bad_case, debt, handoff, tools")
     args = parser.parse_args()
     for name, test in TESTS.items():
         if args.only and name != args.only:

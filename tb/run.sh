@@ -8,7 +8,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 build=${BUILD:-build/bench}
 threads=4
-runs=(workload delays strobe underrun rewrite reinit halt overflow reset corners)
+runs=(workload delays strobe underrun rewrite reinit halt overflow reset corners debt initdiag)
 if [ $# -gt 0 ]; then
   runs=("$@")
 fi

@@ -16,6 +16,8 @@ module stc_tb;
   localparam int CLOCKS_PER_FRAME = CLOCKS_PER_CHIP * CHIPS_PER_FRAME;
   localparam int FIRST_CODE_FRAME = 15;
   localparam int ENTRIES = 32;
+  localparam int ODD_ENTRY_CLOCKS = 16;
+  localparam int DIAGONAL_WORDS = 8;
 
   // Clocks, reset and register-port timing
   localparam real CFG_PERIOD_NS = 20.0;
@@ -68,6 +70,12 @@ module stc_tb;
   localparam int EV_HALT = 2;
   localparam int EV_RESUME = 3;
   localparam int EV_DEBUG = 4;
+  localparam int EV_REG_AT = 5;
+  localparam int EV_DIAG_READ = 6;
+
+  // A timed write is performed at its target edge or at most this many edges later, at the first clk_cfg
+  // edge that reaches it
+  localparam int TIMED_WRITE_SPREAD = 2;
 
   // Ports
   logic clk_core = 1'b0;
@@ -136,7 +144,10 @@ module stc_tb;
   logic [63:0] chips [0:MAX_CHIPS-1];
   logic [31:0] codes [0:MAX_CODES-1];
   bit strobe_missing [0:MAX_CHIPS-1];
-  bit code_late [0:MAX_CODES-1];
+  int silent_first [0:MAX_LIST-1];
+  int silent_count [0:MAX_LIST-1];
+  int silent_after [0:MAX_LIST-1];
+  int n_silent = 0;
   int n_chips = 0;
   int n_codes = 0;
   int n_frames = 0;
@@ -150,6 +161,8 @@ module stc_tb;
   int ev_frame [0:MAX_EVENTS-1];
   logic [7:0] ev_addr [0:MAX_EVENTS-1];
   logic [31:0] ev_value [0:MAX_EVENTS-1];
+  int ev_chip [0:MAX_EVENTS-1];
+  int ev_clock [0:MAX_EVENTS-1];
   int n_events = 0;
   int last_disturb_frame = -1;
   bit halt_before_lock = 1'b0;
@@ -163,6 +176,12 @@ module stc_tb;
   int exp_symbols = -1;
   int exp_erasures = -1;
   bit have_status = 1'b0;
+  int diag_frame [0:MAX_EXPECTED-1];
+  int diag_user [0:MAX_EXPECTED-1];
+  int diag_entry [0:MAX_EXPECTED-1];
+  logic [31:0] diag_data [0:MAX_EXPECTED-1];
+  int n_diag = 0;
+  int diag_checked = 0;
 
   // Core time: at a clk_core edge, cyc is the index of that edge
   longint cyc = 0;
@@ -368,7 +387,8 @@ module stc_tb;
     $fclose(fd);
   endtask
 
-  task automatic add_action(input int kind, input int frame, input logic [7:0] addr, input logic [31:0] value);
+  task automatic add_action(input int kind, input int frame, input logic [7:0] addr, input logic [31:0] value,
+                            input int chip = 0, input int clock = 0);
     int i;
     if (n_events >= MAX_EVENTS) fatal("events.txt: too many events");
 
@@ -379,12 +399,16 @@ module stc_tb;
       ev_frame[i] = ev_frame[i - 1];
       ev_addr[i] = ev_addr[i - 1];
       ev_value[i] = ev_value[i - 1];
+      ev_chip[i] = ev_chip[i - 1];
+      ev_clock[i] = ev_clock[i - 1];
       i--;
     end
     ev_kind[i] = kind;
     ev_frame[i] = frame;
     ev_addr[i] = addr;
     ev_value[i] = value;
+    ev_chip[i] = chip;
+    ev_clock[i] = clock;
     n_events++;
   endtask
 
@@ -393,7 +417,8 @@ module stc_tb;
     int r;
     int a;
     int b;
-    int index;
+    int c;
+    int d;
     string line;
     string word;
     string addr_text;
@@ -403,8 +428,10 @@ module stc_tb;
 
     // Gate-level runs fill uninitialised bench variables, so every table starts cleared
     for (int n = 0; n < MAX_CHIPS; n++) strobe_missing[n] = 1'b0;
-    for (int n = 0; n < MAX_CODES; n++) code_late[n] = 1'b0;
+    n_silent = 0;
     n_events = 0;
+    halt_before_lock = 1'b0;
+    last_disturb_frame = -1;
     n_early = 0;
     n_windows = 0;
     while ($fgets(line, fd) > 0) begin
@@ -436,13 +463,34 @@ module stc_tb;
         early_chip[n_early] = a;
         early_clocks[n_early] = b;
         n_early++;
-      end else if (word == "code_late") begin
+      end else if (word == "code_late" || word == "code_silent") begin
+        // A late word is offered again at the sampling edge of the next chip period's even entry, so it
+        // arrives as that entry underruns; a silence of N entries from the edge after its N-th entry's
+        if (word == "code_late") begin
+          r = $sscanf(line, "%s %d %d", word, a, b);
+          c = 3 - b % 2;
+          d = 0;
+          if (r == 3) r = 4;
+        end else begin
+          r = $sscanf(line, "%s %d %d %d", word, a, b, c);
+          d = 1;
+        end
+        if (r != 4 || a < FIRST_CODE_FRAME || b < 0 || b >= ENTRIES || c < 1 || n_silent >= MAX_LIST)
+          fatal({"events.txt: bad line '", line, "'"});
+        silent_first[n_silent] = (a - FIRST_CODE_FRAME) * ENTRIES + b;
+        silent_count[n_silent] = c;
+        silent_after[n_silent] = d;
+        n_silent++;
+        if (a + (b + c) / ENTRIES > last_disturb_frame) last_disturb_frame = a + (b + c) / ENTRIES;
+      end else if (word == "reg_at") begin
+        r = $sscanf(line, "%s %d %d %d %s %s", word, a, c, d, addr_text, value_text);
+        if (r != 6 || c < 1 || c >= CHIPS_PER_FRAME || d < 0 || d >= CLOCKS_PER_CHIP)
+          fatal({"events.txt: bad line '", line, "'"});
+        add_action(EV_REG_AT, a, parse_hex(addr_text), parse_hex(value_text), c, d);
+      end else if (word == "diag_read") begin
         r = $sscanf(line, "%s %d %d", word, a, b);
-        if (r != 3 || a < FIRST_CODE_FRAME || b < 0 || b >= ENTRIES) fatal({"events.txt: bad line '", line, "'"});
-        index = (a - FIRST_CODE_FRAME) * ENTRIES + b;
-        if (index >= MAX_CODES) fatal({"events.txt: bad line '", line, "'"});
-        code_late[index] = 1'b1;
-        if (a > last_disturb_frame) last_disturb_frame = a;
+        if (r != 3 || b < 0 || b > 15) fatal({"events.txt: bad line '", line, "'"});
+        add_action(EV_DIAG_READ, a, '0, b);
       end else if (word == "ready_low") begin
         r = $sscanf(line, "%s %d %d", word, a, b);
         if (r != 3 || b <= a || n_windows >= MAX_LIST) fatal({"events.txt: bad line '", line, "'"});
@@ -471,6 +519,11 @@ module stc_tb;
     if (fd == 0) fatal({"cannot read ", case_file("expected.txt")});
     n_expected = 0;
     n_optional = 0;
+    n_diag = 0;
+    diag_checked = 0;
+    have_status = 1'b0;
+    exp_symbols = -1;
+    exp_erasures = -1;
     while ($fgets(line, fd) > 0) begin
       line = trim(line);
       if (skip_line(line)) continue;
@@ -482,6 +535,12 @@ module stc_tb;
         r = $sscanf(line, "%s %d", word, exp_symbols);
       end else if (word == "erasures") begin
         r = $sscanf(line, "%s %d", word, exp_erasures);
+      end else if (word == "diag") begin
+        if (n_diag >= MAX_EXPECTED) fatal("expected.txt: too many diag lines");
+        r = $sscanf(line, "%s %d %d %d %h", word, diag_frame[n_diag], diag_user[n_diag], diag_entry[n_diag],
+                    diag_data[n_diag]);
+        if (r != 5 || diag_entry[n_diag] < 0 || diag_entry[n_diag] > 35) fatal({"expected.txt: bad line '", line, "'"});
+        n_diag++;
       end else begin
         r = $sscanf(line, "%d %d %h", f, u, d);
         if (r != 3 || u < 0 || u > 15) fatal({"expected.txt: bad line '", line, "'"});
@@ -569,14 +628,23 @@ module stc_tb;
     return '0;
   endfunction
 
-  // A late word is offered from the sampling edge that ends chip period E div 2
-  function automatic bit code_withheld(input int index, input longint k);
+  // Sampling edge of stream position p: entry p mod 32 of frame 15 + p div 32; 16 clocks after the chip's
+  // sampling edge for an odd entry
+  function automatic longint entry_edge(input int p);
     int f;
     int e;
-    if (index >= n_codes || !code_late[index]) return 1'b0;
-    f = FIRST_CODE_FRAME + index / ENTRIES;
-    e = index % ENTRIES;
-    return k < chip_edge(f * CHIPS_PER_FRAME + e / 2 + 1);
+    f = FIRST_CODE_FRAME + p / ENTRIES;
+    e = p % ENTRIES;
+    return chip_edge(f * CHIPS_PER_FRAME + e / 2) + ODD_ENTRY_CLOCKS * (e % 2);
+  endfunction
+
+  // A silence withholds its first word, and so every word behind it, until its release edge; from then the
+  // backlog is offered at every edge
+  function automatic bit code_withheld(input int index, input longint k);
+    for (int i = 0; i < n_silent; i++)
+      if (index == silent_first[i] &&
+          k < entry_edge(silent_first[i] + silent_count[i] - 1) + silent_after[i]) return 1'b1;
+    return 1'b0;
   endfunction
 
   // ------------------------------------------------------------------
@@ -779,9 +847,11 @@ module stc_tb;
   // Register port
   // ------------------------------------------------------------------
 
-  // With at_pause, the request waits for the lanes to go quiet (a HALTED poll)
+  // With at_pause, the request waits for the lanes to go quiet (a HALTED poll); with start_ns, it starts at
+  // the clk_cfg edge at that time
   task automatic cfg_access(input int gen, input bit we, input logic [7:0] addr, input logic [31:0] wdata,
-                            output logic [31:0] rdata, output bit ok, input bit at_pause = 1'b0);
+                            output logic [31:0] rdata, output bit ok, input bit at_pause = 1'b0,
+                            input real start_ns = -1.0);
     int n;
     ok = 1'b0;
     rdata = '0;
@@ -792,7 +862,12 @@ module stc_tb;
     cfg_busy = 1'b1;
 
     // Start at a clk_cfg edge: at once when the previous access has just ended
-    if ($realtime != cfg_done_time) @(posedge clk_cfg);
+    if (start_ns >= 0.0) begin
+      if ($realtime > start_ns) fatal($sformatf("access to %02h due at %0.3f ns starts late", addr, start_ns));
+      while ($realtime < start_ns - 0.001) @(posedge clk_cfg);
+    end else if ($realtime != cfg_done_time) begin
+      @(posedge clk_cfg);
+    end
     #(DRIVE_NS);
     if (gen != case_gen) return;
     cfg_we = we;
@@ -944,9 +1019,10 @@ module stc_tb;
     end while (!status[STATUS_HALTED]);
   endtask
 
-  task automatic cfg_write(input int gen, input logic [7:0] addr, input logic [31:0] value, output bit ok);
+  task automatic cfg_write(input int gen, input logic [7:0] addr, input logic [31:0] value, output bit ok,
+                           input real start_ns = -1.0);
     logic [31:0] unused;
-    cfg_access(gen, 1'b1, addr, value, unused, ok);
+    cfg_access(gen, 1'b1, addr, value, unused, ok, 1'b0, start_ns);
   endtask
 
   task automatic cfg_read(input int gen, input logic [7:0] addr, output logic [31:0] value, output bit ok);
@@ -1009,9 +1085,9 @@ module stc_tb;
 
   // Write at a case event; returns 1 for a shadowed value put in the shadow copy
   task automatic event_write(input int gen, input int f, input logic [7:0] addr, input logic [31:0] value,
-                             output bit shadow_written, output bit ok);
+                             output bit shadow_written, output bit ok, input real start_ns = -1.0);
     shadow_written = 1'b0;
-    cfg_write(gen, addr, value, ok);
+    cfg_write(gen, addr, value, ok, start_ns);
     if (!ok) return;
     if (edge_now() >= chip_edge(f * CHIPS_PER_FRAME + 12))
       error($sformatf("frame %0d: write of %02h acknowledged at chip %0d, after chip %0d",
@@ -1021,6 +1097,68 @@ module stc_tb;
       if (value_accepted(addr, value)) shadow_written = 1'b1;
       else force_known = 1'b0;
     end
+  endtask
+
+  // First clk_core edge after time t
+  function automatic longint core_edge_after(input real t);
+    return longint'($floor((t - core_low_ns) / period_ns)) + 1;
+  endfunction
+
+  // A write that the register takes at clk_core edge chip_edge(16 f + chip) + clock, or up to
+  // TIMED_WRITE_SPREAD edges later: the request rises 2 ns after the clk_cfg edge before the one whose
+  // 4th clk_core edge (two synchroniser flops, the access register, then the write) first reaches the target
+  task automatic timed_write(input int gen, input int f, input int chip, input int clock, input logic [7:0] addr,
+                             input logic [31:0] value, output bit shadow_written, output bit ok);
+    longint target;
+    longint taken;
+    real sampling_ns;
+    target = chip_edge(f * CHIPS_PER_FRAME + chip) + clock;
+    sampling_ns = CFG_OFFSET_NS + CFG_PERIOD_NS * ($floor(($realtime - CFG_OFFSET_NS) / CFG_PERIOD_NS) + 2.0);
+    while (core_edge_after(sampling_ns) + READ_SAMPLE_EDGES - 1 < target) sampling_ns = sampling_ns + CFG_PERIOD_NS;
+    taken = core_edge_after(sampling_ns) + READ_SAMPLE_EDGES - 1;
+    if (taken > target + TIMED_WRITE_SPREAD)
+      fatal($sformatf("frame %0d: write of %02h due at chip %0d clock %0d cannot be reached from %0.3f ns", f, addr,
+                      f * CHIPS_PER_FRAME + chip, clock, $realtime));
+    event_write(gen, f, addr, value, shadow_written, ok, sampling_ns - CFG_PERIOD_NS);
+    if (!ok) return;
+    if (read_sample_edge != taken)
+      error($sformatf("frame %0d: write of %02h taken at clk_core edge %0d, planned %0d", f, addr, read_sample_edge,
+                      taken));
+    $display("frame %0d: %02h = %08h taken at chip %0d clock %0d (due at clock %0d)", f, addr, value,
+             f * CHIPS_PER_FRAME + chip, taken - chip_edge(f * CHIPS_PER_FRAME + chip), clock);
+  endtask
+
+  // The eight diagonal words of a user's factor through the debug window, against the model. Entry e of local
+  // user v lies in bank e mod 2 at word 22 v + e div 2; memory select 1 + 2 lane + bank.
+  task automatic diag_read(input int gen, input int f, input int user, output bit ok);
+    real access_ns;
+    int memory;
+    int address;
+    int found;
+    logic [31:0] got;
+    poll_halted(gen, 200, $sformatf("in frame %0d for the diagonal of user %0d", f, user), access_ns, ok);
+    if (!ok) return;
+    sram_pins::open_debug_window();
+    found = 0;
+    for (int n = 0; n < n_diag && ok; n++) begin
+      if (diag_frame[n] != f || diag_user[n] != user) continue;
+      found++;
+      memory = 1 + 2 * (user % 2) + diag_entry[n] % 2;
+      address = 22 * (user / 2) + diag_entry[n] / 2;
+      cfg_write(gen, REG_DBG_ADDR, {21'd0, memory[2:0], address[7:0]}, ok);
+      if (ok) cfg_read(gen, REG_DBG_DATA, got, ok);
+      if (!ok) break;
+      diag_checked++;
+      $display("diag: frame %0d user %0d entry %0d (memory %0d word %0d) reads %08h, model %08h", f, user,
+               diag_entry[n], memory, address, got, diag_data[n]);
+      if (got != diag_data[n])
+        error($sformatf("user %0d factor entry %0d reads %08h, expected %08h", user, diag_entry[n], got,
+                        diag_data[n]));
+    end
+    sram_pins::close_debug_window();
+    if (ok && found != DIAGONAL_WORDS)
+      error($sformatf("frame %0d: %0d diagonal words of user %0d in expected.txt, %0d needed", f, found, user,
+                      DIAGONAL_WORDS));
   endtask
 
   // ------------------------------------------------------------------
@@ -1257,8 +1395,17 @@ module stc_tb;
               n_back++;
             end
           end
+          EV_REG_AT: begin
+            timed_write(gen, f, ev_chip[i], ev_clock[i], ev_addr[i], ev_value[i], written, ok);
+            frame_shadowed = frame_shadowed | written;
+            if (n_back < 64 && readback_mask[ev_addr[i]] != 0) begin
+              back_addr[n_back] = ev_addr[i];
+              n_back++;
+            end
+          end
           EV_HALT: event_write(gen, f, REG_CTRL, 32'h1, written, ok);
           EV_RESUME: event_write(gen, f, REG_CTRL, 32'h0, written, ok);
+          EV_DIAG_READ: diag_read(gen, f, int'(ev_value[i]), ok);
           default: debug_test(gen, f, i + 1 < n_events ? ev_frame[i + 1] : n_frames, ok);
         endcase
         if (!ok) return;
@@ -1399,6 +1546,9 @@ module stc_tb;
     if (!ok) return;
     cfg_expect(gen, REG_REINIT, 32'hFFFF_FFFF, 32'h0, "REINIT", ok);
     if (!ok) return;
+    if (diag_checked != n_diag)
+      error($sformatf("%0d of %0d diagonal words in expected.txt were read", diag_checked, n_diag));
+    if (n_diag > 0) $display("diag: %0d factor words read through the debug window, as the model gives", diag_checked);
     if (received_zero != erasures)
       $display("note: %0d zero symbols received, ERASE_COUNT %0d", received_zero, erasures);
   endtask
@@ -1799,6 +1949,20 @@ module stc_tb;
     run_case(gen);
   endtask
 
+  // Another case after the first, from a reset of the minimum length (sign-off allows twelve runs)
+  task automatic run_then(input string next_case);
+    int gen;
+    case_name = next_case;
+    $display("then case %s", case_name);
+    load_case();
+    wall_limit_ns = $realtime + (3 * n_frames + 30) * CLOCKS_PER_FRAME * period_ns + 100000.0;
+    sram_pins::clear_run();
+    reset_pulse(3.0);
+    start_traffic();
+    gen = case_gen;
+    run_case(gen);
+  endtask
+
   // ------------------------------------------------------------------
   // Main
   // ------------------------------------------------------------------
@@ -1833,6 +1997,7 @@ module stc_tb;
 
     if (test_name == "reset") run_reset();
     else run_plain();
+    if ($value$plusargs("then=%s", arg)) run_then(arg);
 
     $display("FIGURE cycles %0d", cyc);
     if (test_name == "workload") begin
@@ -1861,7 +2026,7 @@ module stc_tb;
 
   initial begin : watchdog
     wait (wall_limit_ns > 0.0);
-    #(wall_limit_ns);
+    while ($realtime < wall_limit_ns) #(wall_limit_ns - $realtime);
     fatal("simulation time limit reached");
   end
 
