@@ -32,7 +32,9 @@ FLOW_ECO_INPUTS = $(FLOW_BUILD)/7_route.odb $(FLOW_COMMON) $(FLOW_DIR)/extract.t
     $(FLOW_DIR)/pull_registers.tcl $(FLOW_DIR)/fastroute.tcl
 FLOW_ECO2_INPUTS = $(FLOW_BUILD)/7_eco.odb $(FLOW_COMMON) $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/eco.tcl \
     $(FLOW_DIR)/pull_registers.tcl $(FLOW_DIR)/fastroute.tcl
-FLOW_FINAL_INPUTS = $(FLOW_BUILD)/7_eco2.odb $(FLOW_COMMON) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/stream.sh
+FLOW_ECO3_INPUTS = $(FLOW_BUILD)/7_eco2.odb $(FLOW_COMMON) $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/eco.tcl \
+    $(FLOW_DIR)/pull_registers.tcl $(FLOW_DIR)/fastroute.tcl
+FLOW_FINAL_INPUTS = $(FLOW_BUILD)/7_eco3.odb $(FLOW_COMMON) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/stream.sh
 FLOW_FILL_INPUTS = $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final_slow.spef $(FLOW_COMMON) $(FLOW_DIR)/fill.tcl \
     $(FLOW_DIR)/stream.sh $(FLOW_DIR)/flatten_fill.py
 # The router's thread count, pinned: detailed routing repeats exactly only at a fixed count
@@ -57,6 +59,7 @@ $(eval $(call flow_stamp,grt,$(FLOW_GRT_INPUTS),$(FLOW_REPAIR_PASSES)))
 $(eval $(call flow_stamp,route,$(FLOW_ROUTE_INPUTS),$(FLOW_ROUTE_THREADS)))
 $(eval $(call flow_stamp,eco,$(FLOW_ECO_INPUTS),$(FLOW_REPAIR_PASSES) $(FLOW_ROUTE_THREADS)))
 $(eval $(call flow_stamp,eco2,$(FLOW_ECO2_INPUTS),$(FLOW_REPAIR_PASSES) $(FLOW_ROUTE_THREADS)))
+$(eval $(call flow_stamp,eco3,$(FLOW_ECO3_INPUTS),$(FLOW_REPAIR_PASSES) $(FLOW_ROUTE_THREADS)))
 $(eval $(call flow_stamp,final,$(FLOW_FINAL_INPUTS),))
 $(eval $(call flow_stamp,fill,$(FLOW_FILL_INPUTS),))
 $(eval $(call flow_stamp,report,$(FLOW_REPORT_INPUTS),))
@@ -73,7 +76,7 @@ define flow_run
 endef
 
 # Synthesis (ORFS)
-.PHONY: synth floorplan scan place cts grt route eco eco2 final fill ci-flow early-flow clean-flow
+.PHONY: synth floorplan scan place cts grt route eco eco2 eco3 final fill ci-flow early-flow clean-flow
 synth: $(FLOW_BUILD)/1_synth.odb
 
 $(FLOW_BUILD)/1_synth.odb: $(FLOW_STAMPS)/synth.sha256
@@ -146,6 +149,15 @@ eco2: $(FLOW_BUILD)/7_eco2.odb
 $(FLOW_BUILD)/7_eco2.odb: $(FLOW_STAMPS)/eco2.sha256
 	$(call flow_run,extract,7_extract2,FLOW_EXTRACT_FROM=7_eco)
 	$(call flow_run,eco,7_eco2,FLOW_ECO_FROM=7_eco FLOW_ECO_TO=7_eco2)
+
+# ECO, third round: extraction of the second round's database, repair on it, routing of what changed.
+# R12's second round found no setup miss in its own view, and its extraction read -0.191 ns on 13 endpoints
+# of a CORDIC stage. eco.tcl and extract.tcl serve every round (FLOW_ECO_FROM, FLOW_ECO_TO, FLOW_EXTRACT_FROM).
+eco3: $(FLOW_BUILD)/7_eco3.odb
+
+$(FLOW_BUILD)/7_eco3.odb: $(FLOW_STAMPS)/eco3.sha256
+	$(call flow_run,extract,7_extract3,FLOW_EXTRACT_FROM=7_eco2)
+	$(call flow_run,eco,7_eco3,FLOW_ECO_FROM=7_eco2 FLOW_ECO_TO=7_eco3)
 
 # Final: database, DEF, netlist, extracted timing, GDS
 final: $(FLOW_BUILD)/final.gds

@@ -300,10 +300,10 @@ with numpy, and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
   7.3 GB, 8 markers on one net (Open items).
 - `make clock-report`, `make clone-report`, `make unit-picture`, `make congestion-map`: reports on the
   databases (`FLOW_REPORTS_FROM` names another build folder to read).
-- `make synth floorplan scan place cts grt route eco eco2 final fill`: the flow stages, each saving a
+- `make synth floorplan scan place cts grt route eco eco2 eco3 final fill`: the flow stages, each saving a
   database under `build/flow/` (`FLOW_BUILD`); `fill` writes `filled.odb` and `filled.gds`, the final
-  layout with metal fill on Metal1 to Metal5 and TopMetal1, which sign-off and `make views` read. A stage reruns when the content of one of its inputs changes. `eco`
-  and `eco2` are the two ECO rounds, the second on the first one's extraction. Never edit a stage's script
+  layout with metal fill on Metal1 to Metal5 and TopMetal1, which sign-off and `make views` read. A stage reruns when the content of one of its inputs changes. `eco`,
+  `eco2` and `eco3` are the three ECO rounds, each after the first on the previous round's extraction. Never edit a stage's script
   while it runs: OpenROAD reads the script as it goes.
 - `make cases`: regenerates the bench cases in `tests/cases/` from `model/gen_cases.py`.
 - `tb/run.sh [RUN...]`: the bench outside sign-off.
