@@ -166,8 +166,10 @@ $(FLOW_BUILD)/final.gds: $(FLOW_STAMPS)/final.sha256
 	$(call flow_run,final,8_final)
 	$(FLOW_DIR)/stream.sh $(FLOW_BUILD)
 
-# The final stage writes the database, DEF, netlist and SPEF with the GDS
-$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final_slow.spef $(FLOW_BUILD)/final_fast.spef: $(FLOW_BUILD)/final.gds
+# The final stage writes the database, DEF, netlist and SPEF with the GDS. Files written as a side effect get
+# an empty recipe: make reads the date of a target without a recipe only once, before its prerequisite is
+# remade, and so left the views of R12's second-round layout in place over its third-round database.
+$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final_slow.spef $(FLOW_BUILD)/final_fast.spef: $(FLOW_BUILD)/final.gds ;
 
 # Fill: metal fill on Metal1 to Metal5 and TopMetal1 to the kit's density rules, clear of the clock trees and
 # the critical nets, with its timing measured (reports/9_fill.txt, reports/9_fill_timing.txt); the filled
@@ -179,7 +181,7 @@ $(FLOW_BUILD)/filled.gds: $(FLOW_STAMPS)/fill.sha256 $(FLOW_DIR)/flatten_fill.py
 	$(FLOW_DIR)/stream.sh $(FLOW_BUILD) filled || { rm -f $@; exit 1; }
 	$(PYTHON_EXE) $(FLOW_DIR)/flatten_fill.py $@ || { rm -f $@; exit 1; }
 
-$(FLOW_BUILD)/filled.odb: $(FLOW_BUILD)/filled.gds
+$(FLOW_BUILD)/filled.odb: $(FLOW_BUILD)/filled.gds ;
 
 # Timing reports by stage and mode, at the slow corner; they fail on a name that matches nothing
 # or an unconstrained endpoint

@@ -10,8 +10,9 @@ FLOW_CORNER_fast = fast_1p32V_m40C
 # The final stage writes the nominal SPEF, which the typical corner reads, with the corner ones; the
 # placement stage writes the clone step's record
 ifeq ($(FLOW_REPORTS_FROM),$(FLOW_BUILD))
-$(FLOW_BUILD)/final.spef: $(FLOW_BUILD)/final.gds
-$(FLOW_BUILD)/reports/4_place_clones_before.txt: $(FLOW_BUILD)/4_place.odb
+# Empty recipes: written as a side effect of those stages (see the final stage in flow.mk)
+$(FLOW_BUILD)/final.spef: $(FLOW_BUILD)/final.gds ;
+$(FLOW_BUILD)/reports/4_place_clones_before.txt: $(FLOW_BUILD)/4_place.odb ;
 endif
 
 # Clock trees: insertion delay, skew and slew of each clock, one OpenROAD session for each mode and corner.
