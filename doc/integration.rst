@@ -110,17 +110,16 @@ final database as the abstract.
   kit's ratios: 200 cumulative on the metals, 20 on the vias, more with a diode.
 - ``make antenna-strict`` runs the kit's antenna deck on the filled GDS with a diode counted only where it
   joins the gate at the layer checked (``flow/antenna_strict.sh``); run the same script on the chip's GDS.
-  On R11's layout it finds one gate inside the macro at 200.32 against 200 on Metal4 (net ``net53335``,
-  lane 1 rotation engine), away from every pin; the next layout run adds a diode there.
+  Its result on run R12's layout is in the README.
 
-Figures of run R11's final database (the abstract rebuilt with its antenna values; layout unchanged):
+Figures of run R12's final database:
 
-- Input gate areas run from 0.109 to 1.451 um2; ``clk_core`` and ``clk_cfg`` each drive one
-  ``sg13g2_buf_16`` (1.451 um2).
-- Four inputs, ``cfg_wdata[25]``, ``[26]``, ``[29]`` and ``[30]``, carry antenna diodes that the flow placed
-  inside (2.015 to 4.031 um2 of diffusion).
-- Without a diode, ``rst_n`` (197.4), ``code_data[0]`` (197.2) and ``cfg_wdata[14]`` (169.7) stand near the
-  kit's 200 inside the macro already (upper bounds): your check adds your wire's area to them, so expect
+- Input gate areas run from 0.109 to 2.902 um2; ``clk_core`` drives one ``sg13g2_buf_16`` (1.451 um2) and
+  ``clk_cfg`` two (2.902 um2).
+- No input pin carries an antenna diode inside the macro.
+- Without a diode, ``code_data[29]`` (210.8), ``cfg_wdata[11]`` (175.6) and ``cfg_wdata[12]`` (160.1) stand
+  near or over the kit's 200 inside the macro already (upper bounds: overlaps counted twice; OpenROAD's
+  ``check_antennas`` passes the macro's own nets): your check adds your wire's area to them, so expect
   diodes at your level on these pins.
 - Output pins have 0.707 to 2.827 um2 of driver diffusion.
 

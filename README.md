@@ -89,6 +89,16 @@ proves the adder equal to `a + b + carry_in` at 16, 20 and 32 bits (ABC `iprove`
 reference's carry). Sign-off's bench, coverage and mutants pass on the new RTL with the same six survivors,
 and `make -C tests/frontend` passes. 55.56% of the frozen core at the floorplan.
 
+A third change, at 61dcc53, mends two faults seen at the ports:
+- `rtl/code_fifo.v`: the count of owed code words was 8 bits and stopped at 255, so after a longer code
+  silence the words stayed misaligned until reset. It is now 38 bits (2^33 silent frames of 32 entries) and
+  holds at its maximum (the interface, Code words). Bench run `debt` (256 and 300 words owed) fails on the
+  RTL before the change and passes after it.
+- `rtl/cmac.v`: each diagonal write of an initialisation read the live `INIT_DIAG`, so a write during an
+  initialisation tore the diagonal. The value is now taken once, with the vector (the interface, Further
+  rules). Bench run `initdiag` fails on the RTL before the change and passes after it.
+- 55.99% of the frozen core at the floorplan (R12: 127,209 cells, 2,054,374 um2).
+
 ## Size
 
 The requirements ask for about 32,000 standard cells; the macro misses it. R11's synthesised netlist holds
