@@ -14,24 +14,13 @@ west end of their band, lane 1 banks mirrored at the east end, pins on their edg
 `runs/images/R11_fill_detail.png`; placement by unit (R6): `runs/images/R6_4_place_units.png` (legend
 `runs/excerpts/R6_4_place_units.txt`).
 
-**Status: not signed off: SIGNOFF OPEN on TM2.c alone (a `tool:` row); R11's own checks pass, and the
-strict antenna check added since fails on one net of R11's layout; release 1.2 (tag v1.2, c5a396e) ends
-SIGNOFF FAIL on TM2.c alone.** `signoff run signoff/stc.toml --release` on
-R11's build: 30 checks passed, drc failed on TM2.c only, since a release lets no pending row stand, a
-`tool:` row included (`runs/excerpts/R11_release_summary.txt`, 1,910 s). Run R11: `make signoff SIGNOFF_ARGS=--record` in a fresh clone at c5a396e with an empty
-build folder, no commit taken in between: the flow from synthesis to GDS, the metal fill, the views, the
-whole sign-off run with the density rules on the filled GDS and the own checks in one command (213 min,
-exit 0). Sign-off: SIGNOFF OPEN, 29 checks passed; open: drc, on TM2.c alone (TopMetal2 0.00% against the
-kit's global 25%: TopMetal2 is the top level's, `signoff/pending`); lock, frozen, levels and record not
-applicable (`runs/excerpts/R11_signoff_summary.txt`). Modes `func` and `shift`, corners slow, typical and
-fast: setup +0.026 ns at slow and hold +0.050 ns at fast are the worst. Density after fill: Metal1 46.51%,
-Metal2 36.46%, Metal3 36.99%, Metal4 49.63%, Metal5 52.70%, TopMetal1 35.99%, every window met
-(`runs/excerpts/R11_density.txt`). Own checks: scan flush 8 of 8 chains, TopMetal2, four-state, clock
-report, clone report, fill timing (with the fill extracted as grounded metal: setup +0.008 ns, hold
-+0.048 ns) and the proofs pass (`runs/R11.rst`). Since R11: the strict antenna check, added to the own
-checks, fails on R11's layout on one net (200.32 against 200; Open items); the kit's extra DRC rules end
-clean on R11's filled GDS (run D4). Release 1.1 (tag v1.1) was R10's build without fill;
-release 1.0 (tag v1.0) R8's.
+**Status: not signed off. The RTL mend of 61dcc53 (owed-word count, one INIT_DIAG read per initialisation) is
+laid out in run R12 (`runs/R12.rst`), with a third ECO round: final setup +0.02 ns, hold +0.05 ns; the
+strict antenna check passes on its filled GDS (0 markers). R12's whole sign-off run is in progress; the
+figures below are still R11's (the layout before the mend) unless a row names R12.** The size is missed:
+the requirements ask for about 32,000 cells and the synthesised netlist holds 7 times that (Size;
+`signoff/pending`). TM2.c stays open on its `tool:` row. Release 1.2 (tag v1.2, c5a396e) ended SIGNOFF FAIL
+on TM2.c alone; release 1.1 (tag v1.1) was R10's build without fill; release 1.0 (tag v1.0) R8's.
 
 ## Targets and results
 
