@@ -172,7 +172,8 @@ Integration notes for the top-level owner: `doc/integration.rst`.
 - Full RTL at full size: two lanes, 16 users, five SRAMs, scan ports, reset synchronisers with the test-mode
   bypass, clock gates. Unit tests of the rotation engine, the lane and the front end (`make unit-test`),
   and the proofs (`make proofs`).
-- Top-level bench: 15 runs, every soft symbol and tag compared with the model; the rotation loop timed at
+- Top-level bench: 13 cases (`tb/run.sh` runs 12, `reset` with a second seed aside; sign-off runs them as
+  12 runs, `debt` and `initdiag` chained), every soft symbol and tag compared with the model; the rotation loop timed at
   the factor-bank SRAM pins on RTL and netlists; a listed fault (one more loop stage,
   `tests/faults/loop_extra_stage.patch`) turns it from pass to fail (sign-off `faults`, R10: pass).
 - Mutant survivors: 17 and 106 are killed by the SRAM pin checks; 22 by the bench's HALTED check (HALTED at
@@ -234,23 +235,31 @@ Integration notes for the top-level owner: `doc/integration.rst`.
   sign-off's own extraction reads no fill, so its slack and the views are of the layout without fill (the
   specification, Metal fill). With the fill, clk_core's skew at slow is 0.995 ns against the specification's
   1.0 ns (R11).
-- The abstract's antenna values (`views/stc.lef`) come from R11's final database: `make views` in R11's
-  build at e50446b rebuilt the abstract with them byte for byte, and sign-off's `rebuilt` check passes 5 of
-  5 there (`signoff run signoff/stc.toml --only rebuilt`). No whole `make signoff` has run with them yet.
-- `make antenna-strict` fails on R11's filled GDS (35 min, 7.3 GB): one gate, input A of `_256006_`
-  (`sg13g2_nand2_1`, lane 1 rotation engine, net `net53335`, 483 um), reaches a cumulative ratio of 200.32
-  against the kit's 200 on Metal4, since its driver's diffusion joins only on Metal5; 8 markers (Ant.b on
-  Metal4 to TopMetal2, two gates of one input). OpenROAD's antenna check in the flow and sign-off's
-  `antenna` pass it (`runs/excerpts/R11_antenna_strict.txt`): OpenROAD's `check_antennas -verbose -net
-  net53335` on R11's final database reads 199.73 on the same gate, the kit's deck 200.32; the difference is
-  the gate's Metal1 (0.59), which OpenROAD leaves out of the cumulative ratio. `repair_antennas
-  -ratio_margin 5` on that database placed no diode (a trial session outside the flow, nothing saved). The
-  fix is a diode placed beside the gate by ECO in the next layout run. `make signoff` runs the check among its own checks, so on R11's layout it now ends in
-  failure on it.
-- Up to R11, `flow/grt.tcl` said that the kit's SRAM abstracts carry no antenna values; they carry them
-  (1,269 and 1,386 ANTENNA statements in the 1P and 2P LEFs). The comment is corrected; the diodes beside
-  the SRAM pins stay as a margin, and no run has yet been made with the corrected script (comment only).
-- The bench's runs took 49 s together in R7 (sign-off notes over 40 s); R10 read 31 s.
+- The abstract's antenna values (`views/stc.lef`) and the four Liberty models come from R12's final
+  database (commit b0c406f); sign-off's `rebuilt` check holds them to the rebuilt views.
+- `make antenna-strict` passes on R12's filled GDS: 0 markers on 31 rules (3,731 s beside other runs,
+  `runs/excerpts/R12_antenna_strict.txt`). OpenROAD's `check_antennas`, which the flow's antenna rounds use,
+  leaves the gate's Metal1 out of the cumulative ratio (R11: 199.73 where the kit's deck read 200.32 on one
+  gate), so a gate within about 0.3% of the limit can pass the flow and fail this check; it stays in
+  `make signoff`'s own checks.
+- `flow/grt.tcl` places an `sg13g2_antennanp` beside each SRAM pin's net end as a margin; the kit's SRAM
+  abstracts carry antenna values of their own (1,269 and 1,386 ANTENNA statements in the 1P and 2P LEFs).
+- Input pins near the antenna limit inside the macro (upper bounds in the abstract): `code_data[29]` 210.8,
+  `cfg_wdata[11]` 175.6; the top level needs diodes there (the integration notes, Antenna values).
+- The ECO rounds' own view is optimistic on the nets they change (EST-0027): in R12 the second round saw no
+  setup miss and its extraction read -0.191 ns; the third round, on that extraction, closed it (+0.02 ns).
+- R12's first whole sign-off run was stopped by the out-of-memory killer at 19.7 GB with the strict
+  antenna check beside it (6.2 GB). Sign-off and its KLayout sessions need the machine to themselves.
+- The bench's runs take 58 to 69 s together in R12's sign-off runs, over the 40 s that sign-off asks for
+  (its note: gatesim and mutants get slow). Sign-off takes at most 12 bench runs, so `debt` and `initdiag`
+  run as one chained run (`+test=debt +then=initdiag`); on the RTL before the mend that run stops in its
+  `debt` part, and only `tb/run.sh initdiag` shows the INIT_DIAG fault alone.
+- Bench run `initdiag` covers INIT_DIAG writes during re-initialisations while halted and while running.
+  It does not cover the initialisations of the lock frame or of a resume: the model refuses an INIT_DIAG
+  write that meets them rather than model it. Of its users, 1, 5 and 7 fail on the RTL before the mend;
+  users 4 (writes 11 clocks before and 61 after the hand-off) and 9 (31 before) pass on both and check
+  the model's before-and-after decision only. All its symbols are erasures (users in training); its check
+  is the diagonal read through the debug port.
 
 ## Build and test
 
