@@ -126,8 +126,8 @@ Notes on the states, from the runs named in the README:
 
 - DR-7 is closed by the bench run ``halt`` with a write and read-back of every SRAM word plus an
   address-decoder check; a full march does not fit the run's time (see the specification, Verification).
-- DR-8 is open: the size is missed. One CORDIC pair per lane is built, and run R11's synthesised netlist
-  holds 241,006 cells, 115,050 of them logic cells, 3.6 times the requirements' 32,000, because two lanes are
+- DR-8 is open: the size is missed. One CORDIC pair per lane is built, and run R12's synthesised netlist
+  holds 242,530 cells, 115,795 of them logic cells, 3.6 times the requirements' 32,000, because two lanes are
   needed for the throughput and each rotation engine holds 24,860 cells (the specification, Cell count).
   Sign-off's size check fails against 48,000 (32,000 times its ratio of 1.5).
 - DR-10 is closed by run R2's sign-off: port registers within 0.178 ns of the mean arrival (limit 0.5 ns),

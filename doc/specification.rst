@@ -669,7 +669,7 @@ and buffering; two lanes at commit e58fe5a). Cells per lane are for one lane.
 
 - ``NUM_LANES`` = 2 is the only setting that meets the throughput (one lane serves 8 users), so it stays 2.
 - The requirements' size, about 32,000 standard cells (at most 48,000 by sign-off's ratio of 1.5), is
-  missed. Run R11's synthesised netlist holds 241,006 cells, 7.5 times the figure; 115,050 of them are logic
+  missed. Run R12's synthesised netlist holds 242,530 cells, 7.6 times the figure; 115,795 of them are logic
   cells, 3.6 times, the rest buffers and ties. Two lanes are needed for the throughput, and each lane's
   rotation engine alone holds 24,860 cells (six user contexts of 20-bit state, two CORDICs of 8 double
   stages, four gain multipliers), with the MAC's multiplier next.

@@ -6,53 +6,57 @@ at spreading factor 16 and adapts each user's eight combining weights on every s
 with CORDIC Givens rotations in two lanes. It holds five SRAMs: a 256x64 chip buffer and four 256x32
 two-port factor banks.
 
-![Routed stc](runs/images/R11_8_final_small.png)
+![Routed stc](runs/images/R12_8_final_small.png)
 
-Routed layout of run R11 (the same as R10's): chip buffer at the south-west corner, lane 0 banks at the
+Routed layout of run R12: chip buffer at the south-west corner, lane 0 banks at the
 west end of their band, lane 1 banks mirrored at the east end, pins on their edges. Full size:
-`runs/images/R11_8_final.png`; the metal fill on Metal2 and Metal3 in an 80 x 50 um window:
+`runs/images/R12_8_final.png`; the metal fill on Metal2 and Metal3 in an 80 x 50 um window (R11):
 `runs/images/R11_fill_detail.png`; placement by unit (R6): `runs/images/R6_4_place_units.png` (legend
 `runs/excerpts/R6_4_place_units.txt`).
 
-**Status: not signed off. The RTL mend of 61dcc53 (owed-word count, one INIT_DIAG read per initialisation) is
-laid out in run R12 (`runs/R12.rst`), with a third ECO round: final setup +0.02 ns, hold +0.05 ns; the
-strict antenna check passes on its filled GDS (0 markers). R12's whole sign-off run is in progress; the
-figures below are still R11's (the layout before the mend) unless a row names R12.** The size is missed:
-the requirements ask for about 32,000 cells and the synthesised netlist holds 7 times that (Size;
-`signoff/pending`). TM2.c stays open on its `tool:` row. Release 1.2 (tag v1.2, c5a396e) ended SIGNOFF FAIL
-on TM2.c alone; release 1.1 (tag v1.1) was R10's build without fill; release 1.0 (tag v1.0) R8's.
+**Status: not signed off. Run R12 lays out the RTL mend of 61dcc53 (the whole owed-word debt counted,
+INIT_DIAG read once per initialisation) and ends SIGNOFF OPEN: 28 checks pass; open are size (about 32,000
+cells asked for, 3.6 times that in logic cells; `signoff/pending`) and drc on TM2.c alone (TopMetal2 is the
+top level's; `tool:` row).** `signoff run signoff/stc.toml --record` in R12's clone at b0c406f, alone on the
+machine (`runs/excerpts/R12_signoff_summary.txt`, `runs/R12.rst`): setup +0.003 ns at slow, hold +0.051 ns
+at fast, every mode and corner; lvs 11 of 11, routing 6 of 6, IR drop 0.124%, 157.5 mW. The layout came
+from `make signoff` in a fresh clone at 5f61505, resumed at 2719c8a with a third ECO round (the second
+round's extraction read -0.191 ns). Own checks on R12: scan flush 8 of 8, TopMetal2, four-state, clone
+report, the six proofs and the strict antenna check (0 markers) pass; the clock report fails on `clk_cfg`'s
+slew at slow, 0.433 ns against the specification's 0.3 ns (Open items). No release run on R12. Release 1.2
+(tag v1.2, c5a396e, RTL before the mend) ended SIGNOFF FAIL on TM2.c alone.
 
 ## Targets and results
 
-Sign-off figures are from run R11 (`runs/excerpts/R11_signoff_summary.txt`, `runs/signoff.csv`; equal to
-R10's) unless a row names another run.
+Sign-off figures are from run R12's whole sign-off run at b0c406f (`runs/excerpts/R12_signoff_summary.txt`,
+`runs/signoff.csv`) unless a row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, func and shift, slow_1p08V_125C | setup and hold slack at least 0 | setup +0.026 ns (worst: `u_chip_buf.memory.macro` to `u_chip_buf.read_data[16]`, `runs/excerpts/R11_worst_setup_path.txt`); hold +0.050 ns worst over corners: met | R11 |
-| Core clock, typ and fast corners | slack at least 0 | met (sign-off `slack`: 39 of 39 items) | R11 |
-| Clock-pin slew, typical | at most 150 ps | 77 ps worst (sign-off `clocks`: 16 of 16 items) | R11 |
-| Port registers from the mean clock arrival | clk_core 0.5 ns, clk_cfg 0.6 ns (sign-off, func) | clk_core 0.138 ns, clk_cfg 0.510 ns at slow: met | R11 |
-| Slew, capacitance, fan-out | Liberty's, SRAM pins included | met (sign-off `electrical`: 19 of 19 items) | R11 |
-| Throughput | at most 36.0 core clocks per soft symbol | 36.000 | R11 bench |
-| Function | bit-exact to the C model | 15 of 15 bench runs pass; gate-level on the synthesis and final netlists: 22 of 22 | R11 |
+| Core clock, func and shift, slow_1p08V_125C | setup and hold slack at least 0 | setup +0.003 ns (worst: `chip_strobe` to `u_chip_buf.memory_write`, `runs/excerpts/R12_worst_setup_path.txt`); hold +0.051 ns worst over corners: met | R12 |
+| Core clock, typ and fast corners | slack at least 0 | met (sign-off `slack`: 39 of 39 items) | R12 |
+| Clock-pin slew, typical | at most 150 ps | 129 ps worst, at `scan_lockup_4_4/GATE_N` (sign-off `clocks`: 16 of 16 items) | R12 |
+| Port registers from the mean clock arrival | clk_core 0.5 ns, clk_cfg 0.6 ns (sign-off, func) | clk_core 0.231 ns, clk_cfg 0.298 ns at slow: met | R12 |
+| Slew, capacitance, fan-out | Liberty's, SRAM pins included | met (sign-off `electrical`: 19 of 19 items) | R12 |
+| Throughput | at most 36.0 core clocks per soft symbol | 36.000 | R12 bench |
+| Function | bit-exact to the C model | sign-off `bench` 16 of 16 items (12 runs, `debt` and `initdiag` chained); gate-level on the synthesis and final netlists: 24 of 24 | R12 |
 | Rotation loop | at most 22 core clocks, 15 specified | 15 in every update of both lanes at the factor-bank SRAM pins, on RTL (bench) and on the final netlist (`runs/excerpts/R11_loop_latency_final.txt`: lane 0 9,216 write-backs, lane 1 8,928, min 15 max 15) | R11 |
-| Coverage | 90% lines and branches | lines 99.5%, branches 98.7% | R11 |
-| Mutants | 85% of 30, 70% of 20 control | 93.3% (28 of 30), 85% (17 of 20); survivors 14, 25, 100, 101, 108, each shown equivalent by a proof in `tests/proofs` (`make proofs`, run by `make signoff`) | R11 |
-| Cells | about 32,000 standard cells (sign-off `size`: at most 48,000, a ratio of 1.5) | missed: 241,006 cells after synthesis (7.5 times), 115,050 of them logic cells (3.6 times), the rest buffers and ties; sign-off `size` fails, listed in `signoff/pending` | R11 |
-| Outline | 4:1, fixed at RTL freeze, die at most 4,642,560 um2 | die 4309.44 x 1077.30 um (4,642,560 um2); 68.62% of the core after routing | R11 |
-| Macros | 5 SRAMs | 1 RM_IHPSG13_1P_256x64, 4 RM_IHPSG13_2P_256x32; 478,247 um2 | R11 |
-| Routing layers | signals Metal2 to Metal5, grid Metal5 and TopMetal1 | sign-off `routing` passes (6 of 6); 7.62 m of wire, 0 router violations | R11 |
-| Static IR drop | at most 2% per rail | VSS 0.122%, VDD 0.105% | R11 |
-| Power | reported | 158.3 mW at typ_1p20V_25C on the workload run | R11 |
-| DRC, LVS | clean | lvs 11 of 11; drc with the density rules on the filled GDS: every rule met but TM2.c (TopMetal2 0.00% against 25% global: the top level's layer; `tool:` row); the kit's extra rules, all six sets: 0 markers (D4, `make drc-extra`, 4 h 07 min) | R11, D4 |
+| Coverage | 90% lines and branches | lines 99.5%, branches 98.7% | R12 |
+| Mutants | 85% of 30, 70% of 20 control | 93.3% (28 of 30), 85% (17 of 20); survivors 14, 25, 100, 101, 108, each shown equivalent by a proof in `tests/proofs` (`make proofs`: six proofs pass, each broken copy fails) | R12 |
+| Cells | about 32,000 standard cells (sign-off `size`: at most 48,000, a ratio of 1.5) | missed: 242,530 cells after synthesis (7.6 times), 115,795 of them logic cells (3.6 times), the rest buffers and ties; sign-off `size` open on its `signoff/pending` row | R12 |
+| Outline | 4:1, fixed at RTL freeze, die at most 4,642,560 um2 | die 4309.44 x 1077.30 um (4,642,560 um2); 68.57% of the core after routing | R12 |
+| Macros | 5 SRAMs | 1 RM_IHPSG13_1P_256x64, 4 RM_IHPSG13_2P_256x32; 478,247 um2 | R12 |
+| Routing layers | signals Metal2 to Metal5, grid Metal5 and TopMetal1 | sign-off `routing` passes (6 of 6); 7.54 m of wire, 0 router violations | R12 |
+| Static IR drop | at most 2% per rail | VSS 0.104%, VDD 0.124% | R12 |
+| Power | reported | 157.5 mW at typ_1p20V_25C on the workload run | R12 |
+| DRC, LVS | clean | lvs 11 of 11; drc with the density rules on the filled GDS (590 rules): every rule met but TM2.c (TopMetal2 0.00% against 25% global: the top level's layer; `tool:` row); the kit's extra rules: not run on R12's layout (on R11's, all six sets 0 markers: D4, `make drc-extra`, 4 h 07 min) | R12, D4 |
 | Metal fill | the kit's density rules, Metal1 to TopMetal1 | Metal1 46.51%, Metal2 36.46%, Metal3 36.99%, Metal4 49.63%, Metal5 52.70% (35% to 60%), TopMetal1 35.99% (25% to 70%); every window met; 734,423 shapes (`runs/excerpts/R11_density.txt`, `runs/excerpts/R11_fill.txt`) | R11 |
 | Timing with the fill | setup at slow and hold at fast at least 0, fill extracted as grounded metal | setup +0.026 to +0.008 ns (func), hold +0.050 to +0.048 ns; clk_core skew 0.967 to 0.995 ns (`runs/excerpts/R11_fill_timing.txt`) | R11, own check |
-| Antenna, strict (GDS) | the kit's ratios with a diode counted only where joined at the layer checked | fails: one gate at 200.32 against 200 on Metal4 (net `net53335`, `runs/excerpts/R11_antenna_strict.txt`); sign-off's `antenna` passes | R11 layout, own check after R11 |
-| TopMetal2 | free for the top level; TM2.bR spacing | 0 shapes, 0 violations | R11, own check |
-| Clock tree, slow | insertion at most 4.2 ns, skew at most 1.0 ns, slew at most 0.3 ns (specification) | `clk_core` 3.752 ns, skew 0.967 ns, slew 0.277 ns; `clk_cfg` 2.178 ns, skew 0.713 ns, slew 0.170 ns: met (`runs/excerpts/R11_clock_summary.txt`) | R11, own check |
-| Scan | full scan, 8 chains | 8 chains of 1,985 to 1,991 flops, 117 placement copies beside them; flush of the final netlist: 8 of 8 | R11, own check |
-| Four-state reset | no control output unknown after reset | pass (Icarus, RTL) | R11, own check |
+| Antenna, strict (GDS) | the kit's ratios with a diode counted only where joined at the layer checked | pass: 0 markers on 31 rules (`runs/excerpts/R12_antenna_strict.txt`); sign-off's `antenna` passes | R12, own check |
+| TopMetal2 | free for the top level; TM2.bR spacing | 0 shapes, 0 violations | R12, own check |
+| Clock tree, slow | insertion at most 4.2 ns, skew at most 1.0 ns, slew at most 0.3 ns (specification) | missed on `clk_cfg` slew: 0.433 ns at the root buffer's input (`clkbuf_0_clk_cfg/A`, 1,006 um of wire from the east-edge port); insertion 1.777 ns, skew 0.372 ns. `clk_core` 3.596 ns, skew 0.798 ns, slew 0.284 ns: met (`runs/excerpts/R12_clock_summary.txt`) | R12, own check |
+| Scan | full scan, 8 chains | 8 chains of 1,996 to 1,997 flops, 116 placement copies beside them, 5 lock-up latches; flush of the final netlist: 8 of 8 | R12, own check |
+| Four-state reset | no control output unknown after reset | pass (Icarus, RTL) | R12, own check |
 
 ## RTL freeze and the change after it
 
@@ -90,8 +94,8 @@ A third change, at 61dcc53, mends two faults seen at the ports:
 
 ## Size
 
-The requirements ask for about 32,000 standard cells; the macro misses it. R11's synthesised netlist holds
-241,006 cells (7.5 times), 115,050 of them logic cells (3.6 times), the rest buffers and ties. Sign-off's
+The requirements ask for about 32,000 standard cells; the macro misses it. R12's synthesised netlist holds
+242,530 cells (7.6 times), 115,795 of them logic cells (3.6 times), the rest buffers and ties. Sign-off's
 size check allows 48,000 (32,000 times its ratio of 1.5) and fails; the miss is listed in
 `signoff/pending`. Two lanes are needed for the throughput, and each lane's rotation engine alone holds
 24,860 cells (trial synthesis S1, commit e58fe5a; the specification, Cell count).
@@ -198,39 +202,44 @@ Integration notes for the top-level owner: `doc/integration.rst`.
   (`flow/correlation.tcl`, `runs/excerpts/R2_correlation.txt`); repair on the global routes before detailed
   routing; wires cut every 400 um; the register port's clk_core registers in a region over the register file.
 - Flow stages, each saving a database under `build/flow/`, from synthesis to GDS with the ECO; hand-off views.
-- Clock tree: both clocks meet the specification's insertion, skew and slew targets at slow on the final
-  layout (R10, `make clock-report`).
-- One command rebuilds every result from committed files: `make signoff` in a fresh clone (R11 at c5a396e,
-  213 min, with the fill, the shift-mode views, the fill timing and the proofs; R10 174 min).
+- One command rebuilds every result from committed files: `make signoff` in a fresh clone. The last run
+  of it from start to end is R11 (c5a396e, 213 min). R12 ran in parts: the flow from a fresh clone, resumed
+  at the third ECO round, the whole sign-off run again alone, the own checks one by one (`runs/R12.rst`).
 - Metal fill on Metal1 to Metal5 and TopMetal1 (`make fill`), clear of the clock trees and the critical
-  nets: every density rule of those layers met on the filled GDS (R11); the fill's effect on timing measured
+  nets: every density rule of those layers met on the filled GDS (R12); the fill's effect on timing measured
   with the fill extracted as grounded metal and judged in every run (`make fill-timing`; trial F1,
   `runs/F1.rst`).
 - Shift-mode Liberty models at slow and fast, held to the rebuilt ones by sign-off (`rebuilt` 5 of 5).
-- CI from a fresh clone with an empty HOME (`.ci/run`) passed in 13 minutes (794 s) at 3174041, with the
+- CI from a fresh clone with an empty HOME (`.ci/run`) passed in 24 minutes (1,430 s) at a643e35, beside
+  R12's detailed route; in 13 minutes (794 s) at 3174041, with the
   proofs moved to `make proofs` and the parts of `make test` two at a time (beside trial D2's sign-off
   run); earlier in 30 minutes at 9ddc111 and 28 at cc08405, and at c1fc27d, 1e23245, 3088705, d98eecd.
 
 ## Open items
-- Releases 1.0 (tag v1.0, R8's layout, without the clk_cfg repeaters) and 1.1 (tag v1.1, R10's, without
-  fill or shift-mode models) are replaced by release 1.2.
-- clk_cfg's port registers stand 0.510 ns from their mean arrival at slow (sign-off's limit 0.6 ns): the
-  repeaters put the far registers 0.2 ns later. The top's budgets for `cfg_*` count from the mean.
+- Size: about 32,000 standard cells asked for; R12 synthesises to 115,795 logic cells (3.6 times) and
+  242,530 cells in all. Sign-off's `size` is open on its `signoff/pending` row (Size).
+- Clock tree, own check (`make clock-report`): `clk_cfg`'s tree slew is 0.433 ns at slow on R12's layout,
+  against the specification's 0.3 ns. The worst pin is the root buffer's input, `clkbuf_0_clk_cfg/A`
+  (`sg13g2_buf_16` at 3302.88, 616.14 um), 1,006 um of wire from the `clk_cfg` port on the east edge; the
+  port net also feeds the tree builder's `delaybuf_0_clk_cfg` at 3974.40, 480.06 um. The fix is a repeater
+  on the port net by ECO (the second ECO round's repeaters cover the leaves only), then fill, views and
+  sign-off again. Sign-off's `clocks` check passes: 129 ps at typical against its 150 ps.
+- No release run on R12's layout: a release lets no pending row stand, so it ends SIGNOFF FAIL on TM2.c and
+  size. Releases 1.0 (tag v1.0), 1.1 (tag v1.1) and 1.2 (tag v1.2, c5a396e: SIGNOFF FAIL on TM2.c alone)
+  are of the RTL before the mend.
 - R9's sign-off run was stopped by the out-of-memory killer (R10's ECO ran beside it); R9 is no sign-off
   result.
-- The ECO's own view is optimistic on the nets it changes (EST-0027); the second round on the first round's
-  extraction takes that up (R7: first round +0.003 ns in its view, -0.07 ns extracted; final +0.026 ns).
 - TM2.c: sign-off's `drc` holds the filled GDS to the density rules in every whole run
-  (`decks.density = true`), and TopMetal2's global minimum (25%) fails at 0.00% (R11). It stays open in
+  (`decks.density = true`), and TopMetal2's global minimum (25%) fails at 0.00% (R12). It stays open in
   `signoff/pending` with a `tool:` reason: the requirements give TopMetal2 to the top level, so the macro
   holds none (0 shapes, `make check-topmetal2` stands in) and the top's own fill meets the rule; sign-off
   judges a whole-chip rule on the macro alone. So `make signoff` ends SIGNOFF OPEN, not PASS, and
-  `signoff run --release` ends SIGNOFF FAIL on it (R11; release 1.2 is not signed off).
+  `signoff run --release` ends SIGNOFF FAIL on it (R11's release run; release 1.2 is not signed off).
 - The kit's extra DRC rules are not in `make signoff` (`decks.extra_rules = false`; the release leaves them
   out over 10,000 cells). Run D4 (`make drc-extra` on R11's filled GDS, alone on the machine,
   `runs/D4.rst`): every set ends clean, in 4 h 07 min; set 0 (front-end, 181 rules) takes 4.0 h and set 4
   (latch-up LU.c, LU.c1) 3.1 h on one core each, up to 8.6 GB a session. `make drc-extra` runs them before
-  each release instead.
+  each release instead. It has not run on R12's layout.
 - Fill's effect on timing is bounded by `make fill-timing`, with the fill extracted as grounded metal;
   sign-off's own extraction reads no fill, so its slack and the views are of the layout without fill (the
   specification, Metal fill). With the fill, clk_core's skew at slow is 0.995 ns against the specification's
@@ -354,4 +363,5 @@ Figures above name these runs; the table and the records are in `runs/`.
 | D3 | R11's build, clone at 3952b15 | `make drc-extra`: sign-off's drc with the extra rules, alone | sets 1, 2, 3, 5 clean (1,060 to 1,883 s); sets 0 and 4 not ended after 72 min; density: TM2.c alone (`runs/D3.rst`) |
 | D4 | R11's build, clone at e21bc83 | `make drc-extra`: sign-off's drc with the extra rules, alone, to its end | every extra set clean (set 0 14,400 s, set 4 11,303 s, 8.62 GB peak); density: TM2.c alone; 4 h 07 min (`runs/D4.rst`) |
 | A1 | R11's build, clone at e50446b | `make antenna-strict` on the filled GDS, 4 threads | FAIL: 8 markers, one gate at 200.32 against 200 on Metal4 (net `net53335`); 35 min, 7.3 GB (`runs/excerpts/R11_antenna_strict.txt`) |
-| CI | 4392a46, 73f02ef, 3088705, d98eecd, 1e23245, c1fc27d, cc08405, 9ddc111, 3174041, e50446b, 95d9350 | `.ci/run` from a fresh clone, empty HOME | passed in 18, 19, 19, 27, 24, 37, 28, 30, 13, 14 and 14 min (c1fc27d to 9ddc111 beside other runs and with the proofs, which 3174041 moves to `make signoff`; e50446b beside the strict antenna check) |
+| R12 | 5f61505, fresh clone; flow resumed at 2719c8a (third ECO round), views b0c406f | RTL mend 61dcc53 laid out; `make signoff SIGNOFF_ARGS=--record` to the views, then `signoff run --record` alone; own checks one by one (`runs/R12.rst`) | SIGNOFF OPEN: 28 passed; open: size (pending), drc on TM2.c (`tool:`); setup +0.003 ns, hold +0.051 ns; 157.5 mW; own checks pass but the clock report (clk_cfg slew 0.433 ns at slow); strict antenna check 0 markers; no release run |
+| CI | 4392a46, 73f02ef, 3088705, d98eecd, 1e23245, c1fc27d, cc08405, 9ddc111, 3174041, e50446b, 95d9350, a643e35 | `.ci/run` from a fresh clone, empty HOME | passed in 18, 19, 19, 27, 24, 37, 28, 30, 13, 14, 14 and 24 min (c1fc27d to 9ddc111 beside other runs and with the proofs, which 3174041 moves to `make signoff`; e50446b beside the strict antenna check; a643e35 beside R12's detailed route) |
