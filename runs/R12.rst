@@ -53,7 +53,16 @@ Sign-off
   checks passed, among them slack 39 of 39, electrical 19 of 19, clocks 16 of 16, gatesim 24 of 24,
   bench 16 of 16, equiv 6 of 6; rebuilt failed on the views committed from R11; size open (pending row).
   No verdict.
-- Second whole run: ``signoff run signoff/stc.toml --record`` in the clone at b0c406f, alone, from 07:01.
+- Second whole run: ``signoff run signoff/stc.toml --record`` in the clone at b0c406f (views from this
+  layout committed), alone on the machine, 07:01 to 07:57 (about 3,300 s): SIGNOFF OPEN, 28 checks passed;
+  open: size (115,795 cells, buffers and ties aside, against 48,000; its ``signoff/pending`` row) and drc
+  (TM2.c, TopMetal2 0.00% against 25% global; its ``tool:`` row); not applicable: lock (no lock folder
+  beside the clone), frozen, levels, record (17 figures written to ``signoff.csv``)
+  (``excerpts/R12_signoff_summary.txt``).
+- Setup +0.003 ns at slow (``chip_strobe`` to ``u_chip_buf.memory_write``), hold +0.051 ns at fast;
+  rebuilt 5 of 5; lvs 11 of 11; routing 6 of 6 (7.54 m of wire); IR drop VSS 0.104%, VDD 0.124%; power
+  157.5 mW; port registers 0.231 ns (clk_core) and 0.298 ns (clk_cfg) from the mean; gatesim 24 of 24;
+  bench 16 of 16 (64 s of runs, over sign-off's 40 s); mutants 28 of 30 and 17 of 20.
 
 Own checks
 ----------
@@ -63,4 +72,21 @@ Own checks
   sign-off run).
 - Strict antenna check (``flow/antenna_strict.sh`` on a copy of the filled GDS, beside the views and the
   first sign-off run): PASS, 0 markers on 31 rules, 3,731 s (``excerpts/R12_antenna_strict.txt``).
-- Clock report, clone report, fill timing and proofs: not run yet on R12.
+- Proofs (``make proofs``, beside the second sign-off run): all six pass, each broken copy fails, 538 s.
+- Clone report (``make clone-report``): 43 registers, 116 copies; none over 40 loads at placement or on the
+  final layout; worst slack at Q +0.003 ns at placement, +0.016 ns final (``excerpts/R12_clone_report.txt``).
+- Clock report (``make clock-report``): FAIL. ``clk_cfg``'s worst tree slew at slow is 0.433 ns (limit
+  0.3 ns), at ``clkbuf_0_clk_cfg/A``, the root buffer 1,006 um of wire from the port; ``clk_core`` passes:
+  insertion 3.596 ns, skew 0.798 ns, slew 0.284 ns (``excerpts/R12_clock_summary.txt``).
+- Fill timing (``make fill-timing``, 1,514 s): FAIL. With the fill extracted as grounded metal, setup at
+  slow -0.015 ns in func (+0.004 ns without; TNS -0.015 ns), hold at fast +0.046 ns; ``clk_cfg`` slew
+  0.447 ns (``excerpts/R12_fill_timing.txt``).
+
+Result
+------
+
+Sign-off: SIGNOFF OPEN on size and TM2.c, both on ``signoff/pending`` rows. Own checks: the clock report
+and the fill timing fail; the others pass. Not run on R12: the release run, ``make drc-extra``.
+
+Pictures and excerpts: ``images/R12_8_final.png`` and ``_small``, ``excerpts/R12_*.txt`` (by
+``runs/make_excerpts.py``).

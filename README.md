@@ -22,8 +22,9 @@ machine (`runs/excerpts/R12_signoff_summary.txt`, `runs/R12.rst`): setup +0.003 
 at fast, every mode and corner; lvs 11 of 11, routing 6 of 6, IR drop 0.124%, 157.5 mW. The layout came
 from `make signoff` in a fresh clone at 5f61505, resumed at 2719c8a with a third ECO round (the second
 round's extraction read -0.191 ns). Own checks on R12: scan flush 8 of 8, TopMetal2, four-state, clone
-report, the six proofs and the strict antenna check (0 markers) pass; the clock report fails on `clk_cfg`'s
-slew at slow, 0.433 ns against the specification's 0.3 ns (Open items). No release run on R12. Release 1.2
+report, the six proofs and the strict antenna check (0 markers) pass. Two fail (Open items): the clock
+report, on `clk_cfg`'s tree slew at slow, 0.433 ns against the specification's 0.3 ns; the fill timing, on
+setup at slow with the fill extracted as grounded metal, -0.015 ns (+0.004 ns without it). No release run on R12. Release 1.2
 (tag v1.2, c5a396e, RTL before the mend) ended SIGNOFF FAIL on TM2.c alone.
 
 ## Targets and results
@@ -40,7 +41,7 @@ Sign-off figures are from run R12's whole sign-off run at b0c406f (`runs/excerpt
 | Slew, capacitance, fan-out | Liberty's, SRAM pins included | met (sign-off `electrical`: 19 of 19 items) | R12 |
 | Throughput | at most 36.0 core clocks per soft symbol | 36.000 | R12 bench |
 | Function | bit-exact to the C model | sign-off `bench` 16 of 16 items (12 runs, `debt` and `initdiag` chained); gate-level on the synthesis and final netlists: 24 of 24 | R12 |
-| Rotation loop | at most 22 core clocks, 15 specified | 15 in every update of both lanes at the factor-bank SRAM pins, on RTL (bench) and on the final netlist (`runs/excerpts/R11_loop_latency_final.txt`: lane 0 9,216 write-backs, lane 1 8,928, min 15 max 15) | R11 |
+| Rotation loop | at most 22 core clocks, 15 specified | 15 in every update of both lanes at the factor-bank SRAM pins, on RTL (bench) and on the final netlist (`runs/excerpts/R12_loop_latency_final.txt`: lane 0 9,216 write-backs, lane 1 8,928, min 15 max 15) | R12 |
 | Coverage | 90% lines and branches | lines 99.5%, branches 98.7% | R12 |
 | Mutants | 85% of 30, 70% of 20 control | 93.3% (28 of 30), 85% (17 of 20); survivors 14, 25, 100, 101, 108, each shown equivalent by a proof in `tests/proofs` (`make proofs`: six proofs pass, each broken copy fails) | R12 |
 | Cells | about 32,000 standard cells (sign-off `size`: at most 48,000, a ratio of 1.5) | missed: 242,530 cells after synthesis (7.6 times), 115,795 of them logic cells (3.6 times), the rest buffers and ties; sign-off `size` open on its `signoff/pending` row | R12 |
@@ -50,8 +51,8 @@ Sign-off figures are from run R12's whole sign-off run at b0c406f (`runs/excerpt
 | Static IR drop | at most 2% per rail | VSS 0.104%, VDD 0.124% | R12 |
 | Power | reported | 157.5 mW at typ_1p20V_25C on the workload run | R12 |
 | DRC, LVS | clean | lvs 11 of 11; drc with the density rules on the filled GDS (590 rules): every rule met but TM2.c (TopMetal2 0.00% against 25% global: the top level's layer; `tool:` row); the kit's extra rules: not run on R12's layout (on R11's, all six sets 0 markers: D4, `make drc-extra`, 4 h 07 min) | R12, D4 |
-| Metal fill | the kit's density rules, Metal1 to TopMetal1 | Metal1 46.51%, Metal2 36.46%, Metal3 36.99%, Metal4 49.63%, Metal5 52.70% (35% to 60%), TopMetal1 35.99% (25% to 70%); every window met; 734,423 shapes (`runs/excerpts/R11_density.txt`, `runs/excerpts/R11_fill.txt`) | R11 |
-| Timing with the fill | setup at slow and hold at fast at least 0, fill extracted as grounded metal | setup +0.026 to +0.008 ns (func), hold +0.050 to +0.048 ns; clk_core skew 0.967 to 0.995 ns (`runs/excerpts/R11_fill_timing.txt`) | R11, own check |
+| Metal fill | the kit's density rules, Metal1 to TopMetal1 | Metal1 46.59%, Metal2 36.47%, Metal3 37.14%, Metal4 49.80%, Metal5 53.51% (35% to 60%), TopMetal1 36.10% (25% to 70%); every window met; 751,489 shapes (`runs/excerpts/R12_density.txt`, `runs/excerpts/R12_fill.txt`) | R12 |
+| Timing with the fill | setup at slow and hold at fast at least 0, fill extracted as grounded metal | missed: setup at slow +0.004 to -0.015 ns (func; one endpoint, TNS -0.015 ns), hold at fast +0.051 to +0.046 ns; clk_cfg tree slew 0.433 to 0.447 ns at slow (`runs/excerpts/R12_fill_timing.txt`) | R12, own check |
 | Antenna, strict (GDS) | the kit's ratios with a diode counted only where joined at the layer checked | pass: 0 markers on 31 rules (`runs/excerpts/R12_antenna_strict.txt`); sign-off's `antenna` passes | R12, own check |
 | TopMetal2 | free for the top level; TM2.bR spacing | 0 shapes, 0 violations | R12, own check |
 | Clock tree, slow | insertion at most 4.2 ns, skew at most 1.0 ns, slew at most 0.3 ns (specification) | missed on `clk_cfg` slew: 0.433 ns at the root buffer's input (`clkbuf_0_clk_cfg/A`, 1,006 um of wire from the east-edge port); insertion 1.777 ns, skew 0.372 ns. `clk_core` 3.596 ns, skew 0.798 ns, slew 0.284 ns: met (`runs/excerpts/R12_clock_summary.txt`) | R12, own check |
@@ -224,6 +225,11 @@ Integration notes for the top-level owner: `doc/integration.rst`.
   port net also feeds the tree builder's `delaybuf_0_clk_cfg` at 3974.40, 480.06 um. The fix is a repeater
   on the port net by ECO (the second ECO round's repeaters cover the leaves only), then fill, views and
   sign-off again. Sign-off's `clocks` check passes: 129 ps at typical against its 150 ps.
+- Fill timing, own check (`make fill-timing`): with every fill shape of R12's filled GDS extracted as
+  grounded metal (the upper bound of the fill's coupling), setup at slow reads -0.015 ns on one endpoint
+  (func; +0.004 ns without the fill), and the `clk_cfg` slew rises to 0.447 ns. Sign-off's extraction reads
+  no fill (the specification, Metal fill). R11 kept +0.008 ns. A margin in the ECO rounds' setup target, or
+  wider keep-outs for the nets under 0.05 ns, is the next step.
 - No release run on R12's layout: a release lets no pending row stand, so it ends SIGNOFF FAIL on TM2.c and
   size. Releases 1.0 (tag v1.0), 1.1 (tag v1.1) and 1.2 (tag v1.2, c5a396e: SIGNOFF FAIL on TM2.c alone)
   are of the RTL before the mend.
@@ -242,8 +248,8 @@ Integration notes for the top-level owner: `doc/integration.rst`.
   each release instead. It has not run on R12's layout.
 - Fill's effect on timing is bounded by `make fill-timing`, with the fill extracted as grounded metal;
   sign-off's own extraction reads no fill, so its slack and the views are of the layout without fill (the
-  specification, Metal fill). With the fill, clk_core's skew at slow is 0.995 ns against the specification's
-  1.0 ns (R11).
+  specification, Metal fill). With the fill, clk_core's skew at slow is 0.777 ns against the specification's
+  1.0 ns (R12).
 - The abstract's antenna values (`views/stc.lef`) and the four Liberty models come from R12's final
   database (commit b0c406f); sign-off's `rebuilt` check holds them to the rebuilt views.
 - `make antenna-strict` passes on R12's filled GDS: 0 markers on 31 rules (3,731 s beside other runs,
@@ -259,7 +265,7 @@ Integration notes for the top-level owner: `doc/integration.rst`.
   setup miss and its extraction read -0.191 ns; the third round, on that extraction, closed it (+0.02 ns).
 - R12's first whole sign-off run was stopped by the out-of-memory killer at 19.7 GB with the strict
   antenna check beside it (6.2 GB). Sign-off and its KLayout sessions need the machine to themselves.
-- The bench's runs take 58 to 69 s together in R12's sign-off runs, over the 40 s that sign-off asks for
+- The bench's runs take 58 to 69 s together in R12's sign-off runs (64 s in the whole run), over the 40 s that sign-off asks for
   (its note: gatesim and mutants get slow). Sign-off takes at most 12 bench runs, so `debt` and `initdiag`
   run as one chained run (`+test=debt +then=initdiag`); on the RTL before the mend that run stops in its
   `debt` part, and only `tb/run.sh initdiag` shows the INIT_DIAG fault alone.
@@ -363,5 +369,5 @@ Figures above name these runs; the table and the records are in `runs/`.
 | D3 | R11's build, clone at 3952b15 | `make drc-extra`: sign-off's drc with the extra rules, alone | sets 1, 2, 3, 5 clean (1,060 to 1,883 s); sets 0 and 4 not ended after 72 min; density: TM2.c alone (`runs/D3.rst`) |
 | D4 | R11's build, clone at e21bc83 | `make drc-extra`: sign-off's drc with the extra rules, alone, to its end | every extra set clean (set 0 14,400 s, set 4 11,303 s, 8.62 GB peak); density: TM2.c alone; 4 h 07 min (`runs/D4.rst`) |
 | A1 | R11's build, clone at e50446b | `make antenna-strict` on the filled GDS, 4 threads | FAIL: 8 markers, one gate at 200.32 against 200 on Metal4 (net `net53335`); 35 min, 7.3 GB (`runs/excerpts/R11_antenna_strict.txt`) |
-| R12 | 5f61505, fresh clone; flow resumed at 2719c8a (third ECO round), views b0c406f | RTL mend 61dcc53 laid out; `make signoff SIGNOFF_ARGS=--record` to the views, then `signoff run --record` alone; own checks one by one (`runs/R12.rst`) | SIGNOFF OPEN: 28 passed; open: size (pending), drc on TM2.c (`tool:`); setup +0.003 ns, hold +0.051 ns; 157.5 mW; own checks pass but the clock report (clk_cfg slew 0.433 ns at slow); strict antenna check 0 markers; no release run |
+| R12 | 5f61505, fresh clone; flow resumed at 2719c8a (third ECO round), views b0c406f | RTL mend 61dcc53 laid out; `make signoff SIGNOFF_ARGS=--record` to the views, then `signoff run --record` alone; own checks one by one (`runs/R12.rst`) | SIGNOFF OPEN: 28 passed; open: size (pending), drc on TM2.c (`tool:`); setup +0.003 ns, hold +0.051 ns; 157.5 mW; own checks pass but the clock report (clk_cfg slew 0.433 ns at slow) and the fill timing (setup -0.015 ns with the fill as grounded metal); strict antenna check 0 markers; no release run |
 | CI | 4392a46, 73f02ef, 3088705, d98eecd, 1e23245, c1fc27d, cc08405, 9ddc111, 3174041, e50446b, 95d9350, a643e35 | `.ci/run` from a fresh clone, empty HOME | passed in 18, 19, 19, 27, 24, 37, 28, 30, 13, 14, 14 and 24 min (c1fc27d to 9ddc111 beside other runs and with the proofs, which 3174041 moves to `make signoff`; e50446b beside the strict antenna check; a643e35 beside R12's detailed route) |
