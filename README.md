@@ -297,10 +297,11 @@ with numpy, and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
 - `make signoff`: the flow to GDS with the ECO and the metal fill, the views, the whole sign-off run, then
   the scan flush of the final netlist, the TopMetal2 check, the four-state check, the clock-tree report,
   the clone report, the fill timing, the strict antenna check (35 min) and the proofs.
-  `SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv`. About 3 hours at 4 threads and
-  the router at 8 (R10: 174 min, of which sign-off 22 min and the own checks 6, before the proofs joined
-  them); sign-off alone peaks near 20 GB: run nothing heavy beside it on a 48 GiB machine (R9's sign-off
-  was killed so).
+  `SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv`. About 4 to 5 hours at 4 threads
+  and the router at 8 (R11: 213 min without the third ECO round and the strict antenna check; R12's whole
+  sign-off run alone 56 min, fill timing 25 min); the sign-off process peaks near 20 GB and its KLayout
+  sessions come on top: run nothing heavy beside it on a 48 GiB machine (R9's and R12's first sign-off runs
+  were killed so).
 - `python3 runs/make_excerpts.py RUN SIGNOFF_OUT FLOW_BUILD REPORTS "WHAT"`: a run's excerpts and pictures
   for `runs/`; `--release RUN SIGNOFF_OUT "WHAT"` the release run's summary.
   Every own check runs after the sign-off run, whatever its verdict; the target fails at the end and names
@@ -319,8 +320,8 @@ with numpy, and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
 - `make antenna-strict`: the kit's antenna deck on the filled GDS with a diode counted only where it joins
   the gate at the layer checked (`flow/antenna_strict.sh`, a stricter copy of the installed deck written at
   run time); fails on any marker. `make antenna-strict-fail-demo` shows it failing on one inverter with a
-  9,900 um2 Metal1 plate on its input (Ant.b on every metal). On R11's filled GDS: 35 min at 4 threads,
-  7.3 GB, 8 markers on one net (Open items).
+  9,900 um2 Metal1 plate on its input (Ant.b on every metal). On R12's filled GDS: 0 markers, 62 min
+  at 4 threads beside other runs (R11's: 35 min alone, 7.3 GB, 8 markers on one net).
 - `make clock-report`, `make clone-report`, `make unit-picture`, `make congestion-map`: reports on the
   databases (`FLOW_REPORTS_FROM` names another build folder to read).
 - `make synth floorplan scan place cts grt route eco eco2 eco3 final fill`: the flow stages, each saving a
