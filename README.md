@@ -211,8 +211,8 @@ Integration notes for the top-level owner: `doc/integration.rst`.
   with the fill extracted as grounded metal and judged in every run (`make fill-timing`; trial F1,
   `runs/F1.rst`).
 - Shift-mode Liberty models at slow and fast, held to the rebuilt ones by sign-off (`rebuilt` 5 of 5).
-- CI from a fresh clone with an empty HOME (`.ci/run`) passed in 24 minutes (1,430 s) at a643e35, beside
-  R12's detailed route; in 13 minutes (794 s) at 3174041, with the
+- CI from a fresh clone with an empty HOME (`.ci/run`) passed in 24 minutes at 0475058 (1,425 s, beside
+  R12's fill timing) and at a643e35 (1,430 s, beside R12's detailed route); in 13 minutes (794 s) at 3174041, with the
   proofs moved to `make proofs` and the parts of `make test` two at a time (beside trial D2's sign-off
   run); earlier in 30 minutes at 9ddc111 and 28 at cc08405, and at c1fc27d, 1e23245, 3088705, d98eecd.
 
@@ -371,4 +371,4 @@ Figures above name these runs; the table and the records are in `runs/`.
 | D4 | R11's build, clone at e21bc83 | `make drc-extra`: sign-off's drc with the extra rules, alone, to its end | every extra set clean (set 0 14,400 s, set 4 11,303 s, 8.62 GB peak); density: TM2.c alone; 4 h 07 min (`runs/D4.rst`) |
 | A1 | R11's build, clone at e50446b | `make antenna-strict` on the filled GDS, 4 threads | FAIL: 8 markers, one gate at 200.32 against 200 on Metal4 (net `net53335`); 35 min, 7.3 GB (`runs/excerpts/R11_antenna_strict.txt`) |
 | R12 | 5f61505, fresh clone; flow resumed at 2719c8a (third ECO round), views b0c406f | RTL mend 61dcc53 laid out; `make signoff SIGNOFF_ARGS=--record` to the views, then `signoff run --record` alone; own checks one by one (`runs/R12.rst`) | SIGNOFF OPEN: 28 passed; open: size (pending), drc on TM2.c (`tool:`); setup +0.003 ns, hold +0.051 ns; 157.5 mW; own checks pass but the clock report (clk_cfg slew 0.433 ns at slow) and the fill timing (setup -0.015 ns with the fill as grounded metal); strict antenna check 0 markers; no release run |
-| CI | 4392a46, 73f02ef, 3088705, d98eecd, 1e23245, c1fc27d, cc08405, 9ddc111, 3174041, e50446b, 95d9350, a643e35 | `.ci/run` from a fresh clone, empty HOME | passed in 18, 19, 19, 27, 24, 37, 28, 30, 13, 14, 14 and 24 min (c1fc27d to 9ddc111 beside other runs and with the proofs, which 3174041 moves to `make signoff`; e50446b beside the strict antenna check; a643e35 beside R12's detailed route) |
+| CI | 4392a46, 73f02ef, 3088705, d98eecd, 1e23245, c1fc27d, cc08405, 9ddc111, 3174041, e50446b, 95d9350, a643e35, 0475058 | `.ci/run` from a fresh clone, empty HOME | passed in 18, 19, 19, 27, 24, 37, 28, 30, 13, 14, 14, 24 and 24 min (c1fc27d to 9ddc111 beside other runs and with the proofs, which 3174041 moves to `make signoff`; e50446b beside the strict antenna check; a643e35 beside R12's detailed route; 0475058 beside R12's fill timing) |
