@@ -3,7 +3,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-read_stage $flow_build/7_eco3.odb {slow fast} 1
+read_stage $flow_build/7_eco4.odb {slow fast} 1
 set block [ord::get_db_block]
 global_connect
 

@@ -34,7 +34,9 @@ FLOW_ECO2_INPUTS = $(FLOW_BUILD)/7_eco.odb $(FLOW_COMMON) $(FLOW_DIR)/extract.tc
     $(FLOW_DIR)/pull_registers.tcl $(FLOW_DIR)/fastroute.tcl
 FLOW_ECO3_INPUTS = $(FLOW_BUILD)/7_eco2.odb $(FLOW_COMMON) $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/eco.tcl \
     $(FLOW_DIR)/pull_registers.tcl $(FLOW_DIR)/fastroute.tcl
-FLOW_FINAL_INPUTS = $(FLOW_BUILD)/7_eco3.odb $(FLOW_COMMON) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/stream.sh
+FLOW_ECO4_INPUTS = $(FLOW_BUILD)/7_eco3.odb $(FLOW_COMMON) $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/eco4.tcl \
+    $(FLOW_DIR)/clock_ports.tcl $(FLOW_DIR)/fastroute.tcl
+FLOW_FINAL_INPUTS = $(FLOW_BUILD)/7_eco4.odb $(FLOW_COMMON) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/stream.sh
 FLOW_FILL_INPUTS = $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final_slow.spef $(FLOW_COMMON) $(FLOW_DIR)/fill.tcl \
     $(FLOW_DIR)/stream.sh $(FLOW_DIR)/flatten_fill.py
 # The router's thread count, pinned: detailed routing repeats exactly only at a fixed count
@@ -60,6 +62,7 @@ $(eval $(call flow_stamp,route,$(FLOW_ROUTE_INPUTS),$(FLOW_ROUTE_THREADS)))
 $(eval $(call flow_stamp,eco,$(FLOW_ECO_INPUTS),$(FLOW_REPAIR_PASSES) $(FLOW_ROUTE_THREADS)))
 $(eval $(call flow_stamp,eco2,$(FLOW_ECO2_INPUTS),$(FLOW_REPAIR_PASSES) $(FLOW_ROUTE_THREADS)))
 $(eval $(call flow_stamp,eco3,$(FLOW_ECO3_INPUTS),$(FLOW_REPAIR_PASSES) $(FLOW_ROUTE_THREADS)))
+$(eval $(call flow_stamp,eco4,$(FLOW_ECO4_INPUTS),$(FLOW_REPAIR_PASSES) $(FLOW_ROUTE_THREADS)))
 $(eval $(call flow_stamp,final,$(FLOW_FINAL_INPUTS),))
 $(eval $(call flow_stamp,fill,$(FLOW_FILL_INPUTS),))
 $(eval $(call flow_stamp,report,$(FLOW_REPORT_INPUTS),))
@@ -76,7 +79,7 @@ define flow_run
 endef
 
 # Synthesis (ORFS)
-.PHONY: synth floorplan scan place cts grt route eco eco2 eco3 final fill ci-flow early-flow clean-flow
+.PHONY: synth floorplan scan place cts grt route eco eco2 eco3 eco4 final fill ci-flow early-flow clean-flow
 synth: $(FLOW_BUILD)/1_synth.odb
 
 $(FLOW_BUILD)/1_synth.odb: $(FLOW_STAMPS)/synth.sha256
@@ -152,12 +155,22 @@ $(FLOW_BUILD)/7_eco2.odb: $(FLOW_STAMPS)/eco2.sha256
 
 # ECO, third round: extraction of the second round's database, repair on it, routing of what changed.
 # R12's second round found no setup miss in its own view, and its extraction read -0.191 ns on 13 endpoints
-# of a CORDIC stage. eco.tcl and extract.tcl serve every round (FLOW_ECO_FROM, FLOW_ECO_TO, FLOW_EXTRACT_FROM).
+# of a CORDIC stage. eco.tcl serves the first three rounds and extract.tcl every round (FLOW_ECO_FROM, FLOW_ECO_TO,
+# FLOW_EXTRACT_FROM).
 eco3: $(FLOW_BUILD)/7_eco3.odb
 
 $(FLOW_BUILD)/7_eco3.odb: $(FLOW_STAMPS)/eco3.sha256
 	$(call flow_run,extract,7_extract3,FLOW_EXTRACT_FROM=7_eco2)
 	$(call flow_run,eco,7_eco3,FLOW_ECO_FROM=7_eco2 FLOW_ECO_TO=7_eco3)
+
+# ECO, fourth round: extraction of the third round's database; repeaters on the clock port nets that run far
+# from their loads (flow/clock_ports.tcl), setup repaired to a margin for the metal fill, hold; routing of what
+# changed (flow/eco4.tcl)
+eco4: $(FLOW_BUILD)/7_eco4.odb
+
+$(FLOW_BUILD)/7_eco4.odb: $(FLOW_STAMPS)/eco4.sha256
+	$(call flow_run,extract,7_extract4,FLOW_EXTRACT_FROM=7_eco3)
+	$(call flow_run,eco4,7_eco4)
 
 # Final: database, DEF, netlist, extracted timing, GDS
 final: $(FLOW_BUILD)/final.gds
