@@ -31,6 +31,10 @@ set_repair_targets liberty
 foreach corner {slow fast} {
     read_spef -corner $corner $flow_build/7_eco3_$corner.spef
 }
+# The SDC again on the extracted tree: the port budgets count from the registers' mean clock arrival, which
+# read_stage resolved on placement estimates. On R12's third round that read chip_strobe's path 0.013 ns
+# better than sign-off (+0.016 against +0.003 ns); read again, the two agree.
+read_sdc $flow_root/stc_func.sdc
 report_worst_slack -max
 report_worst_slack -min
 step_done "parasitics"
