@@ -110,12 +110,12 @@ final database as the abstract.
   kit's ratios: 200 cumulative on the metals, 20 on the vias, more with a diode.
 - ``make antenna-strict`` runs the kit's antenna deck on the filled GDS with a diode counted only where it
   joins the gate at the layer checked (``flow/antenna_strict.sh``); run the same script on the chip's GDS.
-  Its result on run R12's layout is in the README.
+  Its result on run R13's layout is in the README.
 
-Figures of run R12's final database:
+Figures of run R13's final database:
 
-- Input gate areas run from 0.109 to 2.902 um2; ``clk_core`` drives one ``sg13g2_buf_16`` (1.451 um2) and
-  ``clk_cfg`` two (2.902 um2).
+- Input gate areas run from 0.109 to 1.451 um2; ``clk_core`` and ``clk_cfg`` each drive one ``sg13g2_buf_16``
+  (1.451 um2).
 - No input pin carries an antenna diode inside the macro.
 - Without a diode, ``code_data[29]`` (210.8), ``cfg_wdata[11]`` (175.6) and ``cfg_wdata[12]`` (160.1) stand
   near or over the kit's 200 inside the macro already (upper bounds: overlaps counted twice; OpenROAD's
