@@ -1,10 +1,10 @@
 # Repeaters on clock port nets: each clock port drives its tree through a buffer beside the port, and no
 # load of that net lies further than a repeater's reach from its driver.
 #
-# The SDC drives every input through sg13g2_buf_4. R12: clk_cfg's port net ran 1,006 um to its root buffer
-# with no repeater (the tree builder placed the root beside the clk_cfg registers, and the port net had two
-# loads, which its clock-net repair leaves alone): 0.433 ns of slew at slow at the root buffer's input,
-# against the specification's 0.3 ns. clk_core's port drove one sg13g2_buf_16 at 131 um: 0.12 ns.
+# Why: the SDC drives every input through sg13g2_buf_4, and the tree builder places a clock's root buffer
+# beside its sinks, which can lie a millimetre from the port; its clock-net repair leaves a port net with
+# more than one load alone. Over 1,006 um unbuffered, the root buffer's input reads 0.433 ns of slew at slow,
+# against the specification's 0.3 ns (Clock tree).
 
 # Manhattan distance in um between two points in database units
 proc clock_port_distance {x0 y0 x1 y1} {

@@ -1,22 +1,20 @@
 # ECO, fourth round on the third round's extraction: repeaters on the clock port nets, then setup repaired to
 # a margin that covers the metal fill, then hold; the changed nets routed again
 #
-# R12's own checks on the third round's layout: clk_cfg's port net ran 1,006 um to its root buffer with no
-# repeater (tree slew 0.433 ns at slow against the specification's 0.3 ns; flow/clock_ports.tcl), and setup
-# at slow read +0.004 ns on the bare extraction and -0.015 ns with every fill shape extracted as grounded metal
-# (u_chip_buf.memory_write from chip_strobe; the fill took 0.019 ns). The third round had repaired setup to a
-# margin of zero.
+# Why: the clock slew target holds at every pin of the tree, the port net included (flow/clock_ports.tcl);
+# and the fill, which sign-off's extraction does not read, costs the critical paths up to about 0.02 ns of
+# setup at slow when extracted as grounded metal (make fill-timing), so setup is closed with a margin.
 
 source [file join [file dirname [info script]] common.tcl]
 source $flow_root/clock_ports.tcl
 
 # Clock ports: a buffer beside the port when a load lies over 200 um from it, 10 um inside the core; then
-# repeaters every 600 um (placement estimates on R12: 0.11 to 0.16 ns of slew at the loads at slow)
+# repeaters every 600 um (0.11 to 0.16 ns of slew at the loads at slow, placement estimates)
 set port_reach_um 200
 set port_inset_um 10
 set repeater_reach_um 600
-# Setup margin at slow in ns: the fill's 0.019 ns on R12, and the 0.017 ns that R12's third round read
-# better in its own view than its extraction did, with room
+# Setup margin at slow in ns: the fill's cost, and the optimism of this round's view on the nets that it
+# changes (they have no wires until the final stage extracts), with room
 set setup_margin 0.06
 
 read_stage $flow_build/7_eco3.odb {slow fast} 1
@@ -32,8 +30,7 @@ foreach corner {slow fast} {
     read_spef -corner $corner $flow_build/7_eco3_$corner.spef
 }
 # The SDC again on the extracted tree: the port budgets count from the registers' mean clock arrival, which
-# read_stage resolved on placement estimates. On R12's third round that read chip_strobe's path 0.013 ns
-# better than sign-off (+0.016 against +0.003 ns); read again, the two agree.
+# read_stage resolved on placement estimates; read after the SPEF, the input paths agree with sign-off.
 read_sdc $flow_root/stc_func.sdc
 report_worst_slack -max
 report_worst_slack -min
