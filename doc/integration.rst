@@ -277,15 +277,15 @@ Sign-off measures the mean arrival with the constraints' ``sg13g2_buf_4`` drivin
 figures lie above the models' undriven ones.
 
 ======================================  ===============  ===============  ===============
-Run R10, sign-off ``clocks``            slow_1p08V_125C  typ_1p20V_25C    fast_1p32V_m40C
+Run R13, sign-off ``clocks``            slow_1p08V_125C  typ_1p20V_25C    fast_1p32V_m40C
 ======================================  ===============  ===============  ===============
-``clk_core`` mean register arrival      3.453 ns         2.236 ns         1.560 ns
-``clk_cfg`` mean register arrival       1.668 ns         1.080 ns         0.743 ns
-``clk_core`` port registers from mean   0.138 ns         0.090 ns         0.064 ns
-``clk_cfg`` port registers from mean    0.510 ns         0.321 ns         0.222 ns
+``clk_core`` mean register arrival      3.276 ns         2.118 ns         1.469 ns
+``clk_cfg`` mean register arrival       1.347 ns         0.871 ns         0.603 ns
+``clk_core`` port registers from mean   0.231 ns         0.153 ns         0.096 ns
+``clk_cfg`` port registers from mean    0.243 ns         0.143 ns         0.091 ns
 ======================================  ===============  ===============  ===============
 
-- The ``clk_cfg`` port registers spread by up to 0.510 ns at slow (sign-off's limit 0.6 ns): the register
+- The ``clk_cfg`` port registers spread by up to 0.243 ns at slow (sign-off's limit 0.6 ns): the register
   port's input registers lie up to 2.3 mm apart, and the far ones sit behind leaf repeaters. Keep the
   ``cfg_*`` budgets as the table of budgets gives them; they already allow for it.
 

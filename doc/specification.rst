@@ -111,8 +111,11 @@ register-port input registers lie over the register file, up to 2.3 mm apart (ru
 targets hold for it. The tree builder's leaves there span up to 2.3 mm, so the second ECO round gives each
 leaf over 500 um one ``sg13g2_buf_4`` per pair of sinks within 150 um, and feeds a buffer more than 400 um
 from the leaf's driver through ``sg13g2_buf_8`` repeaters at most 400 um apart (run R8's 0.312 ns at the
-far buffers' inputs came from one driver over 2.2 mm of leaf). Run R10: insertion 1.466 to 2.178 ns, skew
-0.713 ns, slew 0.170 ns at slow.
+far buffers' inputs came from one driver over 2.2 mm of leaf). A clock port whose net reaches a load over
+200 um away drives it through an ``sg13g2_buf_16`` beside the port, with further ``sg13g2_buf_16`` repeaters
+at most 600 um apart (fourth ECO round): the tree builder places ``clk_cfg``'s root buffer beside its sinks,
+1,006 um of wire from the port, which the constraints drive through ``sg13g2_buf_4``. Run R13: insertion
+1.219 to 1.590 ns, skew 0.372 ns, slew 0.176 ns at slow.
 
 Units
 -----
@@ -706,6 +709,9 @@ What extraction sees of the fill:
   extracted capacitance by 12.1% in all (median net 9.9%, one net in a hundred over 48%) and took the worst
   setup slack at slow from +0.03 ns to -0.20 ns; with the keep-outs above, +0.01 ns. Hold at fast stayed
   +0.05 ns in every trial.
+- The keep-outs leave the critical nets up to about 0.02 ns of setup at slow to the fill, so the fourth ECO
+  round repairs setup to a margin of 0.06 ns in its own view. Run R13: +0.033 ns without the fill,
+  +0.020 ns with it extracted as grounded metal.
 
 Verification
 ------------

@@ -212,6 +212,17 @@ same report. Excerpts of the reports are in ``excerpts/``, pictures in ``images/
      - 0
      - TM2.c (TopMetal2, the top's)
      - 68.57% after routing, 751,489 fill shapes
+   * - R13
+     - R12's clone; fourth ECO round at a2ceffc; views 3f0b1f0; sign-off at fa8163e
+     - R12's layout with a fourth ECO round (clock port repeaters, setup margin 0.06 ns); ``signoff run
+       --record`` alone: SIGNOFF OPEN, 28 checks pass, size and TM2.c open on pending rows; every own check
+       passes (``R13.rst``)
+     - +0.033 (+0.020 with fill)
+     - 0
+     - +0.051 (+0.046 with fill)
+     - 0
+     - TM2.c (TopMetal2, the top's)
+     - 68.57% after routing, 751,535 fill shapes
    * - D3
      - R11's build, clone at 3952b15
      - ``make drc-extra``: sign-off's drc with the extra rules, alone; sets 1, 2, 3 and 5 clean, sets 0 and 4
@@ -234,12 +245,12 @@ same report. Excerpts of the reports are in ``excerpts/``, pictures in ``images/
      - R11's layout
 
 Timing of R4, R5 and T1 is the flow's own (global-route estimates for R4 and T1, the final stage's
-extraction for R5); R6's to R8's, T2's, R10's, D2's, R11's and R12's are sign-off's (``signoff.csv`` holds R12's); R9's is the
+extraction for R5); R6's to R8's, T2's, R10's, D2's, R11's, R12's and R13's are sign-off's (``signoff.csv`` holds R13's); R9's is the
 final stage's own.
 
 Timing of R1 and R2 is sign-off's on extracted parasitics (worst over modes and corners; setup at
 slow_1p08V_125C, hold at fast_1p32V_m40C); R1's sign-off ran out of memory before drc and lvs.
 
 Records of the runs that decided something are ``P1.rst``, ``P2.rst``, ``P3.rst``, ``R1.rst``,
-``R2.rst``, ``R3.rst`` (a failed second ECO round), ``R4.rst``, ``R5.rst`` (with trial T1), ``R6.rst``, ``R7.rst``, ``R8.rst``, ``R9.rst``, ``R10.rst`` (with trial T2), ``F1.rst`` (fill settings), ``R11.rst`` (release 1.2), ``R12.rst`` (the RTL mend), ``D3.rst`` and ``D4.rst`` (the extra rules on the filled GDS, D4 to its end); D2's excerpts are ``excerpts/D2_*.txt`` and ``images/D2_fill_detail.png``. The main figures of R12's whole sign-off run are in ``signoff.csv`` (written by
+``R2.rst``, ``R3.rst`` (a failed second ECO round), ``R4.rst``, ``R5.rst`` (with trial T1), ``R6.rst``, ``R7.rst``, ``R8.rst``, ``R9.rst``, ``R10.rst`` (with trial T2), ``F1.rst`` (fill settings), ``R11.rst`` (release 1.2), ``R12.rst`` (the RTL mend), ``R13.rst`` (the fourth ECO round), ``D3.rst`` and ``D4.rst`` (the extra rules on the filled GDS, D4 to its end); D2's excerpts are ``excerpts/D2_*.txt`` and ``images/D2_fill_detail.png``. The main figures of R13's whole sign-off run are in ``signoff.csv`` (written by
 ``signoff run ... --record``).

@@ -6,58 +6,58 @@ at spreading factor 16 and adapts each user's eight combining weights on every s
 with CORDIC Givens rotations in two lanes. It holds five SRAMs: a 256x64 chip buffer and four 256x32
 two-port factor banks.
 
-![Routed stc](runs/images/R12_8_final_small.png)
+![Routed stc](runs/images/R13_8_final_small.png)
 
-Routed layout of run R12: chip buffer at the south-west corner, lane 0 banks at the
+Routed layout of run R13: chip buffer at the south-west corner, lane 0 banks at the
 west end of their band, lane 1 banks mirrored at the east end, pins on their edges. Full size:
-`runs/images/R12_8_final.png`; the metal fill on Metal2 and Metal3 in an 80 x 50 um window (R11):
+`runs/images/R13_8_final.png`; the metal fill on Metal2 and Metal3 in an 80 x 50 um window (R11):
 `runs/images/R11_fill_detail.png`; placement by unit (R6): `runs/images/R6_4_place_units.png` (legend
 `runs/excerpts/R6_4_place_units.txt`).
 
-**Status: not signed off. Run R12 lays out the RTL mend of 61dcc53 (the whole owed-word debt counted,
-INIT_DIAG read once per initialisation) and ends SIGNOFF OPEN: 28 checks pass; open are size (about 32,000
-cells asked for, 3.6 times that in logic cells; `signoff/pending`) and drc on TM2.c alone (TopMetal2 is the
-top level's; `tool:` row).** `signoff run signoff/stc.toml --record` in R12's clone at b0c406f, alone on the
-machine (`runs/excerpts/R12_signoff_summary.txt`, `runs/R12.rst`): setup +0.003 ns at slow, hold +0.051 ns
-at fast, every mode and corner; lvs 11 of 11, routing 6 of 6, IR drop 0.124%, 157.5 mW. The layout came
-from `make signoff` in a fresh clone at 5f61505, resumed at 2719c8a with a third ECO round (the second
-round's extraction read -0.191 ns). Own checks on R12: scan flush 8 of 8, TopMetal2, four-state, clone
-report, the six proofs and the strict antenna check (0 markers) pass. Two fail (Open items): the clock
-report, on `clk_cfg`'s tree slew at slow, 0.433 ns against the specification's 0.3 ns; the fill timing, on
-setup at slow with the fill extracted as grounded metal, -0.015 ns (+0.004 ns without it). No release run on R12. Release 1.2
-(tag v1.2, c5a396e, RTL before the mend) ended SIGNOFF FAIL on TM2.c alone.
+**Status: not signed off. Run R13, R12's layout of the RTL mend of 61dcc53 with a fourth ECO round
+(repeaters on the `clk_cfg` port net, setup repaired to a margin of 0.06 ns for the metal fill), ends
+SIGNOFF OPEN: 28 checks pass; open are size (about 32,000 cells asked for, 3.6 times that in logic cells;
+`signoff/pending`) and drc on TM2.c alone (TopMetal2 is the top level's; `tool:` row).** `signoff run
+signoff/stc.toml --record` in R12's clone at fa8163e, alone on the machine but for `make proofs`
+(`runs/excerpts/R13_signoff_summary.txt`, `runs/R13.rst`): setup +0.033 ns at slow, hold +0.051 ns at
+fast, every mode and corner; lvs 11 of 11, routing 6 of 6, IR drop 0.124%, 157.5 mW. Every own check passes
+on R13: scan flush 8 of 8, TopMetal2, four-state, the clock report (`clk_cfg` tree slew 0.176 ns at slow),
+the clone report, the fill timing (setup at slow +0.020 ns with the fill extracted as grounded metal), the
+six proofs and the strict antenna check (0 markers). The layout came from `make signoff` in a fresh clone at
+5f61505 (R12), resumed at 2719c8a (third ECO round) and at a2ceffc (fourth). No release run on R13. Release
+1.2 (tag v1.2, c5a396e, RTL before the mend) ended SIGNOFF FAIL on TM2.c alone.
 
 ## Targets and results
 
-Sign-off figures are from run R12's whole sign-off run at b0c406f (`runs/excerpts/R12_signoff_summary.txt`,
+Sign-off figures are from run R13's whole sign-off run at fa8163e (`runs/excerpts/R13_signoff_summary.txt`,
 `runs/signoff.csv`) unless a row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, func and shift, slow_1p08V_125C | setup and hold slack at least 0 | setup +0.003 ns (worst: `chip_strobe` to `u_chip_buf.memory_write`, `runs/excerpts/R12_worst_setup_path.txt`); hold +0.051 ns worst over corners: met | R12 |
-| Core clock, typ and fast corners | slack at least 0 | met (sign-off `slack`: 39 of 39 items) | R12 |
-| Clock-pin slew, typical | at most 150 ps | 129 ps worst, at `scan_lockup_4_4/GATE_N` (sign-off `clocks`: 16 of 16 items) | R12 |
-| Port registers from the mean clock arrival | clk_core 0.5 ns, clk_cfg 0.6 ns (sign-off, func) | clk_core 0.231 ns, clk_cfg 0.298 ns at slow: met | R12 |
-| Slew, capacitance, fan-out | Liberty's, SRAM pins included | met (sign-off `electrical`: 19 of 19 items) | R12 |
-| Throughput | at most 36.0 core clocks per soft symbol | 36.000 | R12 bench |
-| Function | bit-exact to the C model | sign-off `bench` 16 of 16 items (12 runs, `debt` and `initdiag` chained); gate-level on the synthesis and final netlists: 24 of 24 | R12 |
-| Rotation loop | at most 22 core clocks, 15 specified | 15 in every update of both lanes at the factor-bank SRAM pins, on RTL (bench) and on the final netlist (`runs/excerpts/R12_loop_latency_final.txt`: lane 0 9,216 write-backs, lane 1 8,928, min 15 max 15) | R12 |
-| Coverage | 90% lines and branches | lines 99.5%, branches 98.7% | R12 |
-| Mutants | 85% of 30, 70% of 20 control | 93.3% (28 of 30), 85% (17 of 20); survivors 14, 25, 100, 101, 108, each shown equivalent by a proof in `tests/proofs` (`make proofs`: six proofs pass, each broken copy fails) | R12 |
-| Cells | about 32,000 standard cells (sign-off `size`: at most 48,000, a ratio of 1.5) | missed: 242,530 cells after synthesis (7.6 times), 115,795 of them logic cells (3.6 times), the rest buffers and ties; sign-off `size` open on its `signoff/pending` row | R12 |
-| Outline | 4:1, fixed at RTL freeze, die at most 4,642,560 um2 | die 4309.44 x 1077.30 um (4,642,560 um2); 68.57% of the core after routing | R12 |
-| Macros | 5 SRAMs | 1 RM_IHPSG13_1P_256x64, 4 RM_IHPSG13_2P_256x32; 478,247 um2 | R12 |
-| Routing layers | signals Metal2 to Metal5, grid Metal5 and TopMetal1 | sign-off `routing` passes (6 of 6); 7.54 m of wire, 0 router violations | R12 |
-| Static IR drop | at most 2% per rail | VSS 0.104%, VDD 0.124% | R12 |
-| Power | reported | 157.5 mW at typ_1p20V_25C on the workload run | R12 |
-| DRC, LVS | clean | lvs 11 of 11; drc with the density rules on the filled GDS (590 rules): every rule met but TM2.c (TopMetal2 0.00% against 25% global: the top level's layer; `tool:` row); the kit's extra rules: not run on R12's layout (on R11's, all six sets 0 markers: D4, `make drc-extra`, 4 h 07 min) | R12, D4 |
-| Metal fill | the kit's density rules, Metal1 to TopMetal1 | Metal1 46.59%, Metal2 36.47%, Metal3 37.14%, Metal4 49.80%, Metal5 53.51% (35% to 60%), TopMetal1 36.10% (25% to 70%); every window met; 751,489 shapes (`runs/excerpts/R12_density.txt`, `runs/excerpts/R12_fill.txt`) | R12 |
-| Timing with the fill | setup at slow and hold at fast at least 0, fill extracted as grounded metal | missed: setup at slow +0.004 to -0.015 ns (func; one endpoint, TNS -0.015 ns), hold at fast +0.051 to +0.046 ns; clk_cfg tree slew 0.433 to 0.447 ns at slow (`runs/excerpts/R12_fill_timing.txt`) | R12, own check |
-| Antenna, strict (GDS) | the kit's ratios with a diode counted only where joined at the layer checked | pass: 0 markers on 31 rules (`runs/excerpts/R12_antenna_strict.txt`); sign-off's `antenna` passes | R12, own check |
-| TopMetal2 | free for the top level; TM2.bR spacing | 0 shapes, 0 violations | R12, own check |
-| Clock tree, slow | insertion at most 4.2 ns, skew at most 1.0 ns, slew at most 0.3 ns (specification) | missed on `clk_cfg` slew: 0.433 ns at the root buffer's input (`clkbuf_0_clk_cfg/A`, 1,006 um of wire from the east-edge port); insertion 1.777 ns, skew 0.372 ns. `clk_core` 3.596 ns, skew 0.798 ns, slew 0.284 ns: met (`runs/excerpts/R12_clock_summary.txt`) | R12, own check |
-| Scan | full scan, 8 chains | 8 chains of 1,996 to 1,997 flops, 116 placement copies beside them, 5 lock-up latches; flush of the final netlist: 8 of 8 | R12, own check |
-| Four-state reset | no control output unknown after reset | pass (Icarus, RTL) | R12, own check |
+| Core clock, func and shift, slow_1p08V_125C | setup and hold slack at least 0 | setup +0.033 ns (worst: lane 0's CORDIC stage 7, `cordic_b.g_stage[6].field_q[14]` to `g_stage[7].y_q[19]`, `runs/excerpts/R13_worst_setup_path.txt`); hold +0.051 ns worst over corners: met | R13 |
+| Core clock, typ and fast corners | slack at least 0 | met (sign-off `slack`: 39 of 39 items) | R13 |
+| Clock-pin slew, typical | at most 150 ps | 129 ps worst, at `scan_lockup_4_4/GATE_N` (sign-off `clocks`: 16 of 16 items) | R13 |
+| Port registers from the mean clock arrival | clk_core 0.5 ns, clk_cfg 0.6 ns (sign-off, func) | clk_core 0.231 ns, clk_cfg 0.243 ns at slow: met | R13 |
+| Slew, capacitance, fan-out | Liberty's, SRAM pins included | met (sign-off `electrical`: 19 of 19 items) | R13 |
+| Throughput | at most 36.0 core clocks per soft symbol | 36.000 | R13 bench |
+| Function | bit-exact to the C model | sign-off `bench` 16 of 16 items (12 runs, `debt` and `initdiag` chained); gate-level on the synthesis and final netlists: 24 of 24 | R13 |
+| Rotation loop | at most 22 core clocks, 15 specified | 15 in every update of both lanes at the factor-bank SRAM pins, on RTL (bench) and on the final netlist (`runs/excerpts/R13_loop_latency_final.txt`: lane 0 9,216 write-backs, lane 1 8,928, min 15 max 15) | R13 |
+| Coverage | 90% lines and branches | lines 99.5%, branches 98.7% | R13 |
+| Mutants | 85% of 30, 70% of 20 control | 93.3% (28 of 30), 85% (17 of 20); survivors 14, 25, 100, 101, 108, each shown equivalent by a proof in `tests/proofs` (`make proofs`: six proofs pass, each broken copy fails) | R13 |
+| Cells | about 32,000 standard cells (sign-off `size`: at most 48,000, a ratio of 1.5) | missed: 242,530 cells after synthesis (7.6 times), 115,795 of them logic cells (3.6 times), the rest buffers and ties; sign-off `size` open on its `signoff/pending` row | R12, R13 |
+| Outline | 4:1, fixed at RTL freeze, die at most 4,642,560 um2 | die 4309.44 x 1077.30 um (4,642,560 um2); 68.57% of the core after routing | R13 |
+| Macros | 5 SRAMs | 1 RM_IHPSG13_1P_256x64, 4 RM_IHPSG13_2P_256x32; 478,247 um2 | R13 |
+| Routing layers | signals Metal2 to Metal5, grid Metal5 and TopMetal1 | sign-off `routing` passes (6 of 6); 7.54 m of wire, 0 router violations | R13 |
+| Static IR drop | at most 2% per rail | VSS 0.104%, VDD 0.124% | R13 |
+| Power | reported | 157.5 mW at typ_1p20V_25C on the workload run | R13 |
+| DRC, LVS | clean | lvs 11 of 11; drc with the density rules on the filled GDS (590 rules): every rule met but TM2.c (TopMetal2 0.00% against 25% global: the top level's layer; `tool:` row); the kit's extra rules: not run on R12's or R13's layout (on R11's, all six sets 0 markers: D4, `make drc-extra`, 4 h 07 min) | R13, D4 |
+| Metal fill | the kit's density rules, Metal1 to TopMetal1 | Metal1 46.59%, Metal2 36.47%, Metal3 37.14%, Metal4 49.82%, Metal5 53.52% (35% to 60%), TopMetal1 36.14% (25% to 70%); every window met; 751,535 shapes (`runs/excerpts/R13_density.txt`, `runs/excerpts/R13_fill.txt`) | R13 |
+| Timing with the fill | setup at slow and hold at fast at least 0, fill extracted as grounded metal | met: setup at slow +0.033 ns bare, +0.020 ns with the fill (func); hold at fast +0.051 to +0.046 ns; clk_cfg tree slew 0.176 to 0.183 ns at slow, clk_core 0.284 to 0.290 ns (`runs/excerpts/R13_fill_timing.txt`) | R13, own check |
+| Antenna, strict (GDS) | the kit's ratios with a diode counted only where joined at the layer checked | pass: 0 markers on 31 rules (`runs/excerpts/R13_antenna_strict.txt`); sign-off's `antenna` passes | R13, own check |
+| TopMetal2 | free for the top level; TM2.bR spacing | 0 shapes, 0 violations | R13, own check |
+| Clock tree, slow | insertion at most 4.2 ns, skew at most 1.0 ns, slew at most 0.3 ns (specification) | met: `clk_cfg` insertion 1.590 ns, skew 0.372 ns, slew 0.176 ns; `clk_core` 3.596 ns, skew 0.798 ns, slew 0.284 ns (`runs/excerpts/R13_clock_summary.txt`) | R13, own check |
+| Scan | full scan, 8 chains | 8 chains of 1,996 to 1,997 flops, 116 placement copies beside them, 5 lock-up latches; flush of the final netlist: 8 of 8 | R13, own check |
+| Four-state reset | no control output unknown after reset | pass (Icarus, RTL) | R13, own check |
 
 ## RTL freeze and the change after it
 
@@ -103,21 +103,29 @@ size check allows 48,000 (32,000 times its ratio of 1.5) and fails; the miss is 
 
 ## Clock tree
 
-`clk_core` enters on the east edge. The tree builder's H-tree runs from roots at the sinks' centroids, with
-repeaters every 250 um (100 um in R2), leaf clusters of at most 8 sinks within 100 um, and the clock gates
-on the upper tree (the specification, Clock tree, with its targets: insertion at most 4.2 ns, skew within
-`clk_core` at most 1.0 ns, clock slew at most 0.3 ns at slow). `make clock-report` measures insertion,
-skew and slew of each clock at each corner and mode on the final layout (`flow/clock_report.tcl`; it fails
-on R2's layout, insertion 4.264 ns and slew 0.354 ns, and its fail demos on a missing SPEF, a tight limit
-and a cut table). On R10's final layout at slow, `clk_core` arrives at 2.785 to 3.752 ns, skew 0.967 ns,
-worst tree slew 0.277 ns, sinks 0.112 ns; `clk_cfg` 1.466 to 2.178 ns, skew 0.713 ns, worst tree slew
-0.170 ns, sinks 0.054 ns: all met (`runs/excerpts/R10_clock_summary.txt`). The tree stage splits gated
-branches over 8 sinks. The second ECO round adds one `sg13g2_buf_2` on the clock pin of 5 registers
-(useful skew, the last setup misses were captured 0.39 and 0.61 ns early), and on six clk_cfg leaves over
-500 um 23 `sg13g2_buf_4` (one per pair of sinks within 150 um) and 25 `sg13g2_buf_8` repeaters, so that no
-hop from a leaf's driver exceeds 400 um. R8 had no repeaters: one `sg13g2_buf_16` drove buffers 991 and
-1,152 um away, whose inputs read 0.312 ns. The repeaters move clk_cfg's port registers to 0.510 ns from
-their mean at slow (sign-off's limit 0.6 ns; R8 0.361 ns).
+`clk_core` and `clk_cfg` enter on the east edge. The tree builder's H-tree runs from roots at the sinks'
+centroids, with repeaters every 250 um (100 um in R2), leaf clusters of at most 8 sinks within 100 um, and
+the clock gates on the upper tree (the specification, Clock tree, with its targets: insertion at most
+4.2 ns, skew within `clk_core` at most 1.0 ns, clock slew at most 0.3 ns at slow). `make clock-report`
+measures insertion, skew and slew of each clock at each corner and mode on the final layout
+(`flow/clock_report.tcl`; it fails on R2's layout, insertion 4.264 ns and slew 0.354 ns, on R12's, `clk_cfg`
+slew 0.433 ns, and its fail demos on a missing SPEF, a tight limit and a cut table). On R13's final layout
+at slow, `clk_core` arrives at 2.799 to 3.596 ns, skew 0.798 ns, worst tree slew 0.284 ns, sinks
+0.120 ns; `clk_cfg` 1.219 to 1.590 ns, skew 0.372 ns, worst tree slew 0.176 ns, at the sinks: all met
+(`runs/excerpts/R13_clock_summary.txt`).
+
+- Clock port nets (fourth ECO round, `flow/clock_ports.tcl`): a clock port whose net reaches a load over
+  200 um away gets an `sg13g2_buf_16` 10 um inside the core beside the port, and a further `sg13g2_buf_16`
+  every 600 um towards loads beyond that. `clk_cfg`: two (`clkport_clk_cfg_*` at 4289.4 and 3689.4 um, on
+  the port's row), since the tree builder places its root buffer beside the sinks, 1,006 um of wire from
+  the port, and the SDC drives the port through `sg13g2_buf_4`. `clk_core`'s port drives one `sg13g2_buf_16` (`wire72480`) 129 um away
+  and gets none.
+- The tree stage splits gated branches over 8 sinks.
+- The second ECO round adds one `sg13g2_buf_2` on the clock pin of 5 registers (useful skew, the last setup
+  misses were captured 0.39 and 0.61 ns early), and on six clk_cfg leaves over 500 um 23 `sg13g2_buf_4`
+  (one per pair of sinks within 150 um) and 25 `sg13g2_buf_8` repeaters, so that no hop from a leaf's
+  driver exceeds 400 um. R8 had no repeaters: one `sg13g2_buf_16` drove buffers 991 and 1,152 um away,
+  whose inputs read 0.312 ns.
 
 ## Fan-out risks
 
@@ -204,39 +212,29 @@ Integration notes for the top-level owner: `doc/integration.rst`.
   routing; wires cut every 400 um; the register port's clk_core registers in a region over the register file.
 - Flow stages, each saving a database under `build/flow/`, from synthesis to GDS with the ECO; hand-off views.
 - One command rebuilds every result from committed files: `make signoff` in a fresh clone. The last run
-  of it from start to end is R11 (c5a396e, 213 min). R12 ran in parts: the flow from a fresh clone, resumed
-  at the third ECO round, the whole sign-off run again alone, the own checks one by one (`runs/R12.rst`).
+  of it from start to end is R11 (c5a396e, 213 min). R12 and R13 ran in parts: the flow from a fresh clone
+  (R12), resumed at the third ECO round (R12) and at the fourth (R13), each whole sign-off run alone, the own
+  checks one by one (`runs/R12.rst`, `runs/R13.rst`).
 - Metal fill on Metal1 to Metal5 and TopMetal1 (`make fill`), clear of the clock trees and the critical
-  nets: every density rule of those layers met on the filled GDS (R12); the fill's effect on timing measured
+  nets: every density rule of those layers met on the filled GDS (R13); the fill's effect on timing measured
   with the fill extracted as grounded metal and judged in every run (`make fill-timing`; trial F1,
   `runs/F1.rst`).
 - Shift-mode Liberty models at slow and fast, held to the rebuilt ones by sign-off (`rebuilt` 5 of 5).
-- CI from a fresh clone with an empty HOME (`.ci/run`) passed in 24 minutes at 0475058 (1,425 s, beside
-  R12's fill timing) and at a643e35 (1,430 s, beside R12's detailed route); in 13 minutes (794 s) at 3174041, with the
+- CI from a fresh clone with an empty HOME (`.ci/run`) passed in 24 minutes at 0893dc5 (1,418 s, beside
+  R13's strict antenna check), at 0475058 (1,425 s, beside R12's fill timing) and at a643e35 (1,430 s, beside R12's detailed route); in 13 minutes (794 s) at 3174041, with the
   proofs moved to `make proofs` and the parts of `make test` two at a time (beside trial D2's sign-off
   run); earlier in 30 minutes at 9ddc111 and 28 at cc08405, and at c1fc27d, 1e23245, 3088705, d98eecd.
 
 ## Open items
 - Size: about 32,000 standard cells asked for; R12 synthesises to 115,795 logic cells (3.6 times) and
   242,530 cells in all. Sign-off's `size` is open on its `signoff/pending` row (Size).
-- Clock tree, own check (`make clock-report`): `clk_cfg`'s tree slew is 0.433 ns at slow on R12's layout,
-  against the specification's 0.3 ns. The worst pin is the root buffer's input, `clkbuf_0_clk_cfg/A`
-  (`sg13g2_buf_16` at 3302.88, 616.14 um), 1,006 um of wire from the `clk_cfg` port on the east edge; the
-  port net also feeds the tree builder's `delaybuf_0_clk_cfg` at 3974.40, 480.06 um. The fix is a repeater
-  on the port net by ECO (the second ECO round's repeaters cover the leaves only), then fill, views and
-  sign-off again. Sign-off's `clocks` check passes: 129 ps at typical against its 150 ps.
-- Fill timing, own check (`make fill-timing`): with every fill shape of R12's filled GDS extracted as
-  grounded metal (the upper bound of the fill's coupling), setup at slow reads -0.015 ns on one endpoint
-  (func; +0.004 ns without the fill), and the `clk_cfg` slew rises to 0.447 ns. Sign-off's extraction reads
-  no fill (the specification, Metal fill). R11 kept +0.008 ns. A margin in the ECO rounds' setup target, or
-  wider keep-outs for the nets under 0.05 ns, is the next step.
-- No release run on R12's layout: a release lets no pending row stand, so it ends SIGNOFF FAIL on TM2.c and
+- No release run on R12's or R13's layout: a release lets no pending row stand, so it ends SIGNOFF FAIL on TM2.c and
   size. Releases 1.0 (tag v1.0), 1.1 (tag v1.1) and 1.2 (tag v1.2, c5a396e: SIGNOFF FAIL on TM2.c alone)
   are of the RTL before the mend.
 - R9's sign-off run was stopped by the out-of-memory killer (R10's ECO ran beside it); R9 is no sign-off
   result.
 - TM2.c: sign-off's `drc` holds the filled GDS to the density rules in every whole run
-  (`decks.density = true`), and TopMetal2's global minimum (25%) fails at 0.00% (R12). It stays open in
+  (`decks.density = true`), and TopMetal2's global minimum (25%) fails at 0.00% (R13, sign-off 1.6d, tried again). It stays open in
   `signoff/pending` with a `tool:` reason: the requirements give TopMetal2 to the top level, so the macro
   holds none (0 shapes, `make check-topmetal2` stands in) and the top's own fill meets the rule; sign-off
   judges a whole-chip rule on the macro alone. So `make signoff` ends SIGNOFF OPEN, not PASS, and
@@ -245,15 +243,15 @@ Integration notes for the top-level owner: `doc/integration.rst`.
   out over 10,000 cells). Run D4 (`make drc-extra` on R11's filled GDS, alone on the machine,
   `runs/D4.rst`): every set ends clean, in 4 h 07 min; set 0 (front-end, 181 rules) takes 4.0 h and set 4
   (latch-up LU.c, LU.c1) 3.1 h on one core each, up to 8.6 GB a session. `make drc-extra` runs them before
-  each release instead. It has not run on R12's layout.
+  each release instead. It has not run on R12's or R13's layout.
 - Fill's effect on timing is bounded by `make fill-timing`, with the fill extracted as grounded metal;
   sign-off's own extraction reads no fill, so its slack and the views are of the layout without fill (the
   specification, Metal fill). With the fill, clk_core's skew at slow is 0.777 ns against the specification's
-  1.0 ns (R12).
-- The abstract's antenna values (`views/stc.lef`) and the four Liberty models come from R12's final
-  database (commit b0c406f); sign-off's `rebuilt` check holds them to the rebuilt views.
-- `make antenna-strict` passes on R12's filled GDS: 0 markers on 31 rules (3,731 s beside other runs,
-  `runs/excerpts/R12_antenna_strict.txt`). OpenROAD's `check_antennas`, which the flow's antenna rounds use,
+  1.0 ns (R13).
+- The abstract's antenna values (`views/stc.lef`) and the four Liberty models come from R13's final
+  database (commit 3f0b1f0); sign-off's `rebuilt` check holds them to the rebuilt views.
+- `make antenna-strict` passes on R13's filled GDS: 0 markers on 31 rules (3,332 s, beside CI,
+  `runs/excerpts/R13_antenna_strict.txt`). OpenROAD's `check_antennas`, which the flow's antenna rounds use,
   leaves the gate's Metal1 out of the cumulative ratio (R11: 199.73 where the kit's deck read 200.32 on one
   gate), so a gate within about 0.3% of the limit can pass the flow and fail this check; it stays in
   `make signoff`'s own checks.
@@ -262,10 +260,16 @@ Integration notes for the top-level owner: `doc/integration.rst`.
 - Input pins near the antenna limit inside the macro (upper bounds in the abstract): `code_data[29]` 210.8,
   `cfg_wdata[11]` 175.6; the top level needs diodes there (the integration notes, Antenna values).
 - The ECO rounds' own view is optimistic on the nets they change (EST-0027): in R12 the second round saw no
-  setup miss and its extraction read -0.191 ns; the third round, on that extraction, closed it (+0.02 ns).
+  setup miss and its extraction read -0.191 ns; the third round, on that extraction, closed it (+0.02 ns). In R13 the fourth round
+  repaired to +0.061 ns in its own view, and its extraction read +0.033 ns (sign-off's constraints).
+- The first three ECO rounds (`flow/eco.tcl`) read the SDC before the extraction, so the port budgets,
+  which count from the registers' mean clock arrival, are resolved on placement estimates: on R12's
+  third-round extraction that read `chip_strobe`'s path at +0.016 ns where sign-off reads +0.003 ns. The
+  fourth round (`flow/eco4.tcl`) reads the SDC again after the extraction and agrees with sign-off.
+  `eco.tcl` stays as it is, so that the committed flow rebuilds R13's layout.
 - R12's first whole sign-off run was stopped by the out-of-memory killer at 19.7 GB with the strict
   antenna check beside it (6.2 GB). Sign-off and its KLayout sessions need the machine to themselves.
-- The bench's runs take 58 to 69 s together in R12's sign-off runs (64 s in the whole run), over the 40 s that sign-off asks for
+- The bench's runs take 58 to 69 s together in R12's and R13's sign-off runs (61 s in R13's), over the 40 s that sign-off asks for
   (its note: gatesim and mutants get slow). Sign-off takes at most 12 bench runs, so `debt` and `initdiag`
   run as one chained run (`+test=debt +then=initdiag`); on the RTL before the mend that run stops in its
   `debt` part, and only `tb/run.sh initdiag` shows the INIT_DIAG fault alone.
@@ -299,7 +303,8 @@ with numpy, and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
   the clone report, the fill timing, the strict antenna check (35 min) and the proofs.
   `SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv`. About 4 to 5 hours at 4 threads
   and the router at 8 (R11: 213 min without the third ECO round and the strict antenna check; R12's whole
-  sign-off run alone 56 min, fill timing 25 min); the sign-off process peaks near 20 GB and its KLayout
+  sign-off run alone 56 min, fill timing 25 min; R13's fourth ECO round 21 min with its extraction, its
+  whole sign-off run 47 min at 20.4 GB peak beside the proofs); the sign-off process peaks near 20 GB and its KLayout
   sessions come on top: run nothing heavy beside it on a 48 GiB machine (R9's and R12's first sign-off runs
   were killed so).
 - `python3 runs/make_excerpts.py RUN SIGNOFF_OUT FLOW_BUILD REPORTS "WHAT"`: a run's excerpts and pictures
@@ -320,14 +325,16 @@ with numpy, and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
 - `make antenna-strict`: the kit's antenna deck on the filled GDS with a diode counted only where it joins
   the gate at the layer checked (`flow/antenna_strict.sh`, a stricter copy of the installed deck written at
   run time); fails on any marker. `make antenna-strict-fail-demo` shows it failing on one inverter with a
-  9,900 um2 Metal1 plate on its input (Ant.b on every metal). On R12's filled GDS: 0 markers, 62 min
-  at 4 threads beside other runs (R11's: 35 min alone, 7.3 GB, 8 markers on one net).
+  9,900 um2 Metal1 plate on its input (Ant.b on every metal). On R13's filled GDS: 0 markers, 56 min at
+  4 threads beside CI (R12's: 0 markers, 62 min beside other runs; R11's: 35 min alone, 7.3 GB, 8 markers on one net).
 - `make clock-report`, `make clone-report`, `make unit-picture`, `make congestion-map`: reports on the
   databases (`FLOW_REPORTS_FROM` names another build folder to read).
-- `make synth floorplan scan place cts grt route eco eco2 eco3 final fill`: the flow stages, each saving a
+- `make synth floorplan scan place cts grt route eco eco2 eco3 eco4 final fill`: the flow stages, each saving a
   database under `build/flow/` (`FLOW_BUILD`); `fill` writes `filled.odb` and `filled.gds`, the final
   layout with metal fill on Metal1 to Metal5 and TopMetal1, which sign-off and `make views` read. A stage reruns when the content of one of its inputs changes. `eco`,
-  `eco2` and `eco3` are the three ECO rounds, each after the first on the previous round's extraction. Never edit a stage's script
+  `eco2`, `eco3` and `eco4` are the four ECO rounds, each after the first on the previous round's
+  extraction; `eco4` puts repeaters on the clock port nets (`flow/clock_ports.tcl`) and repairs setup to a
+  margin of 0.06 ns for the metal fill (`flow/eco4.tcl`). Never edit a stage's script
   while it runs: OpenROAD reads the script as it goes.
 - `make cases`: regenerates the bench cases in `tests/cases/` from `model/gen_cases.py`.
 - `tb/run.sh [RUN...]`: the bench outside sign-off.
@@ -371,4 +378,5 @@ Figures above name these runs; the table and the records are in `runs/`.
 | D4 | R11's build, clone at e21bc83 | `make drc-extra`: sign-off's drc with the extra rules, alone, to its end | every extra set clean (set 0 14,400 s, set 4 11,303 s, 8.62 GB peak); density: TM2.c alone; 4 h 07 min (`runs/D4.rst`) |
 | A1 | R11's build, clone at e50446b | `make antenna-strict` on the filled GDS, 4 threads | FAIL: 8 markers, one gate at 200.32 against 200 on Metal4 (net `net53335`); 35 min, 7.3 GB (`runs/excerpts/R11_antenna_strict.txt`) |
 | R12 | 5f61505, fresh clone; flow resumed at 2719c8a (third ECO round), views b0c406f | RTL mend 61dcc53 laid out; `make signoff SIGNOFF_ARGS=--record` to the views, then `signoff run --record` alone; own checks one by one (`runs/R12.rst`) | SIGNOFF OPEN: 28 passed; open: size (pending), drc on TM2.c (`tool:`); setup +0.003 ns, hold +0.051 ns; 157.5 mW; own checks pass but the clock report (clk_cfg slew 0.433 ns at slow) and the fill timing (setup -0.015 ns with the fill as grounded metal); strict antenna check 0 markers; no release run |
-| CI | 4392a46, 73f02ef, 3088705, d98eecd, 1e23245, c1fc27d, cc08405, 9ddc111, 3174041, e50446b, 95d9350, a643e35, 0475058 | `.ci/run` from a fresh clone, empty HOME | passed in 18, 19, 19, 27, 24, 37, 28, 30, 13, 14, 14, 24 and 24 min (c1fc27d to 9ddc111 beside other runs and with the proofs, which 3174041 moves to `make signoff`; e50446b beside the strict antenna check; a643e35 beside R12's detailed route; 0475058 beside R12's fill timing) |
+| R13 | R12's clone and build; fourth ECO round at a2ceffc, views 3f0b1f0, sign-off at fa8163e | `make eco4 fill views`, own checks, then `signoff run --record` alone (`runs/R13.rst`) | SIGNOFF OPEN: 28 passed; open: size (pending), drc on TM2.c (`tool:`); setup +0.033 ns, hold +0.051 ns; 157.5 mW; every own check passes: clk_cfg tree slew 0.176 ns at slow, setup with the fill +0.020 ns; strict antenna check 0 markers; no release run |
+| CI | 4392a46, 73f02ef, 3088705, d98eecd, 1e23245, c1fc27d, cc08405, 9ddc111, 3174041, e50446b, 95d9350, a643e35, 0475058, 0893dc5 | `.ci/run` from a fresh clone, empty HOME | passed in 18, 19, 19, 27, 24, 37, 28, 30, 13, 14, 14, 24, 24 and 24 min (c1fc27d to 9ddc111 beside other runs and with the proofs, which 3174041 moves to `make signoff`; e50446b beside the strict antenna check; a643e35 beside R12's detailed route; 0475058 beside R12's fill timing; 0893dc5 beside R13's strict antenna check) |
